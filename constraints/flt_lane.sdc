@@ -54,15 +54,24 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set budget 706
 
+# The top drives every functional input from a register of its band or
+# spine, clocked with this partition's registers, so an input changes no
+# earlier than that register's clock-to-output: at least 28.8 ps for
+# SDFHx1 at the fast corner. Hold is checked against 25 ps of it. The reset
+# and the test inputs come from the top's pins through muxes and keep 0.
+set hold_from_register 25
+
 # lane bus from the ingress band
 set lane_bus [get_ports {in_valid in_refresh in_data* in_bus* in_id* in_len* in_ts* in_port* in_seq* in_malformed}]
 set_input_delay {*}$outside -max $budget $lane_bus
-set_input_delay {*}$outside -min 0 $lane_bus
+set_input_delay {*}$outside -min $hold_from_register $lane_bus
 
 # spine: table path, current time and lane settings
-set spine_in [get_ports {cfg_* now* default_verdict* lane_id* rst_n}]
+set spine_in [get_ports {cfg_* now* default_verdict* lane_id*}]
 set_input_delay {*}$outside -max $budget $spine_in
-set_input_delay {*}$outside -min 0 $spine_in
+set_input_delay {*}$outside -min $hold_from_register $spine_in
+set_input_delay {*}$outside -max $budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set spine_out [get_ports {vrd_* upd_* evt_* rdb_*}]
 set_output_delay {*}$outside -max $budget $spine_out
 set_output_delay {*}$outside -min 0 $spine_out

@@ -54,17 +54,26 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set budget 706
 
+# The top drives every functional input from a register of its spine,
+# clocked with this partition's registers, so an input changes no earlier
+# than that register's clock-to-output: at least 28.8 ps for SDFHx1 at the
+# fast corner. Hold is checked against 25 ps of it. The reset and the test
+# inputs come from the top's pins through muxes and keep 0.
+set hold_from_register 25
+
 # updates and events from the lanes, credits back
 set lanes_in [get_ports {upd_valid* upd_counter* upd_len* evt_valid* evt_data*}]
 set_input_delay {*}$outside -max $budget $lanes_in
-set_input_delay {*}$outside -min 0 $lanes_in
+set_input_delay {*}$outside -min $hold_from_register $lanes_in
 set_output_delay {*}$outside -max $budget [get_ports upd_credit*]
 set_output_delay {*}$outside -min 0 [get_ports upd_credit*]
 
 # table and register path, interrupt, reset
-set spine_in [get_ports {cfg_* rst_n}]
+set spine_in [get_ports {cfg_*}]
 set_input_delay {*}$outside -max $budget $spine_in
-set_input_delay {*}$outside -min 0 $spine_in
+set_input_delay {*}$outside -min $hold_from_register $spine_in
+set_input_delay {*}$outside -max $budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set spine_out [get_ports {rdb_* irq}]
 set_output_delay {*}$outside -max $budget $spine_out
 set_output_delay {*}$outside -min 0 $spine_out

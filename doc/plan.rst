@@ -472,6 +472,56 @@ is below one core period, so a word held by the handshake settles before
 the synchronized request uses it. The asynchronous reset pins are bounded
 by one core period to their synchronizers.
 
+A partition's functional inputs are checked for hold against 25 ps of
+input delay rather than 0. The top drives each of them from a register of
+its band or spine (or, for STA, of the lane spine), clocked with the
+partition's registers, and the fastest clock-to-output of SDFHx1 at the
+fast corner is 28.8 ps, so an input never changes earlier than that. With
+0 ps, each of the lane's 500-odd bus inputs took two to four hold buffers
+inside the partition, in the columns between the SRAMs where the wires
+are already densest. The reset and the test inputs keep 0 ps, since they
+come from the top's pins. Flat timing checks the assumption on the
+routed levels.
+
+Clock trees
+-----------
+
+Each partition's tree is built by OpenROAD's tree builder from the
+``core_clk`` pin, with BUFx12 at the root and BUFx4 to BUFx12 below, and
+wire estimates on M5. Clock gates start subtrees of their own, which the
+builder balances against the free registers with delay buffers. The SRAMs'
+clock pins are taken off the net before the build, since the builder
+would give them a macro tree of their own, and are then hung on the
+register tree: each SRAM gets a BUFx8 of its own, driven from one level
+above the leaf net nearest to its clock pin. That clocks it about one
+level ahead of the registers that feed it, which takes part of the 50 ps
+of hold that its inputs need at every corner and gives its read data the
+same time.
+
+The top builds no tree over the partitions. A scripted trunk starts with
+a BUFx16f at the ``core_clk`` pin and feeds a BUFx12 tap under each
+partition's clock pin and the root of the top's own tree. After the
+builder has made the top's own tree (and the ``hclk`` tree from its pin),
+the script reads each partition's mean insertion delay from its views,
+adds the tap's arrival, and puts a chain of BUFx12 ahead of the top's own
+root until the top's registers arrive at the same mean. The top's ports
+and the partitions' ports then count from the same mean arrival.
+
+Routing, views and sign-off files
+---------------------------------
+
+Timing is repaired after the tree and again at global route (setup with
+10 ps and hold with 8 ps of margin, both corners in one session), then
+detailed routing, fill (filler and decap cells) and extraction with the
+kit's rules. The GDS is streamed by KLayout from the final DEF with the
+cells' layouts and the partitions' GDS merged in; the fakeram models have
+no layout and stay empty cells. A partition's views are written from its
+routed database and extracted parasitics: the abstract (with the reserved
+M6 tracks left open, checked by a script), a Liberty model for each corner
+in a session of its own and from the SDC without port drivers or loads,
+its mean insertion delay for the top's trunk, and copies of its netlist,
+SPEF and SDC.
+
 Top floorplan
 -------------
 
@@ -518,4 +568,11 @@ rail and take the band's long M4 tracks. There are no M6 straps in the
 top's regions. Over everything, M7 pairs 0.544 um wide every 8.64 um, M8
 1.6 um every 21.6 um and M9 1.6 um every 41.472 um, with the supply pins
 on M9, and vias at the cut pitches that the kit's rules need. M7 meets the
-partitions' M6 supply pins. IR drop has not been analysed yet.
+partitions' M6 supply pins.
+
+Sign-off feeds the top's supplies at the chip's bumps, taken to sit over
+every M9 strap at a quarter and three quarters of the die height, one
+point each, about 41 by 99 um apart for each rail. A partition is fed at
+its M6 supply pins. The drop limit of 2% is shared out as 0.5% inside each
+partition and 1.5% at the top, and a script adds the worst partition's
+drop to the top's.

@@ -14,15 +14,27 @@ set_kit_rules
 # The views carry no port drivers or loads: the top gives its own, and a
 # driver on the clock port would be counted into every arc.
 set ::env(SDC_VIEWS) 1
+set routed [expr {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc_strict $::env(SDC_FILE)
 set_parasitics
-if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+if {$routed} {
+  set_propagated_clock [all_clocks]
   read_spef $::env(VIEW_SPEF)
 } else {
   estimate_parasitics -placement
 }
 
 file mkdir $out/views
+
+# The top balances its own registers to this insertion delay.
+if {$routed} {
+  set latency [open $out/views/${top}_${corner}_latency.txt w]
+  puts $latency "core_clk_mean_latency_ps [format %.1f [mean_clock_arrival core_clk]]"
+  close $latency
+}
 write_timing_model -library_name ${top}_$corner -cell_name $top $out/views/${top}_$corner.lib
 
 # The M6 tracks left to the top are routing obstructions of this level only,

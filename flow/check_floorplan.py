@@ -52,6 +52,8 @@ TARGETS = {
 }
 
 ORIENTATIONS = {"R0", "MY"}
+MAX_CHANNEL = 12.0
+MAX_SLVT_PCT = 25.0
 TOLERANCE = 0.0005
 
 
@@ -141,6 +143,22 @@ def main():
     if counts != target["macros"]:
         misses.append(f"macros {counts}, the plan has {target['macros']}")
 
+    # plain channels between neighbouring partitions
+    if level == "ifw_top":
+        boxes = sorted(macro["box"] for macro in facts["macros"])
+        for left, right in zip(boxes, boxes[1:]):
+            channel = right[0] - left[2]
+            if channel > MAX_CHANNEL + TOLERANCE:
+                misses.append(f"channel of {channel:.3f} um at x {left[2]}, wider than {MAX_CHANNEL} um")
+
+    # threshold flavours
+    flavours = facts["cells_by_flavour"]
+    total = sum(flavours.values())
+    if total == 0:
+        misses.append("no standard cells counted by flavour")
+    elif 100.0 * flavours.get("SL", 0) / total > MAX_SLVT_PCT:
+        misses.append(f"SLVT on {100.0 * flavours['SL'] / total:.1f}% of the cells, over {MAX_SLVT_PCT}%")
+
     # pins: side and layer
     top_layer = target["top_routing_layer"]
     top_index = layers.index(top_layer)
@@ -203,7 +221,8 @@ def main():
 
     print(f"{level}: start utilization {utilization:.2f}%, with taps and repair "
           f"{100.0 * facts['cell_area'] / free_area:.2f}%, {len(facts['macros'])} macros, "
-          f"{len(signal_pins)} pins, {facts['scan_flops']} scan flops ({facts['database']})")
+          f"{len(signal_pins)} pins, {facts['scan_flops']} scan flops, "
+          f"cells by flavour {flavours} ({facts['database']})")
     for miss in misses:
         print(f"FAIL {miss}")
     if misses:

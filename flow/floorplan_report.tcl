@@ -162,6 +162,18 @@ foreach net [$block getNets] {
   }
 }
 
+# cells of each threshold flavour, fill, taps and macros aside
+set flavours [dict create L 0 R 0 SL 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour]} {
+    dict incr flavours $flavour
+  }
+}
+
 set json [open $::env(CHECK_JSON) w]
 puts $json "{"
 puts $json "\"database\": [quoted $block_db],"
@@ -174,6 +186,7 @@ puts $json "\"macro_area\": $macro_area,"
 puts $json "\"macros\": \[[join $macro_lines ",\n"]\],"
 puts $json "\"pins\": \[[join $pin_lines ",\n"]\],"
 puts $json "\"scan_flops\": $scan_flops,"
+puts $json "\"cells_by_flavour\": {[join [lmap {flavour count} $flavours {format {"%s": %d} $flavour $count}] ", "]},"
 puts $json "\"other_flops\": \[[join $other_flops ", "]\],"
 puts $json "\"scan_enable_elsewhere\": \[[join $wrong_enable ", "]\],"
 puts $json "\"routing_layers\": \[[join $layer_order ", "]\],"

@@ -54,6 +54,25 @@ TIEHI_CELL := TIEHIx1_ASAP7_75t_L
 TIELO_CELL := TIELOx1_ASAP7_75t_L
 BUFFER_CELL := BUFx2_ASAP7_75t_L
 TAP_CELL := TAPCELL_ASAP7_75t_L
+FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+# clock tree: BUFx12 at the root, with M5 wire estimates (common.tcl)
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+CTS_CLUSTER_SIZE := 20
+CTS_SRAM_BUFFER := BUFx8_ASAP7_75t_L
+CTS_SRAM_EARLY_LEVELS := 1
+CTS_EXTRA_OPTIONS :=
+CTS_CLUSTER_DIAMETER := 40
+CLOCK_TRUNK_SCRIPT :=
+CLOCK_TRUNK_BUFFER :=
+CLOCK_TAP_BUFFER :=
+# repair margins in ps
+SETUP_MARGIN := 10
+HOLD_MARGIN := 8
+ROUTE_ADJUSTMENT := 0.25
+ROUTE_LAYER_ADJUSTMENTS :=
 TAP_DISTANCE := 25
 CLOCK_PERIOD_PS := 1176
 
@@ -81,7 +100,9 @@ export BLOCK_LIBS_SS BLOCK_LIBS_FF
 export SDC_FILE CORE_UTILIZATION DIE_HEIGHT DIE_WIDTH CORE_MARGIN MACRO_HALO ROW_SOUTH CHANNEL_WIDTH
 export TOP_ROUTING_LAYER RESERVED_M6_EVERY GRID_SCRIPT STRAP_PITCH
 export M5_STRAP_WIDTH M5_STRAP_SPACING M5_STRAP_OFFSET M6_STRAP_WIDTH M6_STRAP_SPACING M6_STRAP_OFFSET
-export PLACE_DENSITY PLACE_MAX_DISPLACEMENT FLOW_PYTHON
+export PLACE_DENSITY PLACE_MAX_DISPLACEMENT FLOW_PYTHON FILL_CELLS
+export CTS_SRAM_EARLY_LEVELS CLOCK_TRUNK_BUFFER CLOCK_TAP_BUFFER CTS_EXTRA_OPTIONS CTS_SRAM_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_TRUNK_SCRIPT
+export SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS
 
 # Each stamp holds the tools' versions and the settings that its stage reads.
 TOOL_VERSIONS = $(shell $(YOSYS) -V 2>&1 | head -1; $(OPENROAD) -version 2>&1 | head -1)
@@ -144,14 +165,102 @@ $(LEVEL_DIR)/3_place.odb: $(STAMPS)/place
 	rm -f $@
 	$(OPENROAD_RUN) -log $(LEVEL_DIR)/logs/3_place.log $(FLOW_DIR)/place.tcl
 
-# 4 views of a partition for the top: abstract LEF and a timing model of
-# each corner, one corner a session, in the functional mode. The source is
-# the placed database until the partitions are routed.
-VIEW_DB ?= $(LEVEL_DIR)/3_place.odb
-VIEW_SPEF ?=
+# 4 clock tree on the stitched database, then repair with the tree
+CTS_SETTINGS := $(PLACE_SETTINGS) CTS_EXTRA_OPTIONS CTS_SRAM_BUFFER CTS_SRAM_EARLY_LEVELS CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_TRUNK_SCRIPT \
+  $(if $(CLOCK_TRUNK_SCRIPT),CLOCK_TRUNK_BUFFER CLOCK_TAP_BUFFER)
+REPAIR_SETTINGS := $(PLACE_SETTINGS) SETUP_MARGIN HOLD_MARGIN
+.PHONY: cts global-route route final gds
+cts: $(LEVEL_DIR)/4_cts.odb
+
+$(STAMPS)/cts_tree: $(LEVEL_DIR)/3_scan.odb flow-force
+	@$(call stamp,$(CTS_SETTINGS)) $@ $(LEVEL_DIR)/3_scan.odb $(OPENROAD_COMMON) $(FLOW_DIR)/cts.tcl \
+	  $(if $(CLOCK_TRUNK_SCRIPT),$(FLOW_DIR)/$(CLOCK_TRUNK_SCRIPT)) \
+	  $(foreach block,$(HARDENED_BLOCKS),build/$(block)/views/$(block)_ss_latency.txt)
+
+$(LEVEL_DIR)/4_1_cts.odb: $(STAMPS)/cts_tree
+	rm -f $@
+	$(OPENROAD_RUN) -log $(LEVEL_DIR)/logs/4_1_cts.log $(FLOW_DIR)/cts.tcl
+
+$(STAMPS)/cts: $(LEVEL_DIR)/4_1_cts.odb flow-force
+	@$(call stamp,$(REPAIR_SETTINGS)) $@ $(LEVEL_DIR)/4_1_cts.odb $(OPENROAD_COMMON) $(FLOW_DIR)/cts_repair.tcl
+
+$(LEVEL_DIR)/4_cts.odb: $(STAMPS)/cts
+	rm -f $@
+	$(OPENROAD_RUN) -log $(LEVEL_DIR)/logs/4_2_cts_repair.log $(FLOW_DIR)/cts_repair.tcl
+
+# 5 routing: global route with repair, then detailed route
+ROUTE_SETTINGS := $(REPAIR_SETTINGS) ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS
+global-route: $(LEVEL_DIR)/5_1_global_route.odb
+route: $(LEVEL_DIR)/5_2_route.odb
+
+$(STAMPS)/global_route: $(LEVEL_DIR)/4_cts.odb flow-force
+	@$(call stamp,$(ROUTE_SETTINGS)) $@ $(LEVEL_DIR)/4_cts.odb $(OPENROAD_COMMON) $(FLOW_DIR)/global_route.tcl
+
+$(LEVEL_DIR)/5_1_global_route.odb: $(STAMPS)/global_route
+	rm -f $@
+	$(OPENROAD_RUN) -log $(LEVEL_DIR)/logs/5_1_global_route.log $(FLOW_DIR)/global_route.tcl
+
+$(STAMPS)/route: $(LEVEL_DIR)/5_1_global_route.odb flow-force
+	@$(call stamp,$(OPENROAD_SETTINGS) FLOW_THREADS) $@ $(LEVEL_DIR)/5_1_global_route.odb $(FLOW_DIR)/common.tcl \
+	  $(FLOW_DIR)/detail_route.tcl
+
+$(LEVEL_DIR)/5_2_route.odb: $(STAMPS)/route
+	rm -f $@
+	$(OPENROAD_RUN) -log $(LEVEL_DIR)/logs/5_2_route.log $(FLOW_DIR)/detail_route.tcl
+
+# 6 fill, final database, netlist, parasitics and GDS
+FINAL_SETTINGS := $(OPENROAD_SETTINGS) FILL_CELLS
+final: $(LEVEL_DIR)/6_final.odb
+gds: $(LEVEL_DIR)/6_final.gds
+
+$(STAMPS)/final: $(LEVEL_DIR)/5_2_route.odb flow-force
+	@$(call stamp,$(FINAL_SETTINGS)) $@ $(LEVEL_DIR)/5_2_route.odb $(OPENROAD_COMMON) $(FLOW_DIR)/final.tcl \
+	  $(FLOW_DIR)/layout_image.py
+
+$(LEVEL_DIR)/6_final.odb: $(STAMPS)/final
+	rm -f $@
+	$(OPENROAD_RUN) -log $(LEVEL_DIR)/logs/6_final.log $(FLOW_DIR)/final.tcl
+
+BLOCK_GDS := $(foreach block,$(HARDENED_BLOCKS),build/$(block)/6_final.gds)
+$(STAMPS)/gds: $(LEVEL_DIR)/6_final.odb flow-force
+	@$(call stamp,LEVEL DESIGN_TOP TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS) $@ $(LEVEL_DIR)/6_final.def \
+	  $(FLOW_DIR)/gds.py $(BLOCK_GDS)
+
+$(LEVEL_DIR)/6_final.gds: $(STAMPS)/gds
+	rm -f $@
+	$(FLOW_PYTHON) $(FLOW_DIR)/gds.py --def $(LEVEL_DIR)/6_final.def --top $(DESIGN_TOP) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(abspath $(lef))) \
+	  $(foreach gds,$(CELL_GDS) $(BLOCK_GDS),--gds $(gds)) --allow-empty 'fakeram.*' --out $@ \
+	  > $(LEVEL_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(LEVEL_DIR)/logs/6_gds.log; exit 1; }
+
+# views of a partition for the top: abstract LEF and a timing model of
+# each corner, one corner a session, in the functional mode, from the
+# routed database and its extracted parasitics
+VIEW_DB ?= $(LEVEL_DIR)/6_final.odb
+VIEW_SPEF ?= $(LEVEL_DIR)/6_final.spef
 VIEW_CORNERS := ss tt ff
 VIEW_DIR := $(LEVEL_DIR)/views
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib)
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib) \
+  $(VIEW_DIR)/$(DESIGN_TOP).v $(VIEW_DIR)/$(DESIGN_TOP).spef $(VIEW_DIR)/$(DESIGN_TOP).sdc
+
+# netlist, parasitics and constraints beside the models
+$(VIEW_DIR)/$(DESIGN_TOP).v: $(LEVEL_DIR)/6_final.odb
+	mkdir -p $(VIEW_DIR)
+	cp $(LEVEL_DIR)/6_final.v $@
+
+$(VIEW_DIR)/$(DESIGN_TOP).spef: $(LEVEL_DIR)/6_final.odb
+	mkdir -p $(VIEW_DIR)
+	cp $(LEVEL_DIR)/6_final.spef $@
+
+$(VIEW_DIR)/$(DESIGN_TOP).sdc: $(SDC_FILE)
+	mkdir -p $(VIEW_DIR)
+	cp $(SDC_FILE) $@
+
+# The lane's abstract must leave the top's M6 tracks open.
+.PHONY: reserved-tracks
+reserved-tracks: $(VIEW_DIR)/$(DESIGN_TOP)_ss.lib
+	$(FLOW_PYTHON) $(FLOW_DIR)/check_reserved_tracks.py --lef $(VIEW_DIR)/$(DESIGN_TOP).lef \
+	  --def $(LEVEL_DIR)/6_final.def --tech-lef $(TECH_LEF) --every $(RESERVED_M6_EVERY)
 
 $(STAMPS)/views: $(VIEW_DB) flow-force
 	@$(call stamp,$(OPENROAD_SETTINGS) LIBS_TT) $@ $(VIEW_DB) $(VIEW_SPEF) $(OPENROAD_COMMON) $(FLOW_DIR)/abstract.tcl
@@ -209,7 +318,14 @@ $(LEVEL_DIR)/3_scan.odb: $(STAMPS)/scan
 	RTL_ROOT=$(RTL_ROOT) SCAN_MAX_FLOPS=$(SCAN_MAX_FLOPS) $(OPENROAD_BIN) -log $(LEVEL_DIR)/logs/3_scan.log \
 	  $(FLOW_DIR)/scan_stitch.tcl
 
-# Scan shift simulation of the stitched netlist, both clocks at 10 ns
-scan-shift: $(LEVEL_DIR)/3_scan.odb
-	$(FLOW_PYTHON) $(FLOW_DIR)/scan_shift.py --db $(LEVEL_DIR)/3_scan.odb --chains $(LEVEL_DIR)/reports/scan_chains.txt \
+# Scan shift simulation of the stitched netlist (or of SCAN_DB), both
+# clocks at 10 ns
+SCAN_DB ?= $(LEVEL_DIR)/3_scan.odb
+scan-shift: $(SCAN_DB)
+	$(FLOW_PYTHON) $(FLOW_DIR)/scan_shift.py --db $(SCAN_DB) --chains $(LEVEL_DIR)/reports/scan_chains.txt \
 	  --work $(LEVEL_DIR)/scan_shift --openroad $(OPENROAD)
+
+# A script of one's own in a stage's environment: make LEVEL=x flow-tcl TCL=file
+.PHONY: flow-tcl
+flow-tcl:
+	$(OPENROAD_RUN) $(TCL)

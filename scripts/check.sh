@@ -14,6 +14,7 @@ checks=(
   "lock|signoff lock"
   "model|python3 tests/test_model.py"
   "cases|make cases-check"
+  "fourstate|make fourstate"
   "sel_bytes_12|scripts/sel_bytes.sh 12"
   "sel_bytes_20|scripts/sel_bytes.sh 20"
   "function_ifw_top|make bench-ifw_top BENCH_CHECKS=lock,design,bench,coverage,mutants SIGNOFF_JOBS=$jobs"

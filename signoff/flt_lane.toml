@@ -15,10 +15,12 @@ name = "shift"
 sdc = ["constraints/flt_lane.sdc"]
 
 # Partition port budget: every port is registered next to its pin, so 60%
-# of the period is left to the top (the plan, Partition interfaces).
+# of the period is left to the top (the plan, Partition interfaces). The
+# least input delay, 25 ps, is the clock-to-output of the top's register
+# that drives each functional input (the SDC says more).
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.706]
+input_ns = [0.025, 0.706]
 output_ns = [0.0, 0.706]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4

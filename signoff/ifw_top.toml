@@ -38,7 +38,13 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
-# Hardened partitions, as their placed views until they are routed
+# Supply feed points, the chip's bumps over the M9 straps. Written by
+# flow/power_sources.tcl from the top's floorplan.
+[power]
+sources.VDD = [["M9", 11.476, 49.410], ["M9", 11.476, 148.230], ["M9", 53.076, 49.410], ["M9", 53.076, 148.230], ["M9", 94.676, 49.410], ["M9", 94.676, 148.230], ["M9", 136.276, 49.410], ["M9", 136.276, 148.230], ["M9", 177.876, 49.410], ["M9", 177.876, 148.230], ["M9", 219.476, 49.410], ["M9", 219.476, 148.230], ["M9", 261.076, 49.410], ["M9", 261.076, 148.230], ["M9", 302.676, 49.410], ["M9", 302.676, 148.230], ["M9", 344.276, 49.410], ["M9", 344.276, 148.230], ["M9", 385.876, 49.410], ["M9", 385.876, 148.230], ["M9", 427.476, 49.410], ["M9", 427.476, 148.230], ["M9", 469.076, 49.410], ["M9", 469.076, 148.230], ["M9", 510.676, 49.410], ["M9", 510.676, 148.230], ["M9", 552.276, 49.410], ["M9", 552.276, 148.230], ["M9", 593.876, 49.410], ["M9", 593.876, 148.230], ["M9", 635.476, 49.410], ["M9", 635.476, 148.230]]
+sources.VSS = [["M9", 32.276, 49.410], ["M9", 32.276, 148.230], ["M9", 73.876, 49.410], ["M9", 73.876, 148.230], ["M9", 115.476, 49.410], ["M9", 115.476, 148.230], ["M9", 157.076, 49.410], ["M9", 157.076, 148.230], ["M9", 198.676, 49.410], ["M9", 198.676, 148.230], ["M9", 240.276, 49.410], ["M9", 240.276, 148.230], ["M9", 281.876, 49.410], ["M9", 281.876, 148.230], ["M9", 323.476, 49.410], ["M9", 323.476, 148.230], ["M9", 365.076, 49.410], ["M9", 365.076, 148.230], ["M9", 406.676, 49.410], ["M9", 406.676, 148.230], ["M9", 448.276, 49.410], ["M9", 448.276, 148.230], ["M9", 489.876, 49.410], ["M9", 489.876, 148.230], ["M9", 531.476, 49.410], ["M9", 531.476, 148.230], ["M9", 573.076, 49.410], ["M9", 573.076, 148.230], ["M9", 614.676, 49.410], ["M9", 614.676, 148.230], ["M9", 656.276, 49.410], ["M9", 656.276, 148.230]]
+
+# Hardened partitions, as their routed views
 [[macro]]
 name = "flt_lane"
 lef = "build/flt_lane/views/flt_lane.lef"

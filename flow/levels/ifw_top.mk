@@ -31,3 +31,8 @@ PLACE_DENSITY = 0.5
 # Repair buffers on nets across a partition land over it and are legalised
 # into the nearest rows, up to 73 um away in a channel or 136 um in the band.
 PLACE_MAX_DISPLACEMENT = 80 140
+
+# clock trunk and tree
+CLOCK_TRUNK_SCRIPT = levels/ifw_top_clock.tcl
+CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+CLOCK_TAP_BUFFER = BUFx12_ASAP7_75t_L

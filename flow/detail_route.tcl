@@ -1,0 +1,9 @@
+# Detailed route
+source $::env(FLOW_DIR)/common.tcl
+
+read_db $out/5_1_global_route.odb
+set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M2-$::env(TOP_ROUTING_LAYER)
+detailed_route -output_drc $out/reports/route_drc.rpt -output_maze $out/logs/maze.log \
+  -or_seed 42 -drc_report_iter_step 10 -verbose 1
+check_antennas -report_file $out/reports/route_antennas.txt
+write_db $out/5_2_route.odb

@@ -1,0 +1,45 @@
+# Global route, then repair with its parasitics
+source $::env(FLOW_DIR)/common.tcl
+
+read_db $out/4_cts.odb
+read_timing
+set_kit_rules
+set_parasitics
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M2-$::env(TOP_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+if {[info exists ::env(ROUTE_LAYER_ADJUSTMENTS)]} {
+  foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $out/reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+write_timing_report $out/reports/global_route_before_repair.txt "global route, before repair"
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 50
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_timing.rpt
+global_connect
+
+estimate_parasitics -global_routing
+write_timing_report $out/reports/global_route_timing.txt "global route and repair, global route parasitics"
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $out/reports/global_route_setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+  -digits 1 > $out/reports/global_route_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/global_route_electrical.txt
+write_guides $out/route.guide
+write_db $out/5_1_global_route.odb
