@@ -45,71 +45,67 @@ if {[llength [info procs balance_clock_trunk]]} {
   balance_clock_trunk
 }
 
-# Each SRAM clock pin gets a leaf buffer of its own, driven by the net
-# that drives the nearest leaf of the register tree, or a level or more
-# above it. The SRAMs' inputs need about 50 ps of hold at both corners, so
-# an SRAM clocked a level ahead of the registers that feed it saves most of
-# the hold buffers in front of its pins, and gives its read data that time.
-proc leaf_nets_of {root_name} {
-  set leaves {}
+# Each SRAM clock pin gets a buffer of its own on the register tree. Its
+# inputs need about 50 ps of hold at every corner, so the SRAM is clocked
+# CTS_SRAM_ADVANCE_PS ahead of the registers' mean arrival at the slow
+# corner, which also gives its read data that time. The buffer's input is
+# the net of the tree, from the root down through buffers, whose driver
+# arrives nearest to that target less the buffer's own stage, with a
+# penalty of 1 ps for every 2 um from the SRAM's clock pin.
+proc tree_nets_of {root_name} {
+  set found {}
   set pending [list [[ord::get_db_block] findNet $root_name]]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set has_register 0
+    lappend found $net
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match DFF* $master] || [string match SDF* $master]} {
-        set has_register 1
-      } elseif {[string match BUF* $master]} {
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
         set output [$inst getFirstOutput]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
         }
       }
     }
-    if {$has_register} {
-      lappend leaves $net
-    }
   }
-  return $leaves
+  return $found
 }
 
-set leaf_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
 set report [open $out/reports/cts_sram_clocks.txt w]
+if {[llength $sram_clocks]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival core_clk ss]
+  set target [expr {$mean - $::env(CTS_SRAM_ADVANCE_PS) - $::env(CTS_SRAM_STAGE_PS)}]
+  puts $report "register_mean_ps [format %.1f $mean] driver_target_ps [format %.1f $target]"
+}
+set leaf_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
 foreach entry $sram_clocks {
   lassign $entry inst root_name
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
-  set best_distance 1e18
-  foreach net [leaf_nets_of $root_name] {
+  set best_cost 1e18
+  foreach net [tree_nets_of $root_name] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       continue
     }
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $driver
+    set driver_inst [$driver getInst]
+    lassign [$driver_inst getLocation] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set arrival [get_property [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    set cost [expr {abs($arrival - $target) + $distance / 2.0}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $arrival $distance]
     }
   }
   if {$best eq ""} {
-    error "cts: no register leaf of $root_name for [$inst getName]"
+    error "cts: no net of the $root_name tree for [$inst getName]"
   }
-  set parent_net [[[$best getInst] findITerm A] getNet]
-  for {set level 0} {$level < $::env(CTS_SRAM_EARLY_LEVELS)} {incr level} {
-    set driver [$parent_net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set parent_net [[[$driver getInst] findITerm A] getNet]
-  }
+  lassign $best parent_net arrival distance
   set name [string map {. _ / _ \\ {} [ _ ] _} [$inst getName]]
   set buffer [odb::dbInst_create $block $leaf_master clkbuf_sram_$name]
   set net [odb::dbNet_create $block clknet_sram_$name]
@@ -119,7 +115,7 @@ foreach entry $sram_clocks {
   $pin connect $net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts $report "[$inst getName] [$parent_net getName] [format %.1f [ord::dbu_to_microns $best_distance]]"
+  puts $report "[$inst getName] [$parent_net getName] driver_arrival_ps [format %.1f $arrival] distance_um [format %.1f $distance]"
 }
 close $report
 

@@ -143,6 +143,34 @@ proc serpentine {flops} {
   return $best
 }
 
+# Flops behind one clock gate share a subtree of the clock tree, and
+# subtrees can be tens of picoseconds apart, which a shift path between
+# them, with no logic, pays for in hold buffers. So a domain's order runs
+# through each gated group in turn, groups sorted west to east by their
+# centre, each group a serpentine of its own.
+proc grouped_order {flops} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    set xs [lmap inst $members {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $members {lindex [$inst getLocation] 1}]
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lappend keyed [list $centre_x $centre_y $members]
+  }
+  set length 0
+  set order {}
+  foreach group [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lassign [serpentine [lindex $group 2]] group_length group_order
+    incr length $group_length
+    lappend order {*}$group_order
+  }
+  return [list $length $order]
+}
+
 # A synchronizer's first stage may go metastable, so it never ends a chain.
 proc first_stage {inst} {
   string match *u_*sync*.stage1_reg [$inst getName]
@@ -206,7 +234,7 @@ foreach {domain chain_count first_bit} $plan {
   if {![dict exists $domain_flops $domain]} {
     error "scan: no flops on $domain"
   }
-  lassign [serpentine [dict get $domain_flops $domain]] path order
+  lassign [grouped_order [dict get $domain_flops $domain]] path order
   set total [llength $order]
   if {$total > $chain_count * $max_flops} {
     error "scan: $total flops on $domain need more than $chain_count chains of at most $max_flops"
