@@ -492,11 +492,13 @@ wire estimates on M5. Clock gates start subtrees of their own, which the
 builder balances against the free registers with delay buffers. The SRAMs'
 clock pins are taken off the net before the build, since the builder
 would give them a macro tree of their own, and are then hung on the
-register tree: each SRAM gets a BUFx8 of its own, driven from one level
-above the leaf net nearest to its clock pin. That clocks it about one
-level ahead of the registers that feed it, which takes part of the 50 ps
-of hold that its inputs need at every corner and gives its read data the
-same time.
+register tree: each SRAM gets a BUFx8 of its own, driven from the net of
+the tree whose arrival comes nearest to 40 ps ahead of the registers' mean
+(the choice also weighs the distance to the SRAM's clock pin). That takes
+part of the 50 ps of hold that the SRAM's inputs need at every corner and
+gives its read data the same time. The scan chains run through each
+clock-gate group in turn, since a shift path between two gated subtrees,
+with no logic on it, pays for their difference in hold buffers.
 
 The top builds no tree over the partitions. A scripted trunk starts with
 a BUFx16f at the ``core_clk`` pin and feeds a BUFx12 tap under each
