@@ -396,13 +396,21 @@ with ``scan_en`` and ``test_mode`` left free, so that repair also buffers
 Partition floorplans
 --------------------
 
-The lane's height is set by its SRAM stack: the 46.8 um profile SRAMs
-under the 84 um rule and bucket columns, 130.8 um, plus a 3.12 um gap
-between the two rows (more than the 2 um keep-out) gives a core of
-133.92 um, 496 rows, and a die of 136.08 um with 1.08 um margins. STA uses
-the same height so that the row of partitions is even. The core width is
-(cell area / start utilization + macro area) / 133.92, rounded up to
-0.432 um so that sites and M5 tracks line up with the top:
+The lane's height was first set by its SRAM stack: the 46.8 um profile
+SRAMs under the 84 um rule and bucket columns, 130.8 um, plus a 3.12 um
+gap between the two rows, a die of 136.08 um. Global routing of that lane
+overflowed (about 8,000 after two iterations, at 49.8% utilization with
+the clock tree and repair): the hash and tag column and the bucket column
+sit over the profile SRAMs, not over the crossbar between them, so all
+traffic from the crossbar into the columns had to pass the 3.12 um strip
+or run over an SRAM on M6, the only horizontal layer there. One more row
+step of 8.64 um makes the strip 11.76 um of rows, and the lane is now
+144.72 um tall; at the same start utilization it is narrower. The same
+trial left an overflow of about 3,000 after two iterations, spread over
+the lane (runs/flt_lane_route.rst). STA takes the same height so that the
+row of partitions is even. The core width is (cell area / start
+utilization + macro area) / core height, rounded up to 0.432 um so that
+sites and M5 tracks line up with the top, and is fixed in the settings:
 
 .. list-table::
    :header-rows: 1
@@ -413,15 +421,15 @@ the same height so that the row of partitions is even. The core width is
      - start utilization
      - die (um)
    * - ``flt_lane``
-     - 3,080
+     - 3,084
      - 8,730
-     - 46%
-     - 114.912 x 136.08
+     - 45.8%
+     - 108.0 x 144.72
    * - ``sta_stats``
-     - 6,499
+     - 6,503
      - 6,320
-     - 52%
-     - 136.944 x 136.08
+     - 51.9%
+     - 128.736 x 144.72
 
 Inside a lane the select SRAM (mirrored, pins east) and the mask SRAM
 (pins west) sit at the south edge and face each other across the crossbar
@@ -433,6 +441,12 @@ since their pins are on one vertical edge in M4. Rows are cut 2 um around
 each macro. The lane bus, clock, reset and scan pins are on the south edge
 in M5; verdicts, read-back, config, time, default verdict and lane number
 on the east edge and updates and events on the west edge, both on M6.
+
+The table path's word register writes all six SRAMs. Left free, the
+placer put it beside the bucket pair, and 130 of its nets crossed the rule
+and bucket SRAMs on M6 to reach the rule pair. A fence holds it in a strip
+at the top of the crossbar, between the profile SRAMs, from where it
+reaches both columns on vertical layers.
 
 STA's eight counter banks stand in four columns of two, mirrored and
 upright pairs facing each other across their read-modify-write logic, in
@@ -527,19 +541,16 @@ SPEF and SDC.
 Top floorplan
 -------------
 
-The die is 658.368 x 197.64 um, smaller than the first estimate of
-760 x 205 um because the lanes at ``SEL_BYTES`` 12 are 114.912 um wide,
-although STA is 136.944 um instead of 112. Its width is the sum of the
-row: 1.296 um margin, STA, four lanes with a 6.048 um channel before each,
-a 1.08 um halo, the east region and a 1.08 um margin. The width was set
-when STA was 146.448 um wide with a 24.6 um east region; STA's area-flow
-mapping then freed 9.5 um, which the east region keeps (34.1 um). The
-channel of 6.048 um makes the lane pitch 120.96 um, exactly 14 M7 strap
-pitches, so every channel carries one VDD and VSS pair of M7 straps; the
-next width that does, 14.688 um, is over the 12 um limit. The partitions
-stand in N orientation at y = 60.48 um (seven steps of 8.64 um), flush
-with the core's north edge, STA at x = 1.296 um and the lanes at a pitch
-of 120.96 um after it.
+The die is 615.6 x 206.28 um, against a first estimate of 760 x 205 um.
+Its width is the sum of the row: 1.296 um margin, STA (128.736 um), four
+lanes of 108 um with a 4.32 um channel before each, a 1.08 um halo, the
+east region (34.1 um) and a 1.08 um margin. The channel of 4.32 um makes
+the lane pitch 112.32 um, exactly 13 M7 strap pitches, so every channel
+carries one VDD and VSS pair of M7 straps. The partitions stand in N
+orientation at y = 60.48 um (seven steps of 8.64 um), flush with the
+core's north edge, STA at x = 1.296 um and the lanes at a pitch of
+112.32 um after it. The die was 658.368 x 197.64 um until the partitions
+grew to 144.72 um in height (see Partition floorplans).
 
 The ingress band below the row is 59.4 um of rows. It holds all 1,360
 ingress pins on the west edge on M4 and M6, about 63% of the edge's

@@ -36,7 +36,8 @@ set tree_options [list -sink_clustering_enable -repair_clock_nets -dont_use_dumm
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
 lappend tree_options {*}$::env(CTS_EXTRA_OPTIONS)
 if {[info exists clock_tree_nets]} {
-  lappend tree_options -clk_nets $clock_tree_nets
+  # The builder splits the names at spaces, so they go as one plain string.
+  lappend tree_options -clk_nets [join $clock_tree_nets " "]
 }
 clock_tree_synthesis {*}$tree_options
 if {[llength [info procs balance_clock_trunk]]} {

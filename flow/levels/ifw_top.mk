@@ -13,12 +13,12 @@ ABC_SCRIPT = $(ABC_AREA_SCRIPT)
 # both levels coincide. The band's 59 um hold the 1,360 ingress pins and,
 # at the crossbar, about 1,470 nets along it on M4 and M6.
 ROW_SOUTH = 60.48
-DIE_HEIGHT = 197.64
-# 6.048 um channels make the lane pitch 120.96 um, 14 pitches of the M7
+DIE_HEIGHT = 206.28
+# 4.32 um channels make the lane pitch 112.32 um, 13 pitches of the M7
 # straps, so every channel has a pair of them.
-CHANNEL_WIDTH = 6.048
-# The east region beyond lane 3 is 24.6 um wide.
-DIE_WIDTH = 658.368
+CHANNEL_WIDTH = 4.32
+# The east region beyond lane 3 is 34.1 um wide.
+DIE_WIDTH = 615.6
 CORE_MARGIN = 1.08
 MACRO_HALO = 1.08
 CORE_UTILIZATION =
@@ -36,3 +36,5 @@ PLACE_MAX_DISPLACEMENT = 80 140
 CLOCK_TRUNK_SCRIPT = levels/ifw_top_clock.tcl
 CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 CLOCK_TAP_BUFFER = BUFx12_ASAP7_75t_L
+CLOCK_TRUNK_SPACING = 60
+CLOCK_DELAY_STEP_PS = 22
