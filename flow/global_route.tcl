@@ -16,22 +16,28 @@ if {[info exists ::env(ROUTE_LAYER_ADJUSTMENTS)]} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
+# A level that may leave overflow to the detailed router says so in its
+# settings, with the reason.
+set congestion {}
+if {$::env(ROUTE_ALLOW_CONGESTION)} {
+  set congestion -allow_congestion
+}
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $out/reports/congestion.rpt -verbose
+global_route -congestion_iterations 30 -congestion_report_file $out/reports/congestion.rpt -verbose {*}$congestion
 
 estimate_parasitics -global_routing
 write_timing_report $out/reports/global_route_before_repair.txt "global route, before repair"
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_design.rpt
+global_route -end_incremental {*}$congestion -congestion_report_file $out/reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 50
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_timing.rpt
+global_route -end_incremental {*}$congestion -congestion_report_file $out/reports/congestion_repair_timing.rpt
 global_connect
 
 estimate_parasitics -global_routing

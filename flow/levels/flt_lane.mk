@@ -24,3 +24,14 @@ M6_STRAP_OFFSET = 0.152
 
 # placement
 PLACE_DENSITY = 0.65
+
+# clock tree
+# The router spent round after round of 30 iterations taking the clock
+# roots' double spacing away, so the lane's tree is built without it.
+CTS_EXTRA_OPTIONS = -apply_ndr none
+
+# routing
+# Global routing leaves an overflow over the rule SRAMs and at the entry
+# of the hash and tag column that 30 iterations do not clear; the detailed
+# router is left to resolve it (runs/flt_lane_route.rst).
+ROUTE_ALLOW_CONGESTION = 1

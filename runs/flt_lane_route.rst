@@ -1,0 +1,108 @@
+flt_lane clock tree and routing
+===============================
+
+The first clock tree and routing runs of the lane, on commits 31b3afb to
+df34b58, each ``make LEVEL=flt_lane FLOW_THREADS=6 gds views`` or a trial
+stage run by ``make flow-tcl`` in a scratch folder on the same database.
+Timing is at SS for setup and at SS and FF for hold, with placement or
+global-route parasitics as the stage gives them.
+
+Hold after the first tree
+-------------------------
+
+The first tree hung each SRAM's clock pin on the nearest leaf net of the
+register tree. Hold before repair was -142.7 ps, and repair stopped on its
+buffer limit after 5,387 buffers (RSZ-0060). The worst path shows why:
+
+::
+
+   31.2  330.8 ^ clkbuf_3_4__f_core_clk_regs/Y (BUFx12_ASAP7_75t_L)
+   91.8  422.6 ^ reset_q_reg/CLK (SDFHx1_ASAP7_75t_L)
+
+Four SRAM clock pins on one leaf slowed it by 60 ps. With a BUFx8 of its
+own for each SRAM the repair finished, but with 4,906 hold buffers (31,836
+cells, 54.1% utilization), and global routing then ran 30 extra iterations
+twice without clearing its overflow; the run was stopped. A probe of the
+unrepaired tree counted the endpoints that missed hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints missing hold
+     - SS
+     - FF
+   * - D pins
+     - 664
+     - 732
+   * - SI pins (shift paths)
+     - 184
+     - 550
+   * - SRAM write data
+     - 115
+     - 668
+
+The builder's options (``-balance_levels``, ``-obstruction_aware``, one
+buffer size, smaller clusters) changed none of these counts. Three causes
+were found and fixed, each judged on the same placement:
+
+* 497 of the SS misses were lane-bus inputs, held for hold against 0 ps of
+  input delay. The top drives every functional input from a register, so
+  the partitions now use 25 ps (the SDC says why). Hold buffers fell from
+  4,606 to 3,632.
+* Shift paths between flops behind different clock gates pay for the
+  gates' subtrees being 30 to 60 ps apart. The chains now run through
+  each gated group in turn.
+* The SRAMs were clocked 30 to 60 ps after the registers that feed them.
+  Each SRAM's buffer now hangs on the tree net whose arrival comes nearest
+  to 40 ps ahead of the registers' mean.
+
+With all three, the unrepaired tree had 712 endpoints missing hold instead
+of 2,928, and repair added 1,152 buffers instead of 4,906.
+
+Global route overflow
+---------------------
+
+At 28,103 cells (49.8%) global routing still overflowed. A trial with
+``-allow_congestion`` and two iterations gave a total overflow of 10,557
+(M4 4,132, M6 2,431, M2 1,907, M5 1,544, M3 543). Binned by 10 um, the
+overflow sat over the west half of the rule pair's east SRAM and along the
+east side of the hash and tag column, up to 799 in one bin. 603 nets
+connect that column with the bucket column; 130 of them came from the
+table path's word register, which the placer had put beside the bucket
+pair, so they crossed two SRAMs on M6, the only horizontal layer over an
+SRAM. Lowering the M6 adjustment to 0 cleared most of it in the trial, but
+only because global routing then counts the reserved M6 tracks as free.
+
+A fence for the table path in a strip at the top of the crossbar took the
+overflow to 8,006 (988 hold buffers, setup +80.8 ps at placement). The map
+then showed the rest at the two column entries: the columns stand over
+the profile SRAMs, so everything from the crossbar reached them through
+the 3.12 um strip between the SRAM rows or over an SRAM. One more row step
+(8.64 um) between the rows, at the same start utilization, made the lane
+108.0 x 144.72 um and took the trial's overflow to 2,969, spread thinly
+over the lane (1,295 hold buffers, setup +71.1 ps at placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial (two iterations)
+     - die (um)
+     - overflow M2 / M3 / M4 / M5 / M6
+     - total
+   * - free placement
+     - 114.912 x 136.08
+     - 1,907 / 543 / 4,132 / 1,544 / 2,431
+     - 10,557
+   * - table path fenced
+     - 114.912 x 136.08
+     - 861 / 443 / 2,700 / 1,634 / 2,368
+     - 8,006
+   * - fenced, taller lane
+     - 108.0 x 144.72
+     - 290 / 473 / 692 / 863 / 651
+     - 2,969
+
+Thirty iterations on the taller lane still left overflow, so the lane's
+global route is run with ``-allow_congestion`` and the detailed router is
+left to clear the rest. That breaks the rule of starting detailed routing
+only with no overflow, and is listed as open.
