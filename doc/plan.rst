@@ -405,7 +405,7 @@ sit over the profile SRAMs, not over the crossbar between them, so all
 traffic from the crossbar into the columns had to pass the 3.12 um strip
 or run over an SRAM on M6, the only horizontal layer there. One more row
 step of 8.64 um makes the strip 11.76 um of rows, and the lane is now
-144.72 um tall; at the same start utilization it is narrower. The same
+144.72 um tall and 108 um wide (45.8% start utilization). The same
 trial left an overflow of about 3,000 after two iterations, spread over
 the lane (runs/flt_lane_route.rst). STA takes the same height so that the
 row of partitions is even. The core width is (cell area / start
@@ -541,16 +541,21 @@ SPEF and SDC.
 Top floorplan
 -------------
 
-The die is 615.6 x 206.28 um, against a first estimate of 760 x 205 um.
+The die is 632.88 x 206.28 um, against a first estimate of 760 x 205 um.
 Its width is the sum of the row: 1.296 um margin, STA (128.736 um), four
-lanes of 108 um with a 4.32 um channel before each, a 1.08 um halo, the
-east region (34.1 um) and a 1.08 um margin. The channel of 4.32 um makes
-the lane pitch 112.32 um, exactly 13 M7 strap pitches, so every channel
-carries one VDD and VSS pair of M7 straps. The partitions stand in N
-orientation at y = 60.48 um (seven steps of 8.64 um), flush with the
-core's north edge, STA at x = 1.296 um and the lanes at a pitch of
-112.32 um after it. The die was 658.368 x 197.64 um until the partitions
-grew to 144.72 um in height (see Partition floorplans).
+lanes of 108 um with an 8.64 um channel before each, a 1.08 um halo, the
+east region (34.1 um) and a 1.08 um margin. The lane pitch is 116.64 um,
+13.5 M7 strap pitches, so the channel between STA and lane 0 carries its
+VDD and VSS pair of M7 straps about its middle and the others about their
+middle or their edges; the M4 stripes tie their rails to whichever straps
+cross them. Channels of 4.32 um (13 pitches) were too narrow: the spine
+registers that the placer puts in the channels did not legalize there (17
+failed), and a 106.272 um lane with 6.048 um channels started at 47.7%
+instead of 46%. The partitions stand in N orientation at y = 60.48 um
+(seven steps of 8.64 um), flush with the core's north edge, STA at
+x = 1.296 um and the lanes at a pitch of 116.64 um after it. The die was
+658.368 x 197.64 um until the partitions grew to 144.72 um in height (see
+Partition floorplans).
 
 The ingress band below the row is 59.4 um of rows. It holds all 1,360
 ingress pins on the west edge on M4 and M6, about 63% of the edge's

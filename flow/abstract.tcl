@@ -15,13 +15,13 @@ set_kit_rules
 # driver on the clock port would be counted into every arc.
 set ::env(SDC_VIEWS) 1
 set routed [expr {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""}]
-if {$routed} {
-  set ::clock_tree_built 1
-}
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 read_sdc_strict $::env(SDC_FILE)
 set_parasitics
-if {$routed} {
+if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
+}
+if {$routed} {
   read_spef $::env(VIEW_SPEF)
 } else {
   estimate_parasitics -placement
@@ -30,7 +30,7 @@ if {$routed} {
 file mkdir $out/views
 
 # The top balances its own registers to this insertion delay.
-if {$routed} {
+if {$::clock_tree_built} {
   set latency [open $out/views/${top}_${corner}_latency.txt w]
   puts $latency "core_clk_mean_latency_ps [format %.1f [mean_clock_arrival core_clk]]"
   close $latency

@@ -15,22 +15,16 @@ set partitions [lsort -real -index 1 [lmap inst [$block getInsts] {
   list $inst [um [[$inst getBBox] xMin]]
 }]]
 
-# M7 straps, a VDD and VSS pair every 8.64 um, 2.16 um apart. The lanes
-# repeat every 120.96 um, 14 strap pitches, so every channel between
-# partitions holds a pair about its middle, and its cells are fed from above
-# instead of through the band.
+# M7 straps, a VDD and VSS pair every 8.64 um, 2.16 um apart, the first
+# pair about the middle of the channel between STA and lane 0. The lanes
+# repeat every 116.64 um, 13.5 strap pitches, so the other channels hold a
+# pair about their middle or about their edges.
 set m7_pitch 8.64
 set m7_pair 2.16
 set m7_width 0.544
 set first [lindex $partitions 0 0]
 set second [lindex $partitions 1 0]
 set channel_middle [expr {([um [[$first getBBox] xMax]] + [um [[$second getBBox] xMin]]) / 2}]
-foreach pair [lrange $partitions 1 end] {
-  set step [expr {([lindex $pair 1] - [lindex $partitions 1 1]) / $m7_pitch}]
-  if {abs($step - round($step)) > 1e-6} {
-    error "[[lindex $pair 0] getName] is not a whole number of M7 strap pitches from [$second getName]"
-  }
-}
 set m7_offset [expr {fmod($channel_middle - $m7_pair / 2 - [um [$core xMin]], $m7_pitch)}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER

@@ -41,8 +41,8 @@ load_ff = 4
 # Supply feed points, the chip's bumps over the M9 straps. Written by
 # flow/power_sources.tcl from the top's floorplan.
 [power]
-sources.VDD = [["M9", 11.476, 49.410], ["M9", 11.476, 148.230], ["M9", 53.076, 49.410], ["M9", 53.076, 148.230], ["M9", 94.676, 49.410], ["M9", 94.676, 148.230], ["M9", 136.276, 49.410], ["M9", 136.276, 148.230], ["M9", 177.876, 49.410], ["M9", 177.876, 148.230], ["M9", 219.476, 49.410], ["M9", 219.476, 148.230], ["M9", 261.076, 49.410], ["M9", 261.076, 148.230], ["M9", 302.676, 49.410], ["M9", 302.676, 148.230], ["M9", 344.276, 49.410], ["M9", 344.276, 148.230], ["M9", 385.876, 49.410], ["M9", 385.876, 148.230], ["M9", 427.476, 49.410], ["M9", 427.476, 148.230], ["M9", 469.076, 49.410], ["M9", 469.076, 148.230], ["M9", 510.676, 49.410], ["M9", 510.676, 148.230], ["M9", 552.276, 49.410], ["M9", 552.276, 148.230], ["M9", 593.876, 49.410], ["M9", 593.876, 148.230], ["M9", 635.476, 49.410], ["M9", 635.476, 148.230]]
-sources.VSS = [["M9", 32.276, 49.410], ["M9", 32.276, 148.230], ["M9", 73.876, 49.410], ["M9", 73.876, 148.230], ["M9", 115.476, 49.410], ["M9", 115.476, 148.230], ["M9", 157.076, 49.410], ["M9", 157.076, 148.230], ["M9", 198.676, 49.410], ["M9", 198.676, 148.230], ["M9", 240.276, 49.410], ["M9", 240.276, 148.230], ["M9", 281.876, 49.410], ["M9", 281.876, 148.230], ["M9", 323.476, 49.410], ["M9", 323.476, 148.230], ["M9", 365.076, 49.410], ["M9", 365.076, 148.230], ["M9", 406.676, 49.410], ["M9", 406.676, 148.230], ["M9", 448.276, 49.410], ["M9", 448.276, 148.230], ["M9", 489.876, 49.410], ["M9", 489.876, 148.230], ["M9", 531.476, 49.410], ["M9", 531.476, 148.230], ["M9", 573.076, 49.410], ["M9", 573.076, 148.230], ["M9", 614.676, 49.410], ["M9", 614.676, 148.230], ["M9", 656.276, 49.410], ["M9", 656.276, 148.230]]
+sources.VDD = [["M9", 11.476, 51.570], ["M9", 11.476, 154.710], ["M9", 53.076, 51.570], ["M9", 53.076, 154.710], ["M9", 94.676, 51.570], ["M9", 94.676, 154.710], ["M9", 136.276, 51.570], ["M9", 136.276, 154.710], ["M9", 177.876, 51.570], ["M9", 177.876, 154.710], ["M9", 219.476, 51.570], ["M9", 219.476, 154.710], ["M9", 261.076, 51.570], ["M9", 261.076, 154.710], ["M9", 302.676, 51.570], ["M9", 302.676, 154.710], ["M9", 344.276, 51.570], ["M9", 344.276, 154.710], ["M9", 385.876, 51.570], ["M9", 385.876, 154.710], ["M9", 427.476, 51.570], ["M9", 427.476, 154.710], ["M9", 469.076, 51.570], ["M9", 469.076, 154.710], ["M9", 510.676, 51.570], ["M9", 510.676, 154.710], ["M9", 552.276, 51.570], ["M9", 552.276, 154.710], ["M9", 593.876, 51.570], ["M9", 593.876, 154.710]]
+sources.VSS = [["M9", 32.276, 51.570], ["M9", 32.276, 154.710], ["M9", 73.876, 51.570], ["M9", 73.876, 154.710], ["M9", 115.476, 51.570], ["M9", 115.476, 154.710], ["M9", 157.076, 51.570], ["M9", 157.076, 154.710], ["M9", 198.676, 51.570], ["M9", 198.676, 154.710], ["M9", 240.276, 51.570], ["M9", 240.276, 154.710], ["M9", 281.876, 51.570], ["M9", 281.876, 154.710], ["M9", 323.476, 51.570], ["M9", 323.476, 154.710], ["M9", 365.076, 51.570], ["M9", 365.076, 154.710], ["M9", 406.676, 51.570], ["M9", 406.676, 154.710], ["M9", 448.276, 51.570], ["M9", 448.276, 154.710], ["M9", 489.876, 51.570], ["M9", 489.876, 154.710], ["M9", 531.476, 51.570], ["M9", 531.476, 154.710], ["M9", 573.076, 51.570], ["M9", 573.076, 154.710]]
 
 # Hardened partitions, as their routed views
 [[macro]]

@@ -14,11 +14,12 @@ ABC_SCRIPT = $(ABC_AREA_SCRIPT)
 # at the crossbar, about 1,470 nets along it on M4 and M6.
 ROW_SOUTH = 60.48
 DIE_HEIGHT = 206.28
-# 4.32 um channels make the lane pitch 112.32 um, 13 pitches of the M7
-# straps, so every channel has a pair of them.
-CHANNEL_WIDTH = 4.32
+# 8.64 um channels make the lane pitch 116.64 um, 13.5 pitches of the M7
+# straps, so a channel holds a pair of them either about its middle or
+# about its edges, and its rails reach them through the M4 stripes.
+CHANNEL_WIDTH = 8.64
 # The east region beyond lane 3 is 34.1 um wide.
-DIE_WIDTH = 615.6
+DIE_WIDTH = 632.88
 CORE_MARGIN = 1.08
 MACRO_HALO = 1.08
 CORE_UTILIZATION =
