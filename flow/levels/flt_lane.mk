@@ -35,3 +35,9 @@ CTS_EXTRA_OPTIONS = -apply_ndr none
 # of the hash and tag column that 30 iterations do not clear; the detailed
 # router is left to resolve it (runs/flt_lane_route.rst).
 ROUTE_ALLOW_CONGESTION = 1
+
+# detailed routing
+# On STA the router took 20 to 30 minutes an iteration and removed about a
+# quarter of the violations in each, from 20,301 after the first. The first
+# full pass stops after the third iteration and leaves the rest to closure.
+ROUTE_END_ITERATION = 2

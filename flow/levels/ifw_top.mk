@@ -39,3 +39,9 @@ CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 CLOCK_TAP_BUFFER = BUFx12_ASAP7_75t_L
 CLOCK_TRUNK_SPACING = 60
 CLOCK_DELAY_STEP_PS = 22
+
+# detailed routing
+# On STA the router took 20 to 30 minutes an iteration and removed about a
+# quarter of the violations in each, from 20,301 after the first. The first
+# full pass stops after the third iteration and leaves the rest to closure.
+ROUTE_END_ITERATION = 2

@@ -24,3 +24,9 @@ M6_STRAP_OFFSET = 1.5
 
 # placement
 PLACE_DENSITY = 0.70
+
+# detailed routing
+# On STA the router took 20 to 30 minutes an iteration and removed about a
+# quarter of the violations in each, from 20,301 after the first. The first
+# full pass stops after the third iteration and leaves the rest to closure.
+ROUTE_END_ITERATION = 2
