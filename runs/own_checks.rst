@@ -1,0 +1,111 @@
+Project checks beside sign-off
+==============================
+
+The checks that the signoff command does not make are scripts of the
+project's own. Each was run once on a good input and once on a bad one,
+on commit 31b3afb or later, with the outputs below. Their runs on the
+final databases are part of ``make signoff`` and are recorded with the
+levels' sign-off runs.
+
+Four-state reset simulation
+---------------------------
+
+``scripts/fourstate.py`` simulates each level in Icarus Verilog with
+every input held known, both resets held for their minimum length, and
+checks the control outputs at every clock edge from the fifth edge after
+reset is asserted to 400 core cycles after its release. At the top these
+are ``ing*_tready``, ``vrd_tvalid``, ``vrd_tkeep``, ``ahb_hreadyout``,
+``ahb_hresp`` and ``irq``; at the lane the valid outputs of verdicts,
+updates, events and read-back; at STA ``upd_credit``, ``rdb_valid`` and
+``irq``. Data outputs and ``scan_out`` are not checked. Icarus skips the
+RTL's concurrent assertions (``-gsupported-assertions``).
+
+::
+
+   $ make fourstate
+   PASS  ifw_top (rtl): 9 control outputs, 6186 checks, none unknown, 0.9 s
+   PASS  flt_lane (rtl): 4 control outputs, 3292 checks, none unknown, 0.1 s
+   PASS  sta_stats (rtl): 3 control outputs, 2469 checks, none unknown, 0.7 s
+   $ make fourstate-netlist    # on the synthesized netlists
+   PASS  flt_lane (netlist build/flt_lane/1_synth.v): 4 control outputs, 3292 checks, none unknown, 5.5 s
+   PASS  sta_stats (netlist build/sta_stats/1_synth.v): 3 control outputs, 2469 checks, none unknown, 13.3 s
+   PASS  ifw_top (netlist ...): 9 control outputs, 6186 checks, none unknown, 45.0 s
+
+With the reset of one control register deleted in a scratch copy of the
+RTL (``--rtl``), each level fails:
+
+::
+
+   FAIL  ifw_top (rtl ...): ahb_hreadyout=x at 16.665 ns, first of 532 unknown samples
+   FAIL  flt_lane (rtl ...): vrd_valid=x at 5.880 ns, first of 26 unknown samples
+   FAIL  sta_stats (rtl ...): irq=x at 5.880 ns, first of 26 unknown samples
+
+Two weaknesses were found. The top's core-domain outputs become known
+exactly at the fifth core edge, the specification's bound, with no
+margin. And an RTL ``if`` on an unknown reset takes its else branch, so
+with the reset of ``upd_credit`` deleted the RTL run still passed; the
+netlist run is the better guard there.
+
+Flat timing
+-----------
+
+``flow/flat_timing.py`` runs ``flow/flat_timing.tcl`` in OpenSTA once for
+each mode (``func``, ``shift``) and corner (SS, FF): the three levels'
+final netlists from their sign-off runs, the top linked, each level's
+extracted SPEF (a partition's with ``-path`` of each instance), the top's
+SDC with the SRAMs' 10% derate repeated, propagated clocks. It fails on
+negative setup or hold slack, an unannotated loaded net, a link or SDC
+warning, or a missing input. With no routed levels yet it was run only as
+a smoke test on netlists written from the stitched placements, which
+prints ``FLAT TIMING SMOKE`` and never passes. Bad inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - lane netlist with one pin left open
+     - ``Warning 1651 ... not connected to net``, ``FLAT TIMING FAIL``
+   * - a missing SPEF
+     - ``missing input: ...``, ``FLAT TIMING FAIL``
+   * - an empty STA netlist
+     - ``link: sta_stats has no Liberty and no module``, FAIL
+   * - SDC naming ``vrd_ready``
+     - ``Warning 366 ... port 'vrd_ready' not found``, FAIL
+
+IR drop across the levels
+-------------------------
+
+``scripts/ir_budget.py`` reads each level's sign-off report, takes its
+worst ``ir_drop_pct`` over the supply nets, holds each partition to 0.5%
+and the top to 1.5%, and the worst partition plus the top to 2%. Made-up
+reports: a good one passes (``1.616  2.000  pass``); a top at 1.65% fails
+(``over by 0.150 %``); a report without the figure, one where the check
+was not run and one where it could not run each fail.
+
+Reserved M6 tracks in the lane's abstract
+-----------------------------------------
+
+``flow/check_reserved_tracks.py`` reads the lane's final DEF for its M6
+track grid and fails where any M6 shape of its abstract covers a track of
+index 0, 3, 6 and so on. On the placed abstract:
+``reserved tracks: PASS flt_lane, 709 reserved M6 tracks open, 325 M6
+shapes in the abstract``. With one M6 obstruction added across a track:
+``reserved tracks: FAIL 2 shapes of flt_lane cover reserved M6 tracks``.
+
+Floorplan targets
+-----------------
+
+``flow/check_floorplan.py`` (already in CI for the lane) also holds the
+channels between partitions to 12 um and the SLVT share to 25%. On the
+top's floorplan and the lane's placement it passes (LVT only). With lane 0
+moved 4 um east: ``FAIL channel of 12.640 um at x 130.032, wider than
+12.0 um``. With 7,812 of 27,812 cells counted as SLVT: ``FAIL SLVT on
+28.1% of the cells, over 25.0%``.
+
+Clock-path slew
+---------------
+
+The SDCs set no limit on clock-path slew, so the requirements' own check
+of it is not needed; sign-off's own limit on clock pins (60 ps at the
+typical corner on ASAP7) applies.
