@@ -42,7 +42,7 @@ load_ff = 4
 # flow/power_sources.tcl from the top's floorplan.
 [power]
 sources.VDD = [["M9", 11.476, 51.570], ["M9", 11.476, 154.710], ["M9", 53.076, 51.570], ["M9", 53.076, 154.710], ["M9", 94.676, 51.570], ["M9", 94.676, 154.710], ["M9", 136.276, 51.570], ["M9", 136.276, 154.710], ["M9", 177.876, 51.570], ["M9", 177.876, 154.710], ["M9", 219.476, 51.570], ["M9", 219.476, 154.710], ["M9", 261.076, 51.570], ["M9", 261.076, 154.710], ["M9", 302.676, 51.570], ["M9", 302.676, 154.710], ["M9", 344.276, 51.570], ["M9", 344.276, 154.710], ["M9", 385.876, 51.570], ["M9", 385.876, 154.710], ["M9", 427.476, 51.570], ["M9", 427.476, 154.710], ["M9", 469.076, 51.570], ["M9", 469.076, 154.710], ["M9", 510.676, 51.570], ["M9", 510.676, 154.710], ["M9", 552.276, 51.570], ["M9", 552.276, 154.710], ["M9", 593.876, 51.570], ["M9", 593.876, 154.710]]
-sources.VSS = [["M9", 32.276, 51.570], ["M9", 32.276, 154.710], ["M9", 73.876, 51.570], ["M9", 73.876, 154.710], ["M9", 115.476, 51.570], ["M9", 115.476, 154.710], ["M9", 157.076, 51.570], ["M9", 157.076, 154.710], ["M9", 198.676, 51.570], ["M9", 198.676, 154.710], ["M9", 240.276, 51.570], ["M9", 240.276, 154.710], ["M9", 281.876, 51.570], ["M9", 281.876, 154.710], ["M9", 323.476, 51.570], ["M9", 323.476, 154.710], ["M9", 365.076, 51.570], ["M9", 365.076, 154.710], ["M9", 406.676, 51.570], ["M9", 406.676, 154.710], ["M9", 448.276, 51.570], ["M9", 448.276, 154.710], ["M9", 489.876, 51.570], ["M9", 489.876, 154.710], ["M9", 531.476, 51.570], ["M9", 531.476, 154.710], ["M9", 573.076, 51.570], ["M9", 573.076, 154.710]]
+sources.VSS = [["M9", 32.276, 51.570], ["M9", 32.276, 154.710], ["M9", 73.876, 51.570], ["M9", 73.876, 154.710], ["M9", 115.476, 51.570], ["M9", 115.476, 154.710], ["M9", 157.076, 51.570], ["M9", 157.076, 154.710], ["M9", 198.676, 51.570], ["M9", 198.676, 154.710], ["M9", 240.276, 51.570], ["M9", 240.276, 154.710], ["M9", 281.876, 51.570], ["M9", 281.876, 154.710], ["M9", 323.476, 51.570], ["M9", 323.476, 154.710], ["M9", 365.076, 51.570], ["M9", 365.076, 154.710], ["M9", 406.676, 51.570], ["M9", 406.676, 154.710], ["M9", 448.276, 51.570], ["M9", 448.276, 154.710], ["M9", 489.876, 51.570], ["M9", 489.876, 154.710], ["M9", 531.476, 51.570], ["M9", 531.476, 154.710], ["M9", 573.076, 51.570], ["M9", 573.076, 154.710], ["M9", 614.676, 51.570], ["M9", 614.676, 154.710]]
 
 # Hardened partitions, as their routed views
 [[macro]]
