@@ -102,7 +102,33 @@ over the lane (1,295 hold buffers, setup +71.1 ps at placement).
      - 290 / 473 / 692 / 863 / 651
      - 2,969
 
-Thirty iterations on the taller lane still left overflow, so the lane's
-global route is run with ``-allow_congestion`` and the detailed router is
-left to clear the rest. That breaks the rule of starting detailed routing
-only with no overflow, and is listed as open.
+Thirty iterations on the taller lane still left overflow, and spent
+further rounds taking the clock roots' double spacing away, so the tree is
+now built without it (``-apply_ndr none``) and the lane's global route is
+run with ``-allow_congestion``, to leave the rest to the detailed router.
+That breaks the rule of starting detailed routing only with no overflow,
+and is listed as open.
+
+Run ``route-1`` (commit f5a34e5 with the 108 um lane of c845373) ended
+global routing with this overflow:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              178122         96581           54.22%             2 /  0 / 114
+   M3              234296        174899           74.65%             0 /  2 / 135
+   M4              180016         98114           54.50%             3 /  1 / 455
+   M5              268054        127965           47.74%             1 /  3 / 658
+   M6              174366         71259           40.87%             2 /  1 / 943
+   Total          1034854        568818           54.97%             8 /  7 / 2305
+
+With global-route parasitics, setup was -102.3 ps and hold -54.7 ps at
+SS and -80.9 ps at FF before repair. Repair left setup at -50.1 ps on the
+S5 bucket entry (``s5_entry[15]_reg/D``) and then worked on 1,140 hold
+endpoints from -160.7 ps (``s5_entry[28]_reg/D``) for 40 minutes without
+finishing; the run was stopped there. The S5 entry registers are split
+between the two columns (92 in the hash and tag column, 164 in the bucket
+column at placement), so the single-cycle S5 loop and its clock both
+cross two SRAMs, and the tree built without double spacing and routed
+round the congestion gives their clocks a large skew. The lane therefore
+has no routed database yet.

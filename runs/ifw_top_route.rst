@@ -1,0 +1,108 @@
+ifw_top clock trunk and first global route
+==========================================
+
+Run ``cts-1`` of the top, ``make LEVEL=ifw_top FLOW_THREADS=3`` up to
+global routing on commit c845373, with the partitions' views written from
+their clock-tree databases (``VIEW_DB`` = ``4_cts.odb``, placement
+parasitics), since neither partition was routed yet. Those views carry
+the partitions' insertion delay but not their routed wiring, so this run
+tests the trunk and the top's own timing, not the final top.
+
+The floorplan is the new one: 632.88 x 206.28 um, partitions 144.72 um
+tall, 8.64 um channels. Placement met setup by +4.0 ps (SS, ideal clocks),
+much less than the +150 ps of the earlier top, because the partitions'
+models now include their clock insertion in every arc.
+
+Trunk
+-----
+
+The script in flow/levels/ifw_top_clock.tcl put a BUFx16f at the clock
+pin, BUFx12 repeaters every 60 um along the band's north edge, a tap under
+each partition's clock pin, and the root of the top's own tree beside the
+pin. After the tree builder had made the top's own tree, it balanced the
+taps and then the top's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - tap before (ps)
+     - delay buffers
+     - tap after (ps)
+     - inside (ps)
+   * - ``u_sta``
+     - 292.3
+     - 0
+     - 292.3
+     - 273.7
+   * - ``u_lane0``
+     - 214.1
+     - 4
+     - 308.4
+     - 249.0
+   * - ``u_lane1``
+     - 129.5
+     - 7
+     - 295.9
+     - 249.0
+   * - ``u_lane2``
+     - 216.6
+     - 3
+     - 287.4
+     - 249.0
+   * - ``u_lane3``
+     - 293.6
+     - 0
+     - 293.4
+     - 249.0
+
+The partitions' registers arrive at 549.4 ps on average; the top's own
+registers moved from 519.2 to 542.0 ps with one delay buffer. A first
+trial of the trunk without repeaters gave STA's tap 1,007 ps, because
+the unbuffered 650 um net and STA's first (placement) model, whose clock
+pin had the capacitance of all 7,663 flops, made it slow.
+
+Hold and congestion
+-------------------
+
+Repair after the tree met setup to -46.9 ps and hold at both corners, but
+with 14,763 hold buffers: the top had 56,684 cells, against a ceiling of
+21,000 for its own cells. A probe of the unrepaired tree (first 3,000
+endpoints at FF) found the misses on the ingress port registers
+(``ing*_tdata``, ``ing*_tuser``: about 1,350), on the spine registers
+that take the lanes' verdicts (about 510) and on the steering registers.
+The ingress inputs are held for hold against 0 ps of input delay (the
+locked budget), counted from the register nearest the mean arrival;
+with the registers about 540 ps into the tree, 5% of early and late
+derate on that path costs about 54 ps, which BUFx2 hold buffers of about
+10 ps at FF make up five or six at a time.
+
+Global routing then ran 30 iterations and started taking the clock roots'
+double spacing away, so the run was stopped. A trial with
+``-allow_congestion`` and two iterations:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1670194        452165           27.07%            15 /  1 / 7225
+   M3             2495796        355999           14.26%             1 / 10 / 2925
+   M4             2274912        531399           23.36%            11 /  0 / 5722
+   M5             2636333        150402            5.70%             1 /  6 / 1323
+   M6             2201793        454138           20.63%            12 /  0 / 5783
+   M7             1828822         14967            0.82%             0 /  6 / 657
+   Total         13107850       1959070           14.95%            40 / 23 / 23635
+
+Binned by 40 x 20 um, 23,066 of the 23,635 sit in the band's west 40 um
+below y = 60 um, where the 1,360 ingress pins, their port registers and
+their hold buffers are. The rest of the die is nearly free.
+
+Next
+----
+
+The top's hold on ingress ports is set by the size of the insertion
+delay under OCV, not by the logic. The next run should cut the trunk's
+latency (its taps arrive at about 290 ps, half of it repeaters and
+balancing buffers) and the partitions' own (about 250 ps), fix the ports'
+hold with delay cells instead of strings of BUFx2, and spread the port
+registers' repair over more of the band. Detailed routing, GDS and
+sign-off of the top were not reached.
