@@ -111,6 +111,59 @@ area in um2, with the macros' area after the slash.
      - --
      - --
      - scan.rst
+   * - cts-1
+     - ``flt_lane``, 114.912 x 136.08
+     - clock tree and repair
+     - +10.2
+     - 0
+     - +12.8 / +8.0
+     - --
+     - --
+     - 3,444 / 8,730
+     - flt_lane_route.rst
+   * - grt-trials
+     - ``flt_lane``, three floorplans
+     - global route, two iterations
+     - --
+     - --
+     - --
+     - 10,557; 8,006; 2,969
+     - --
+     - --
+     - flt_lane_route.rst
+   * - route-1
+     - ``flt_lane``, 108.0 x 144.72
+     - global route, repair stopped
+     - -50.1
+     - -518.8
+     - -160.7 (FF, in repair)
+     - 2,305
+     - --
+     - 3,203 / 8,730 (at the tree)
+     - flt_lane_route.rst
+   * - route-1
+     - ``sta_stats``, 128.736 x 144.72
+     - global route (detailed route running)
+     - +25.8
+     - 0
+     - +10.2 / +7.6
+     - 0
+     - --
+     - 6,469 / 6,320 (at the tree)
+     - README.md
+   * - cts-1
+     - ``ifw_top``, 632.88 x 206.28, partitions' tree views
+     - clock tree and repair; global route stopped
+     - -46.9
+     - -140.4
+     - +8.5 / +7.9
+     - 23,635 (trial)
+     - --
+     - 7,211 / 81,150
+     - ifw_top_route.rst
 
-The hold misses at FF are before any clock tree and are not repaired at
-placement.
+The hold misses at FF of the placement runs are before any clock tree and
+are not repaired at placement. From cts-1 on, timing has propagated
+clocks; WNS and hold of route-1 are with global-route parasitics. The
+DRC column counts the detailed router's violations at its last
+iteration.
