@@ -150,7 +150,7 @@ area in um2, with the macros' area after the slash.
      - 0
      - --
      - 6,469 / 6,320 (at the tree)
-     - README.md
+     - sta_stats_route.rst
    * - cts-1
      - ``ifw_top``, 632.88 x 206.28, partitions' tree views
      - clock tree and repair; global route stopped
