@@ -143,12 +143,12 @@ area in um2, with the macros' area after the slash.
      - flt_lane_route.rst
    * - route-1
      - ``sta_stats``, 128.736 x 144.72
-     - global route (detailed route running)
-     - +25.8
+     - GDS, views, signoff FAIL (6 checks)
+     - +31.0
      - 0
-     - +10.2 / +7.6
+     - +0.7 / +1.7
      - 0
-     - --
+     - 2,694
      - 6,469 / 6,320 (at the tree)
      - sta_stats_route.rst
    * - cts-1

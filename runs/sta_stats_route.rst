@@ -47,4 +47,64 @@ and no limit, counted 20,301 violations after the first iteration
 (mostly on M2: 5,940 end-of-line keep-out, 2,426 recheck, 1,880 shorts,
 1,258 spacing), 3,679 after the second and 2,694 after the third, each
 iteration taking 20 to 30 minutes; it was stopped there. The run was
-restarted with 8 threads and a stop after the third iteration.
+restarted with 8 threads and a stop after the third iteration, and ended
+with the same counts (20,301, 3,679, 2,694).
+
+After fill and extraction the flow's own timing read setup +31.0 ps and
+hold +0.7 ps at SS and +1.7 ps at FF, with no slew, capacitance or
+fanout violator. The GDS (65 MB) and the views (abstract, Liberty at SS,
+TT and FF, netlist, SPEF, SDC) were written; STA's mean insertion delay
+is 288.1 ps at SS.
+
+.. image:: sta_stats_final.png
+
+First full sign-off run
+-----------------------
+
+``signoff run signoff/sta_stats.toml -j 14 --record`` on the routed
+database (commit of this record), after a first run without ``--record``
+that also failed ``structure`` on the unread ``test_mode``, now listed
+under ``[[allow]]`` with its reason:
+
+::
+
+   SIGNOFF FAIL sta_stats (not signed off): 21 passed; failed: gatesim, routing, ir, drc, lvs, electrical
+   figures: ... cell_area_um2=6446.5 wire_length_um=3.2065e+05 power_mw=48.685 period_ns=1.176
+            setup_slack_ns=0.031016 hold_slack_ns=0.00415 timed_endpoints=32626
+
+Timing (36 items of slack in both modes at SS and FF), clocks, SDC,
+exceptions, crossings, equivalence, power, the grid, placement, macros,
+coverage, mutants and the RTL bench pass. The misses, each in
+signoff/pending:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - gatesim
+     - 24 of 24 runs
+     - the top's ``credit_check`` assertion fires at 1 ns from random
+       flop values, before the first reset reaches the arbiter
+   * - routing
+     - 2,694 router violations
+     - detailed routing stopped after the third iteration
+   * - drc
+     - 26 hits (M4, M5, V4 spacing)
+     - the same
+   * - lvs
+     - 138 shorts
+     - the same
+   * - ir
+     - VDD 1.070%, VSS 0.649% (share 0.5%)
+     - grid too weak at the centre, worst at a clock buffer
+   * - electrical
+     - ``scan_in[7]`` without input buffer
+     - scan stitching connects the port's net directly
+
+The partition's own checks on the routed database: the floorplan targets
+pass (start utilization 51.86%, LVT only), the scan shift simulation
+passes through all 16 chains, and the four-state simulation of the final
+netlist passes (after the fill, decap and tap cells got empty models in
+the script).

@@ -82,6 +82,13 @@ def cell_models(work):
     if not originals:
         raise CheckFailed(f"no ASAP7 cell models in {kit}")
 
+    # A routed netlist also names the tap, fill and decap cells, which have
+    # no ports; the kit's empty modules stand for them.
+    physical = kit / "empty.v"
+    if not physical.is_file():
+        raise CheckFailed(f"no empty models of the physical cells in {kit}")
+    originals.append(physical)
+
     # The kit ships its Verilog models for RVT only. The logic of a cell
     # does not depend on its threshold voltage, so the LVT names of the
     # netlist are mapped onto them.
@@ -90,7 +97,7 @@ def cell_models(work):
     models = []
     for original in originals:
         text = original.read_text().replace("_ASAP7_75t_R", "_ASAP7_75t_L")
-        copy = copies / original.name.replace("_RVT_", "_LVT_")
+        copy = copies / original.name.replace("_RVT_", "_LVT_").replace("empty.v", "physical_cells_LVT.v")
         copy.write_text(text)
         models.append(copy)
     return models

@@ -7,7 +7,9 @@ cd "$(dirname "$0")/.."
 
 log_dir=build/signoff-all
 mkdir -p "$log_dir"
-threads=${SIGNOFF_THREADS:-6}
+# Every make below sees the same thread count, since the routing stages are
+# keyed on it and a different count would route again.
+export FLOW_THREADS=${SIGNOFF_THREADS:-6}
 jobs=${SIGNOFF_JOBS:-8}
 passed=0
 failed=0
@@ -38,7 +40,7 @@ run_signoff() {
 
 # partitions side by side, then the top
 for level in flt_lane sta_stats; do
-  run_item "build_$level" "make LEVEL=$level FLOW_THREADS=$threads gds views" > "$log_dir/build_$level.result" &
+  run_item "build_$level" "make LEVEL=$level gds views" > "$log_dir/build_$level.result" &
 done
 wait
 for level in flt_lane sta_stats; do
@@ -50,7 +52,7 @@ for level in flt_lane sta_stats; do
     failures+=("build_$level")
   fi
 done
-run_item build_ifw_top "make LEVEL=ifw_top FLOW_THREADS=$((2 * threads)) gds"
+run_item build_ifw_top "make LEVEL=ifw_top gds"
 
 # signoff, partitions first, since the top's levels check reads their runs
 run_signoff flt_lane

@@ -42,3 +42,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# The partitions take their reset already synchronized from the top, whose
+# synchronizer bypass is the only user of test_mode; the port keeps the
+# partitions' test interface alike.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is used only by the top's reset synchronizer bypass"

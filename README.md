@@ -23,9 +23,13 @@ The block is built as three levels: `flt_lane` (placed four times),
 
 ## Status
 
-Not signed off: no level has had a whole `signoff run` yet. Figures come
-from commit f5a34e5 (run check-3 is `make check` on a fresh clone of it:
-15 passed, 0 failed, 8.5 minutes) unless a row names another run.
+Not signed off. `sta_stats` is routed and has had its first whole
+`signoff run`: SIGNOFF FAIL, 21 checks passed and 6 failed, each in
+signoff/pending (runs/sta_stats_route.rst). `flt_lane` and `ifw_top` have
+not reached detailed routing. Figures come from commit f5a34e5 (run
+check-3 is `make check` on a fresh clone of it: 15 passed, 0 failed, 8.5
+minutes) unless a row names another run; sta_stats route-1 is the routed
+STA and its sign-off run, recorded in runs/signoff.csv.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,11 +47,12 @@ from commit f5a34e5 (run check-3 is `make check` on a fresh clone of it:
 | channels between partitions | at most 12 um | 8.64 um | ifw_top cts-1 |
 | SLVT share | at most 25% | 0% (LVT only) | same runs |
 | scan chains | one domain each, at most 600 flops, every chain shifts | lane 8 x 330, STA 16 x 479, top 20 x 474 and 1 x 89; all 45 shift | `make scan-shift` on route-1 and cts-1 |
-| setup at SS | met | lane -50.1 ps (global route, repair stopped); STA +25.8 ps (global route); top -46.9 ps (tree, partitions' tree views) | route-1, cts-1 |
-| hold at SS and FF | met | lane -160.7 ps at FF in repair; STA +10.2 / +7.6 ps; top +8.5 / +7.9 ps | route-1, cts-1 |
+| setup at SS | met | STA +31.0 ps routed and extracted (sign-off's: met in both modes); lane -50.1 ps (global route, repair stopped); top -46.9 ps (tree, partitions' tree views) | route-1, cts-1 |
+| hold at SS and FF | met | STA +4.2 ps (sign-off); lane -160.7 ps at FF in repair; top +8.5 / +7.9 ps | route-1, cts-1 |
 | global route overflow | none | lane 2,305; STA 0; top 23,635 (two-iteration trial) | route-1, cts-1 |
 | no control output unknown after reset | Icarus, four-state | passes at every level, RTL and synthesized netlists | `make fourstate`, `make fourstate-netlist` |
-| extracted timing, IR drop, DRC, LVS, equivalence, power | sign-off | not run yet | |
+| STA sign-off | SIGNOFF PASS | FAIL: gatesim, routing (2,694 router violations after three iterations), DRC (26), LVS (138 shorts), IR drop (VDD 1.07% against 0.5%), a scan input without buffer; timing, clocks, equivalence, crossings, power and 15 more pass | sta_stats route-1 |
+| lane and top sign-off | SIGNOFF PASS | not run: no routed database | |
 
 ## What is closed and what is open
 
@@ -67,12 +72,16 @@ and S1 to S5 are in doc/design_review.rst with the run that covers each.
 
 Open, with what was seen:
 
-- Not signed off. No level has a routed database, GDS or a whole
-  `signoff run` yet, so extracted timing, power, IR drop, DRC, LVS,
-  equivalence, crossings and gate-level simulation are unjudged, and
-  signoff/ has no pending rows yet. `make signoff` (scripts/signoff.sh)
-  has not run end to end; flat timing and the IR budget have run only on
-  stand-in and made-up inputs.
+- Not signed off. STA's first whole run failed six checks, listed with
+  their figures in signoff/pending: the gate-level bench (the top's
+  credit assertion fires at 1 ns from random flop values, before the
+  first reset reaches the arbiter, so it must wait for that reset),
+  routing, DRC and LVS (the detailed router was stopped after its third
+  iteration), IR drop (1.07% against STA's 0.5% share) and one scan input
+  without a buffer. The lane and the top have no routed database, GDS or
+  sign-off run. `make signoff` (scripts/signoff.sh) has not run end to
+  end; flat timing and the IR budget have run only on stand-in and
+  made-up inputs, since they need all three levels' sign-off runs.
 - Detailed routing is slow to converge: on STA the router took 20 to 30
   minutes an iteration and removed about a quarter of the violations each
   time (20,301 after the first). The first full pass is set to stop after
