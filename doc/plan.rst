@@ -529,7 +529,10 @@ Routing, views and sign-off files
 Timing is repaired after the tree and again at global route (setup with
 10 ps and hold with 8 ps of margin, both corners in one session), then
 detailed routing, fill (filler and decap cells) and extraction with the
-kit's rules. The GDS is streamed by KLayout from the final DEF with the
+kit's rules. The first full pass stops the detailed router after its
+third iteration, since on STA each took 20 to 30 minutes and removed
+about a quarter of the violations; the lane lets global routing leave its
+last overflow to the detailed router. Both are open items of closure. The GDS is streamed by KLayout from the final DEF with the
 cells' layouts and the partitions' GDS merged in; the fakeram models have
 no layout and stay empty cells. A partition's views are written from its
 routed database and extracted parasitics: the abstract (with the reserved
