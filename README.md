@@ -28,7 +28,7 @@ Not signed off. `sta_stats` is routed and has had its first whole
 signoff/pending (runs/sta_stats_route.rst). `flt_lane` and `ifw_top` have
 not reached detailed routing. Figures come from commit f5a34e5 (run
 check-3 is `make check` on a fresh clone of it: 15 passed, 0 failed, 8.5
-minutes) unless a row names another run; sta_stats route-1 is the routed
+minutes; check-4 on d0268ca: 15 passed, 0 failed, 7.4 minutes) unless a row names another run; sta_stats route-1 is the routed
 STA and its sign-off run, recorded in runs/signoff.csv.
 
 | target | specification | measured | run |
