@@ -115,6 +115,9 @@ Open, with what was seen:
   edge after reset, the specification's bound, with no margin; the RTL
   four-state run cannot see a missing reset behind an `if` on an unknown
   reset (runs/own_checks.rst).
+- In the four-state run, reads of core-domain registers with the core idle
+  took 6 to 9 `hclk` wait cycles, against the specification's "about 12
+  to 20"; the specification's figure has not been revisited.
 
 ## Tools
 
