@@ -737,10 +737,17 @@ module flt_lane
     .read_data(bucket_odd_data)
   );
 
+  // The assertions start at the first reset. Before it a gate-level run
+  // starts its flops at random values, and the synchronized reset may
+  // itself start high, so they would judge state that no reset has set.
+  // Only the assertions read this flag, so synthesis removes it.
+  logic assert_armed = 1'b0;
+  always_ff @(posedge core_clk) if (!reset_q) assert_armed <= 1'b1;
+
   // beat 1 of a head or a refresh slot is loaded at an even edge only
-  head_on_even_edge: assert property (@(posedge core_clk) disable iff (!reset_q) !in_valid || phase);
+  head_on_even_edge: assert property (@(posedge core_clk) disable iff (!reset_q || !assert_armed) !in_valid || phase);
 
   // the top holds the lane's grants while a table command is in progress
-  no_head_during_table: assert property (@(posedge core_clk) disable iff (!reset_q) !(table_busy && in_valid));
+  no_head_during_table: assert property (@(posedge core_clk) disable iff (!reset_q || !assert_armed) !(table_busy && in_valid));
 
 endmodule

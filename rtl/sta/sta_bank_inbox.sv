@@ -17,6 +17,13 @@ module sta_bank_inbox (
   output logic [1:0] released
 );
 
+  // The assertions start at the first reset. Before it a gate-level run
+  // starts its flops at random values, and the synchronized reset may
+  // itself start high, so they would judge state that no reset has set.
+  // Only the assertions read this flag, so synthesis removes it.
+  logic assert_armed = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) assert_armed <= 1'b1;
+
   localparam int DEPTH = 4;
 
   logic [2:0] count;
@@ -89,10 +96,10 @@ module sta_bank_inbox (
   assign {head_address[1], head_length[1]} = place_data[1];
 
   // the arbiter counts the free places
-  assert property (@(posedge clk) disable iff (!rst_n) 4'(kept) + 4'(write_first) + 4'(write_second) <= 4'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) 4'(kept) + 4'(write_first) + 4'(write_second) <= 4'(DEPTH));
 
-  assert property (@(posedge clk) disable iff (!rst_n) 3'(read_count) <= count);
+  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) 3'(read_count) <= count);
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_second && !write_first));
+  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) !(write_second && !write_first));
 
 endmodule

@@ -10,6 +10,13 @@ module sta_event_fifo (
   output logic [61:0] head_data
 );
 
+  // The assertions start at the first reset. Before it a gate-level run
+  // starts its flops at random values, and the synchronized reset may
+  // itself start high, so they would judge state that no reset has set.
+  // Only the assertions read this flag, so synthesis removes it.
+  logic assert_armed = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) assert_armed <= 1'b1;
+
   localparam int DEPTH = 4;
 
   logic [1:0] write_pointer;
@@ -60,6 +67,6 @@ module sta_event_fifo (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) !(pop && !head_valid));
 
 endmodule

@@ -15,6 +15,13 @@ module sta_event_log (
   output logic [63:0] read_data
 );
 
+  // The assertions start at the first reset. Before it a gate-level run
+  // starts its flops at random values, and the synchronized reset may
+  // itself start high, so they would judge state that no reset has set.
+  // Only the assertions read this flag, so synthesis removes it.
+  logic assert_armed = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) assert_armed <= 1'b1;
+
   localparam int LANES = 4;
   localparam int LOG_DEPTH = 256;
 
@@ -126,6 +133,6 @@ module sta_event_log (
   );
 
   // the table path reads only a log that holds an entry
-  assert property (@(posedge clk) disable iff (!rst_n) !(read && count == 9'd0));
+  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) !(read && count == 9'd0));
 
 endmodule

@@ -21,6 +21,13 @@ module sta_merge_buffer (
   output logic [19:0] pick_bytes
 );
 
+  // The assertions start at the first reset. Before it a gate-level run
+  // starts its flops at random values, and the synchronized reset may
+  // itself start high, so they would judge state that no reset has set.
+  // Only the assertions read this flag, so synthesis removes it.
+  logic assert_armed = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) assert_armed <= 1'b1;
+
   localparam int ENTRIES = 8;
 
   // An entry is picked at the latest in the ninth even cycle after it is
@@ -187,7 +194,7 @@ module sta_merge_buffer (
     assign base_bytes[s] = bytes;
     assign sum_frames[s] = (FRAME_BITS + 1)'(base_frames[s]) + (FRAME_BITS + 1)'(frame_increment[s]);
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(merge_valid[s] && sum_frames[s][FRAME_BITS]));
+    assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) !(merge_valid[s] && sum_frames[s][FRAME_BITS]));
   end
 
   // entries
@@ -232,7 +239,7 @@ module sta_merge_buffer (
     assign entry_frames[e] = frames_q;
     assign entry_bytes[e] = bytes_q;
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(select_first && select_second));
+    assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) !(select_first && select_second));
   end
 
   // an entry is freed when it leaves

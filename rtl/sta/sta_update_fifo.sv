@@ -18,6 +18,13 @@ module sta_update_fifo
   output logic [13:0] head_length
 );
 
+  // The assertions start at the first reset. Before it a gate-level run
+  // starts its flops at random values, and the synchronized reset may
+  // itself start high, so they would judge state that no reset has set.
+  // Only the assertions read this flag, so synthesis removes it.
+  logic assert_armed = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) assert_armed <= 1'b1;
+
   localparam int STORE_DEPTH = UPDATE_CREDITS - 1;
 
   logic [3:0] write_pointer;
@@ -95,8 +102,8 @@ module sta_update_fifo
   end
 
   // the top holds one credit for every place
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && head_valid && count == 4'(STORE_DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) !(push && head_valid && count == 4'(STORE_DEPTH)));
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) !(pop && !head_valid));
 
 endmodule

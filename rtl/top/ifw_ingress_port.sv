@@ -30,6 +30,13 @@ module ifw_ingress_port (
   output logic head_short
 );
 
+  // The assertions start at the first reset. Before it a gate-level run
+  // starts its flops at random values, and the synchronized reset may
+  // itself start high, so they would judge state that no reset has set.
+  // Only the assertions read this flag, so synthesis removes it.
+  logic assert_armed = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) assert_armed <= 1'b1;
+
   localparam logic [1:0] RECEIVE_FIRST = 2'd0;
   localparam logic [1:0] RECEIVE_SECOND = 2'd1;
   localparam logic [1:0] RECEIVE_DROP = 2'd2;
@@ -199,8 +206,8 @@ module ifw_ingress_port (
   assign head_malformed = first_short | first_long;
   assign head_short = first_short;
 
-  overwrite_check: assert property (@(posedge clk) disable iff (!rst_n) !store || !port_valid || move_first || move_second);
+  overwrite_check: assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) !store || !port_valid || move_first || move_second);
 
-  grant_check: assert property (@(posedge clk) disable iff (!rst_n) !grant || (first_valid && head_complete));
+  grant_check: assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) !grant || (first_valid && head_complete));
 
 endmodule

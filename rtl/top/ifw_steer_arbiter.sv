@@ -26,6 +26,13 @@ module ifw_steer_arbiter
   output logic [3:0] lane_refresh
 );
 
+  // The assertions start at the first reset. Before it a gate-level run
+  // starts its flops at random values, and the synchronized reset may
+  // itself start high, so they would judge state that no reset has set.
+  // Only the assertions read this flag, so synthesis removes it.
+  logic assert_armed = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) assert_armed <= 1'b1;
+
   // credit counters hold 0 to 15
   localparam logic [3:0] VERDICT_START = 4'(VERDICT_CREDITS);
   localparam logic [3:0] UPDATE_START = 4'(UPDATE_CREDITS);
@@ -127,6 +134,6 @@ module ifw_steer_arbiter
     end
   end
 
-  credit_check: assert property (@(posedge clk) disable iff (!rst_n) verdict_count[0] <= VERDICT_START && update_count[0] <= UPDATE_START);
+  credit_check: assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) verdict_count[0] <= VERDICT_START && update_count[0] <= UPDATE_START);
 
 endmodule

@@ -12,6 +12,13 @@ module ifw_verdict_fifo
   output logic [31:0] head
 );
 
+  // The assertions start at the first reset. Before it a gate-level run
+  // starts its flops at random values, and the synchronized reset may
+  // itself start high, so they would judge state that no reset has set.
+  // Only the assertions read this flag, so synthesis removes it.
+  logic assert_armed = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) assert_armed <= 1'b1;
+
   localparam int DEPTH = VERDICT_CREDITS;
 
   // count holds 0 to 8
@@ -64,6 +71,6 @@ module ifw_verdict_fifo
 
   assign not_empty = count != 4'd0;
 
-  overflow_check: assert property (@(posedge clk) disable iff (!rst_n) !push || pop || count != 4'(DEPTH));
+  overflow_check: assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) !push || pop || count != 4'(DEPTH));
 
 endmodule
