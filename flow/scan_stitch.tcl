@@ -308,6 +308,35 @@ if {$walked != $flop_count} {
   error "scan: $walked of $flop_count flops are on chains"
 }
 
+# Each scan input gets a buffer next to its pin, as every other switching
+# input has since global placement: until stitching the port had no loads,
+# so buffer_ports passed it over (sign-off's electrical check found
+# scan_in[7] of STA reaching its first flop directly).
+set buffer_master [[ord::get_db] findMaster $::env(BUFFER_CELL)]
+set core [$block getCoreArea]
+foreach {bit domain length} $stitched {
+  set port [$block findBTerm "scan_in\[$bit\]"]
+  set net [$port getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] eq $::env(BUFFER_CELL)} {
+    continue
+  }
+  set inst [odb::dbInst_create $block $buffer_master "scan_in_${bit}_buffer"]
+  set buffered [odb::dbNet_create $block "scan_in_${bit}_buffered"]
+  foreach load $loads {
+    $load disconnect
+    $load connect $buffered
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $buffered
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
 # legalisation
 set displacement {}
 if {$::env(PLACE_MAX_DISPLACEMENT) ne ""} {
