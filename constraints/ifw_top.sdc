@@ -92,6 +92,10 @@ if {$mode ne "flow"} {
   # signed-off modes, so here they get the whole period: at 706 ps their
   # trees across the die would rule placement and repair.
   set_input_delay {*}$core_outside -max 0 $test_controls
+  # For the same reason they are no core_clk data into the hclk domain in
+  # this mode: there the reference register's 600 ps of clock latency
+  # starts the path, which the crossing's bound below does not ignore.
+  set_false_path -from $test_controls -to [get_clocks hclk]
 }
 set_input_delay {*}$core_outside -min 0 $test_controls
 set_output_delay {*}$core_outside -max 706 $core_scan_out

@@ -6,7 +6,9 @@ read_timing
 set_kit_rules
 read_sdc_strict $::env(SDC_FILE)
 set_parasitics
-set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M2-$::env(TOP_ROUTING_LAYER)
+# Clock nets route on M4 and up, as the kit's platform sets them
+# (MIN_CLK_ROUTING_LAYER), off the crowded M2 and M3 of the cell rows.
+set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
 set block [ord::get_db_block]
 
 # SRAM clock pins leave the clock net during the build. The builder would
@@ -121,7 +123,13 @@ foreach entry $sram_clocks {
 close $report
 
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+# The builder's wire buffers on the top's trunk nets land over a partition,
+# and the top's rows are up to 136 um away from there.
+set displacement {}
+if {$::env(PLACE_MAX_DISPLACEMENT) ne ""} {
+  set displacement [list -max_displacement $::env(PLACE_MAX_DISPLACEMENT)]
+}
+detailed_placement {*}$displacement
 global_connect
 check_placement -verbose -report_file_name $out/reports/cts_violations.txt
 

@@ -5,7 +5,7 @@ read_db $out/4_1_cts.odb
 read_timing
 set_kit_rules
 set_parasitics
-set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M2-$::env(TOP_ROUTING_LAYER)
+set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
 estimate_parasitics -placement
 
 # With the tree built, the port budgets count from the registers' mean

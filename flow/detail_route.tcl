@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/common.tcl
 
 read_db $out/5_1_global_route.odb
-set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M2-$::env(TOP_ROUTING_LAYER)
+set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
 # A level may stop the router after a set number of iterations, with the
 # reason in its settings.
 set iterations {}

@@ -42,7 +42,11 @@ SYNTH_DFF_LIB := $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 # DFFHQx4 has no scan twin, and the flops are mapped to DFFHQN first and then
 # swapped for SDFH. The platform's own list bars the *xp* and *x1p* sizes.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL* SDF* ICG*
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL* DFFHQN* ICG*
+# Placement and routing also bar the kit's weak xp cells, but leave its HB
+# delay cells free for hold repair: with BUFx2 alone, the lane's first
+# repair strung thousands of buffers, and the top's took 14,763.
+DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL* DFFHQN* ICG*
 # ABC mapping: for delay by default; a level with slack to spare maps by
 # area flow (&nf), which drops most of the inverters and buffers that the
 # delay mapping adds

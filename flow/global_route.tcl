@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M2-$::env(TOP_ROUTING_LAYER)
+set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 if {[info exists ::env(ROUTE_LAYER_ADJUSTMENTS)]} {
   foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
@@ -25,18 +25,25 @@ if {$::env(ROUTE_ALLOW_CONGESTION)} {
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $out/reports/congestion.rpt -verbose {*}$congestion
 
+# Repair buffers on the top's nets across a partition are legalised into
+# rows up to 136 um away.
+set displacement {}
+if {$::env(PLACE_MAX_DISPLACEMENT) ne ""} {
+  set displacement [list -max_displacement $::env(PLACE_MAX_DISPLACEMENT)]
+}
+
 estimate_parasitics -global_routing
 write_timing_report $out/reports/global_route_before_repair.txt "global route, before repair"
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$displacement
 global_route -end_incremental {*}$congestion -congestion_report_file $out/reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 50
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$displacement
 global_route -end_incremental {*}$congestion -congestion_report_file $out/reports/congestion_repair_timing.rpt
 global_connect
 
