@@ -14,6 +14,10 @@ MACRO_HALO = 2.0
 TOP_ROUTING_LAYER = M6
 RESERVED_M6_EVERY = 3
 GRID_SCRIPT = partition_grid.tcl
+# Straps every 5.376 um. STA's straps went to 2.688 um for its drop, but in
+# the lane that took global routing's overflow from 2,305 to 7,799 (M5
+# 3,139, M6 2,208): over an SRAM only M5 and M6 are free, and a third of M6
+# is the top's. The lane's drop is left to its sign-off run.
 STRAP_PITCH = 5.376
 M5_STRAP_WIDTH = 0.12
 M5_STRAP_SPACING = 0.072
@@ -37,7 +41,8 @@ CTS_EXTRA_OPTIONS = -apply_ndr none
 ROUTE_ALLOW_CONGESTION = 1
 
 # detailed routing
-# On STA the router took 20 to 30 minutes an iteration and removed about a
-# quarter of the violations in each, from 20,301 after the first. The first
-# full pass stops after the third iteration and leaves the rest to closure.
-ROUTE_END_ITERATION = 2
+# On STA the router took 20 to 30 minutes an iteration at first and left
+# 2,694 violations after its third. The lane, which leaves global routing
+# with overflow, stops after ten iterations, to reach GDS and sign-off in
+# this pass however dirty the result.
+ROUTE_END_ITERATION = 10

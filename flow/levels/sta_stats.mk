@@ -14,7 +14,12 @@ MACRO_HALO = 2.0
 TOP_ROUTING_LAYER = M6
 RESERVED_M6_EVERY = 0
 GRID_SCRIPT = partition_grid.tcl
-STRAP_PITCH = 5.376
+# Straps every 2.688 um: at 5.376 STA's first sign-off run read 1.07% of
+# drop on VDD against the partition's 0.5% share. Nine tenths of the power
+# is the SRAMs' (about 4.9 mW each as sign-off counts them), drawn through
+# the M5 straps over each SRAM from the M6 crossings, so halving the pitch
+# of both doubles the straps over an SRAM and quadruples the crossings.
+STRAP_PITCH = 2.688
 M5_STRAP_WIDTH = 0.12
 M5_STRAP_SPACING = 0.072
 M5_STRAP_OFFSET = 1.524
@@ -26,7 +31,7 @@ M6_STRAP_OFFSET = 1.5
 PLACE_DENSITY = 0.70
 
 # detailed routing
-# On STA the router took 20 to 30 minutes an iteration and removed about a
-# quarter of the violations in each, from 20,301 after the first. The first
-# full pass stops after the third iteration and leaves the rest to closure.
-ROUTE_END_ITERATION = 2
+# On STA the router took 20 to 30 minutes an iteration at first and left
+# 2,694 violations after its third. It now runs to 20 iterations, which
+# bounds the run to what one working session can wait for.
+ROUTE_END_ITERATION = 20
