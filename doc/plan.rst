@@ -358,8 +358,9 @@ scan flop without an asynchronous reset. Chains are one clock domain
 each, at most 600 flops: eight per lane (2,639 flops), sixteen in STA
 (7,663 flops, so eight would not do) and ``TOP_CORE_CHAINS`` plus
 one ``hclk`` chain in the top; the top brings every chain to its
-``scan_in`` and ``scan_out`` ports. Shift mode drives both clocks at
-10 ns, and a reset follows it.
+``scan_in`` and ``scan_out`` ports. Stitching puts a buffer next to each
+``scan_in`` pin, as every other switching input has one. Shift mode drives
+both clocks at 10 ns, and a reset follows it.
 
 Sizes
 -----
@@ -462,8 +463,14 @@ tracks. A lane's origin at the top must be a multiple of 0.432 um in x and
 Partition power grid
 --------------------
 
-M1 and M2 rails (0.018 um), M5 straps 0.12 um wide at a 5.376 um pitch,
-and M6 straps that are the supply pins. The SRAMs' M4 supply pins meet
+M1 and M2 rails (0.018 um), M5 straps 0.12 um wide, and M6 straps that
+are the supply pins. The lane's straps stand every 5.376 um, STA's every
+2.688 um: STA's first sign-off run at 5.376 um read 1.07% of drop against
+its 0.5% share, and nine tenths of its power is the SRAMs' (about 4.9 mW
+each as sign-off counts them), drawn through the M5 straps over each SRAM
+from the M6 crossings. The lane keeps the wider pitch, since over an SRAM
+only M5 and M6 are free for its own routing and the denser straps took
+its global-route overflow from 2,305 to 7,799. The SRAMs' M4 supply pins meet
 the M5 straps above them. The lane's M6 straps are minimum width
 (0.032 um) on tracks that are not reserved, VSS on track 19 + 84k and VDD
 43 tracks above, drawn by script with two VIA56 cuts at each M5 crossing,
@@ -514,6 +521,9 @@ gives its read data the same time. The scan chains run through each
 clock-gate group in turn, since a shift path between two gated subtrees,
 with no logic on it, pays for their difference in hold buffers.
 
+Clock nets are routed on M4 and above, as the kit's platform sets them,
+off the crowded M2 and M3 of the cell rows.
+
 The top builds no tree over the partitions. A scripted trunk starts with
 a BUFx16f at the ``core_clk`` pin and feeds a BUFx12 tap under each
 partition's clock pin and the root of the top's own tree. After the
@@ -529,10 +539,13 @@ Routing, views and sign-off files
 Timing is repaired after the tree and again at global route (setup with
 10 ps and hold with 8 ps of margin, both corners in one session), then
 detailed routing, fill (filler and decap cells) and extraction with the
-kit's rules. The first full pass stops the detailed router after its
-third iteration, since on STA each took 20 to 30 minutes and removed
-about a quarter of the violations; the lane lets global routing leave its
-last overflow to the detailed router. Both are open items of closure. The GDS is streamed by KLayout from the final DEF with the
+kit's rules. Hold repair may use the kit's HB delay cells, which the
+platform bars with its other weak xp cells: with BUFx2 alone the top's
+first repair after the tree took 14,763 buffers, and with the HB cells
+1,739. The detailed router stops after 20 iterations on STA and 10 on the
+lane and the top, to reach GDS and sign-off in the first full pass; the
+lane lets global routing leave its last overflow to the detailed router,
+an open item of closure. The GDS is streamed by KLayout from the final DEF with the
 cells' layouts and the partitions' GDS merged in; the fakeram models have
 no layout and stay empty cells. A partition's views are written from its
 routed database and extracted parasitics: the abstract (with the reserved

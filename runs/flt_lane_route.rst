@@ -132,3 +132,58 @@ column at placement), so the single-cycle S5 loop and its clock both
 cross two SRAMs, and the tree built without double spacing and routed
 round the congestion gives their clocks a large skew. The lane therefore
 has no routed database yet.
+
+Run route-2
+-----------
+
+``make LEVEL=flt_lane FLOW_THREADS=6 gds views`` on the flow of commit
+09f716c (the settings of the lane are those of that commit), from
+synthesis, with three changes against route-1: hold repair may use the
+kit's HB delay cells, clock nets route on M4 and up, and each scan input
+gets a buffer. A first attempt with STA's denser straps (every 2.688 um)
+overflowed 7,799 in global routing (M5 3,139, M6 2,208) and was stopped;
+the lane keeps 5.376 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - tree and repair (placement parasitics)
+     - setup +10.5 ps, hold +8.4 / +8.0 ps (SS / FF), 579 hold buffers
+   * - global route
+     - overflow 3,271 (M2 113, M3 221, M4 564, M5 1,226, M6 1,147), allowed through
+   * - repair at global route
+     - setup -2.4 ps, hold +8.4 / -5.4 ps, 282 more hold buffers
+   * - detailed route, 11 iterations, 37 minutes
+     - 28,442, 12,191, 11,314, 3,019, 1,450, 1,015, 716, 608, 428, 273, 146 violations
+   * - routed and extracted (flow's report)
+     - setup -17.3 ps, hold +2.7 / -7.5 ps; mean clock latency 284.3 ps at SS
+   * - cells
+     - 26,422 placed, 22,044 logic cells as sign-off counts them; 337,386 um of wire
+
+The hold problem of route-1 did not come back: repair at global route
+stopped at -5.4 ps instead of working on 1,140 endpoints from -160.7 ps.
+
+Whole sign-off run (``signoff run signoff/flt_lane.toml -j 6 --record``,
+out ``build/signoff/flt_lane``): SIGNOFF FAIL, 20 checks passed, 7 failed.
+
+* structure: ``vrd_data[5]`` is a constant output. The specification has
+  the flag bit 0 in the base revision, so it is now listed under
+  ``[[allow]]`` with that reason; a rerun of ``--only structure`` passes.
+* routing, drc, lvs: the 146 router violations (end-of-line keep-out on
+  M2 to M6, cut spacing on V2 to V5, mostly in the crossbar and at the
+  column entries above it) give 12 DRC hits (M4.S.2 6, M5.S.2 4, M6.S.2 2)
+  and 21 shorts.
+* slack: setup -17.3 ps at SS (3 endpoints, ``s0_id`` to the bucket SRAM's
+  address), hold -5.8 ps at FF (``s5_entry[41]`` to the bucket SRAM's
+  write data).
+* clocks: clock-pin slew 147 ps at TT against 60 ps (54 of 2,639 pins, at
+  the ``s4_product`` registers), and 4 of 829 port registers up to 82 ps
+  from the mean against 58.8 ps in the functional mode.
+* electrical: 148 pins over the 0.32 ns slew limit at SS, worst 0.43 ns.
+
+IR drop passes: VDD 0.473% and VSS 0.438% against the lane's 0.5% share,
+the worst at an SRAM's clock buffer. Timing, equivalence, crossings,
+gate-level simulation, power, grid and the rest pass. The layout picture
+is runs/flt_lane_final.png.

@@ -161,6 +161,26 @@ area in um2, with the macros' area after the slash.
      - --
      - 7,211 / 81,150
      - ifw_top_route.rst
+   * - route-2
+     - ``flt_lane``, 108.0 x 144.72
+     - GDS, views, signoff FAIL (7 checks; structure since allowed)
+     - -17.3
+     - -43.6
+     - +2.7 / -7.5
+     - 3,271
+     - 146
+     - 3,167 / 8,730
+     - flt_lane_route.rst
+   * - route-2
+     - ``sta_stats``, 128.304 x 144.72
+     - GDS, views, signoff FAIL (slack, electrical)
+     - -3.0
+     - -3.0
+     - +12.2 / +4.0
+     - 0
+     - 0
+     - 6,388 / 6,320
+     - sta_stats_route.rst
 
 The hold misses at FF of the placement runs are before any clock tree and
 are not repaired at placement. From cts-1 on, timing has propagated

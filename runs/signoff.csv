@@ -1,16 +1,31 @@
 name,figure,value
+flt_lane,bench_cycles,5837
+flt_lane,bench_heads_per_kcycle,2000
+flt_lane,bench_verdict_latency_cycles,15
+flt_lane,cell_area_um2,3166.78
+flt_lane,core_area_um2,15088.6
+flt_lane,die_area_um2,15629.8
+flt_lane,excepted_endpoints,0
+flt_lane,exceptions,4
+flt_lane,hold_slack_ns,-0.0058
+flt_lane,period_ns,1.176
+flt_lane,power_mw,31.8881
+flt_lane,setup_slack_ns,-0.017337
+flt_lane,synth_cells,24485
+flt_lane,timed_endpoints,13080
+flt_lane,wire_length_um,337386
 sta_stats,bench_cycles,5837
 sta_stats,bench_heads_per_kcycle,2000
 sta_stats,bench_verdict_latency_cycles,15
-sta_stats,cell_area_um2,6446.47
-sta_stats,core_area_um2,18044.7
-sta_stats,die_area_um2,18630.7
+sta_stats,cell_area_um2,6387.61
+sta_stats,core_area_um2,17983.1
+sta_stats,die_area_um2,18568.2
 sta_stats,excepted_endpoints,0
 sta_stats,exceptions,4
-sta_stats,hold_slack_ns,0.00415
+sta_stats,hold_slack_ns,0.005795
 sta_stats,period_ns,1.176
-sta_stats,power_mw,48.6855
-sta_stats,setup_slack_ns,0.031016
-sta_stats,synth_cells,38070
+sta_stats,power_mw,48.702
+sta_stats,setup_slack_ns,-0.002993
+sta_stats,synth_cells,37569
 sta_stats,timed_endpoints,32626
-sta_stats,wire_length_um,320653
+sta_stats,wire_length_um,325191

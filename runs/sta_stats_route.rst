@@ -108,3 +108,48 @@ pass (start utilization 51.86%, LVT only), the scan shift simulation
 passes through all 16 chains, and the four-state simulation of the final
 netlist passes (after the fill, decap and tap cells got empty models in
 the script).
+
+Run route-2
+-----------
+
+``make LEVEL=sta_stats FLOW_THREADS=6 gds views`` from synthesis on the
+flow of commit 09f716c, with the fixes that route-1's sign-off run called
+for: the M5 and M6 straps every 2.688 um instead of 5.376 um (IR drop), a
+buffer at each scan input (electrical), the assertions armed by the first
+reset (gate-level runs), and, as for the lane, HB delay cells for hold and
+clock nets on M4 and up. The new netlist (37,569 cells against 38,070)
+gave a width of 128.304 um at 52% start utilization, which the settings
+now fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - tree and repair (placement parasitics)
+     - setup +18.4 ps, hold +8.0 / +7.4 ps (SS / FF), 776 hold buffers
+   * - global route and repair
+     - overflow 0; setup +9.3 ps, hold +15.1 / +7.5 ps, 154 more hold buffers
+   * - detailed route, 9 iterations, 97 minutes
+     - 19,259, 3,521, 3,049, 139, 5, 4, 4, 7, 0 violations
+   * - routed and extracted (flow's report)
+     - setup -3.0 ps, hold +12.2 / +4.0 ps; mean clock latency 267.7 ps at SS
+   * - cells
+     - 38,960 placed, 34,456 logic cells as sign-off counts them; 325,190 um of wire
+
+Whole sign-off run (``signoff run signoff/sta_stats.toml -j 6 --record``,
+out ``build/signoff/sta_stats``): SIGNOFF FAIL, 21 checks passed. The
+routing, DRC, LVS and IR-drop misses of route-1 are gone: no router
+violation, no DRC hit, no short, and drops of 0.294% (VDD) and 0.409%
+(VSS) against the 0.5% share. Gate-level simulation passes all 24 runs,
+and the scan input without a buffer is gone. Two checks still fail:
+
+* slack: setup -3.0 ps at SS on one endpoint
+  (``g_lane[1].u_fifo.head_counter[2]`` to ``g_lane[2].u_fifo.count[0]``).
+* electrical: 31 pins over the 0.32 ns slew limit at SS, worst 0.34 ns,
+  on the scan enable and scan input pins of bank registers.
+
+The four other checks that the run failed (routing, IR drop, DRC and
+LVS) failed only on their pending rows, which named misses that are gone;
+the rows are removed. The
+layout picture is runs/sta_stats_final.png.

@@ -50,3 +50,10 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 what = "unread_input"
 names = ["test_mode"]
 reason = "test_mode is used only by the top's reset synchronizer bypass"
+
+# The verdict record's flag bit is 0 in the base revision (interface
+# specification, verdict record), so each lane drives it from a tie cell.
+[[allow]]
+what = "constant_output"
+names = ["vrd_data[5]"]
+reason = "the verdict record's flag bit is 0 in the base revision"

@@ -8,7 +8,9 @@ ABC_SCRIPT = $(ABC_AREA_SCRIPT)
 # floorplan
 CORE_UTILIZATION = 0.52
 DIE_HEIGHT = 144.72
-DIE_WIDTH =
+# Fixed at the width that 52% start utilization gave the route-2 netlist
+# (ceil to a multiple of 0.432 um), as the RTL freeze fixes the outline.
+DIE_WIDTH = 128.304
 CORE_MARGIN = 1.08
 MACRO_HALO = 2.0
 TOP_ROUTING_LAYER = M6
