@@ -549,7 +549,9 @@ an open item of closure. The GDS is streamed by KLayout from the final DEF with 
 cells' layouts and the partitions' GDS merged in; the fakeram models have
 no layout and stay empty cells. A partition's views are written from its
 routed database and extracted parasitics: the abstract (with the reserved
-M6 tracks left open, checked by a script), a Liberty model for each corner
+M6 tracks left open, checked by a script, and the shapes unbloated, since
+the writer's default bloat merged the lane's M6 wires into obstructions
+over the reserved tracks), a Liberty model for each corner
 in a session of its own and from the SDC without port drivers or loads,
 its mean insertion delay for the top's trunk, and copies of its netlist,
 SPEF and SDC.

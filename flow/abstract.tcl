@@ -43,5 +43,8 @@ if {$corner eq "ss"} {
   foreach obstruction [[ord::get_db_block] getObstructions] {
     odb::dbObstruction_destroy $obstruction
   }
-  write_abstract_lef $out/views/$top.lef
+  # The shapes as they are: with the default bloat, the routed lane's M6
+  # wires merged into obstructions across its whole height, over the
+  # reserved tracks too, and the top could not route its spine over it.
+  write_abstract_lef -bloat_factor 0 $out/views/$top.lef
 }

@@ -93,6 +93,29 @@ index 0, 3, 6 and so on. On the placed abstract:
 shapes in the abstract``. With one M6 obstruction added across a track:
 ``reserved tracks: FAIL 2 shapes of flt_lane cover reserved M6 tracks``.
 
+On the routed lane of route-2 it failed on real input: ``reserved tracks:
+FAIL 45747 shapes of flt_lane cover reserved M6 tracks``. The abstract
+writer's default bloat had merged the lane's M6 wires into obstructions
+across its whole height (one 7 um wide, from y = 0.06 to 143.58 um). The
+views are now written with ``-bloat_factor 0``, and the same check on the
+new abstract passes: ``reserved tracks: PASS flt_lane, 754 reserved M6
+tracks open, 14511 M6 shapes in the abstract``.
+
+Spine use of the reserved tracks
+--------------------------------
+
+``flow/spine_use.tcl`` (``make LEVEL=ifw_top flow-tcl
+TCL=flow/spine_use.tcl``) reads the top's global-route database and its
+guides and, for each lane, counts the top's M6 tracks over it, the third
+that the lane reserves, the tracks that its abstract leaves open, the
+nets whose M6 guides cross the lane's whole width, and the nets with any
+M6 guide over it. It fails when more nets cross a lane than it reserves
+tracks, when more nets use M6 over it than are open, or when an input is
+missing. Without a global-route database: ``spine_use:
+build/spine_missing/5_1_global_route.odb is missing``. With made-up
+guides of 800 nets across the die on M6: ``u_lane0: 800 nets cross it on
+M6, over 753 reserved tracks`` and the same for the other lanes.
+
 Floorplan targets
 -----------------
 

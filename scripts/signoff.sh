@@ -7,9 +7,9 @@ cd "$(dirname "$0")/.."
 
 log_dir=build/signoff-all
 mkdir -p "$log_dir"
-# Every make below sees the same thread count, since the routing stages are
-# keyed on it and a different count would route again.
-export FLOW_THREADS=${SIGNOFF_THREADS:-6}
+# Each level pins its own thread count in its settings (flow/levels), since
+# the routing stages are keyed on it and a different count would route
+# again; no make below sets one.
 jobs=${SIGNOFF_JOBS:-8}
 passed=0
 failed=0

@@ -46,3 +46,7 @@ ROUTE_ALLOW_CONGESTION = 1
 # with overflow, stops after ten iterations, to reach GDS and sign-off in
 # this pass however dirty the result.
 ROUTE_END_ITERATION = 10
+
+# The detailed router repeats its result exactly only at a fixed thread
+# count, and the routing stamp holds it, so the level pins its own.
+FLOW_THREADS = 6

@@ -40,8 +40,19 @@ CLOCK_TAP_BUFFER = BUFx12_ASAP7_75t_L
 CLOCK_TRUNK_SPACING = 60
 CLOCK_DELAY_STEP_PS = 22
 
+# routing
+# Hold repair at global route adds buffers on the ingress ports, whose
+# registers sit in the band's west 40 um beside their 1,360 pins, and in a
+# trial the incremental route then overflowed there (4,022, all of it in
+# the west 40 um). The rest is left to the detailed router, an open item of
+# closure.
+ROUTE_ALLOW_CONGESTION = 1
+
 # detailed routing
-# On STA the router took 20 to 30 minutes an iteration and removed about a
-# quarter of the violations in each, from 20,301 after the first. The first
-# full pass stops after the third iteration and leaves the rest to closure.
-ROUTE_END_ITERATION = 2
+# The top stops after ten iterations, as the lane does, to reach GDS and
+# sign-off in this pass.
+ROUTE_END_ITERATION = 10
+
+# The detailed router repeats its result exactly only at a fixed thread
+# count, and the routing stamp holds it, so the level pins its own.
+FLOW_THREADS = 8

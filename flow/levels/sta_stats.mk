@@ -37,3 +37,7 @@ PLACE_DENSITY = 0.70
 # 2,694 violations after its third. It now runs to 20 iterations, which
 # bounds the run to what one working session can wait for.
 ROUTE_END_ITERATION = 20
+
+# The detailed router repeats its result exactly only at a fixed thread
+# count, and the routing stamp holds it, so the level pins its own.
+FLOW_THREADS = 6
