@@ -411,7 +411,8 @@ trial left an overflow of about 3,000 after two iterations, spread over
 the lane (runs/flt_lane_route.rst). STA takes the same height so that the
 row of partitions is even. The core width is (cell area / start
 utilization + macro area) / core height, rounded up to 0.432 um so that
-sites and M5 tracks line up with the top, and is fixed in the settings:
+sites and M5 tracks line up with the top, and is fixed in the settings
+(the synthesized netlists of the route-2 runs):
 
 .. list-table::
    :header-rows: 1
@@ -422,15 +423,15 @@ sites and M5 tracks line up with the top, and is fixed in the settings:
      - start utilization
      - die (um)
    * - ``flt_lane``
-     - 3,084
+     - 3,086
      - 8,730
-     - 45.8%
+     - 45.9%
      - 108.0 x 144.72
    * - ``sta_stats``
-     - 6,503
+     - 6,482
      - 6,320
-     - 51.9%
-     - 128.736 x 144.72
+     - 52.0%
+     - 128.304 x 144.72
 
 Inside a lane the select SRAM (mirrored, pins east) and the mask SRAM
 (pins west) sit at the south edge and face each other across the crossbar
@@ -560,9 +561,9 @@ Top floorplan
 -------------
 
 The die is 632.88 x 206.28 um, against a first estimate of 760 x 205 um.
-Its width is the sum of the row: 1.296 um margin, STA (128.736 um), four
+Its width is the sum of the row: 1.296 um margin, STA (128.304 um), four
 lanes of 108 um with an 8.64 um channel before each, a 1.08 um halo, the
-east region (34.1 um) and a 1.08 um margin. The lane pitch is 116.64 um,
+east region (34.5 um) and a 1.08 um margin. The lane pitch is 116.64 um,
 13.5 M7 strap pitches, so the channel between STA and lane 0 carries its
 VDD and VSS pair of M7 straps about its middle and the others about their
 middle or their edges; the M4 stripes tie their rails to whichever straps
@@ -612,3 +613,34 @@ point each, about 41 by 99 um apart for each rail. A partition is fed at
 its M6 supply pins. The drop limit of 2% is shared out as 0.5% inside each
 partition and 1.5% at the top, and a script adds the worst partition's
 drop to the top's.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 831225b on, the first at which both
+partitions were routed with the outlines below (runs route-2). The last
+change before it armed the assertions at the first reset, since STA's
+gate-level runs failed on the top's credit assertion before any reset had
+acted. From the freeze on, an RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit and here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - size (um)
+     - area (um2)
+   * - ``flt_lane``
+     - 108.0 x 144.72
+     - 15,629.8
+   * - ``sta_stats``
+     - 128.304 x 144.72
+     - 18,567.6
+   * - die (``ifw_top``)
+     - 632.88 x 206.28
+     - 130,550.5
+
+The lane's and STA's widths are fixed in their settings, and the top's
+floorplan places them as in Top floorplan; with STA 0.432 um narrower
+than in route-1, the lanes stand 0.432 um further west and the east
+region is as much wider.

@@ -106,3 +106,68 @@ balancing buffers) and the partitions' own (about 250 ps), fix the ports'
 hold with delay cells instead of strings of BUFx2, and spread the port
 registers' repair over more of the band. Detailed routing, GDS and
 sign-off of the top were not reached.
+
+Trial with HB delay cells
+-------------------------
+
+A trial of the top (``make LEVEL=ifw_top FLOW_THREADS=3 global-route``
+with ``ROUTE_ALLOW_CONGESTION=1``, flow of commit c1bf785) still read the
+partitions' earlier views: STA's from route-1 and the lane's from its
+clock-tree database. With the HB delay cells free for hold repair, the
+repair after the tree added 1,739 hold buffers instead of 14,763, and the
+first global route reached no overflow after 11 extra iterations. Hold
+repair at global route then found 2,276 endpoints (worst -98.0 ps, on
+``u_spine1.evt_data[5]``), and the incremental route after it overflowed
+4,022, all of it in the band's west 40 um below y = 60 um. ``spine_use``
+on that trial's guides counted 32 to 74 nets across each lane on M6 and
+375 to 584 nets with some M6 over a lane, against 753 reserved tracks a
+lane; the lane's abstract of that time had not been routed, so this is a
+trial of the script rather than R9's record.
+
+Run cts-2
+---------
+
+``make LEVEL=ifw_top gds`` (8 threads) on the routed partitions' views of
+route-2, written with ``-bloat_factor 0`` (commit 23a01ca; an earlier
+start on the default-bloat views was stopped, see runs/own_checks.rst).
+The trunk's taps and the top's own registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - tap (ps)
+     - inside (ps)
+   * - ``u_sta``
+     - 289.3
+     - 267.7
+   * - ``u_lane0``
+     - 311.1
+     - 284.3
+   * - ``u_lane1``
+     - 298.5
+     - 284.3
+   * - ``u_lane2``
+     - 313.3
+     - 284.3
+   * - ``u_lane3``
+     - 295.8
+     - 284.3
+
+The partitions' registers arrive at 582.6 ps on average and the top's own
+registers, after three delay buffers, at 586.0 ps. Before repair, setup
+was -148.4 ps and hold -128.4 / -98.3 ps (SS / FF); repair left setup at
+-30.6 ps and hold at +9.0 / -10.9 ps, with 2,839 hold buffers.
+
+A probe of the repaired tree (each scan flop's late clock arrival at SS,
+placement parasitics) shows why hold needs so many buffers: the top's own
+9,559 registers arrive between 304 and 760 ps (mean 649 ps late), the port
+registers of ``u_port0`` alone between 520 and 726 ps, and the merge's at
+676 to 760 ps. The tree builder balances the clock-gated groups of a
+632 um wide top only coarsely. A tree with the top's own registers fed
+from the trunk's repeaters, or balanced gate by gate, is the next step.
+
+Global routing ran 30 extra iterations without clearing its overflow and
+started a second round; it was still running when these records were
+written, so detailed routing, GDS and sign-off of the top were not
+reached.

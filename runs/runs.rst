@@ -181,6 +181,16 @@ area in um2, with the macros' area after the slash.
      - 0
      - 6,388 / 6,320
      - sta_stats_route.rst
+   * - cts-2
+     - ``ifw_top``, 632.88 x 206.28, routed partitions' views
+     - clock tree and repair; global route running
+     - -30.6
+     - -208.5
+     - +9.0 / -10.9
+     - --
+     - --
+     - 6,624 / 81,150 (at the tree)
+     - ifw_top_route.rst
 
 The hold misses at FF of the placement runs are before any clock tree and
 are not repaired at placement. From cts-1 on, timing has propagated

@@ -18,7 +18,7 @@ DIE_HEIGHT = 206.28
 # straps, so a channel holds a pair of them either about its middle or
 # about its edges, and its rails reach them through the M4 stripes.
 CHANNEL_WIDTH = 8.64
-# The east region beyond lane 3 is 34.1 um wide.
+# The east region beyond lane 3 is 34.5 um wide.
 DIE_WIDTH = 632.88
 CORE_MARGIN = 1.08
 MACRO_HALO = 1.08

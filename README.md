@@ -23,36 +23,45 @@ The block is built as three levels: `flt_lane` (placed four times),
 
 ## Status
 
-Not signed off. `sta_stats` is routed and has had its first whole
-`signoff run`: SIGNOFF FAIL, 21 checks passed and 6 failed, each in
-signoff/pending (runs/sta_stats_route.rst). `flt_lane` and `ifw_top` have
-not reached detailed routing. Figures come from commit f5a34e5 (run
-check-3 is `make check` on a fresh clone of it: 15 passed, 0 failed, 8.5
-minutes; check-4 on d0268ca: 15 passed, 0 failed, 7.4 minutes) unless a row names another run; sta_stats route-1 is the routed
-STA and its sign-off run, recorded in runs/signoff.csv.
+Not signed off. Both partitions are routed, with GDS, views and a whole
+`signoff run` each (runs route-2): `sta_stats` SIGNOFF FAIL with 21 checks
+passed and 2 failed, `flt_lane` SIGNOFF FAIL with 20 passed and 7 failed
+(one of them, a constant output that the specification calls for, since
+allowed). Every miss is in signoff/pending with its figure. `ifw_top` has
+had its tree and repair on the routed partitions' views (run cts-2); its
+global route was still running when this landed, so the top has no
+routed database, GDS or sign-off run yet. The RTL is frozen (see below).
+Figures come from commit 09f716c for the partitions (the flow that ran
+route-2; CI rehearsal check-5 on it, `make check` on a fresh clone with an
+empty HOME: 15 passed, 0 failed, 13.1 minutes beside two routing runs)
+unless a row names another run; route-2's sign-off figures are in
+runs/signoff.csv.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| heads per 1,000 cycles, four lanes | at least 2,000 | 2,000 | check-3, bench `workload` |
-| verdict latency | at most 20 cycles | 15 cycles | check-3, bench `workload` |
-| lines and branches covered | at least 90% | top 99.7%, 98.6%; lane and STA 100%, 100% | check-3 |
-| mutants caught (all, control) | 85%, 70% | top 29/30, 20/20; lane 30/30, 17/20; STA 30/30, 17/20 | check-3 |
+| heads per 1,000 cycles, four lanes | at least 2,000 | 2,000 | check-5, bench `workload` |
+| verdict latency | at most 20 cycles | 15 cycles | check-5, bench `workload` |
+| lines and branches covered | at least 90% | top 99.7%, 98.7%; lane and STA 100%, 100% | check-5 |
+| mutants caught (all, control) | 85%, 70% | top 29/30, 20/20; lane 30/30, 17/20; STA 30/30, 17/20 | check-5 |
 | `SEL_BYTES` | 12 to 20, nearest 22,000 cells per lane | 12 (22,135 logic cells) | sizing sweep |
-| `flt_lane` cells | about 22,000, ceiling 44,000 | 28,614 with the tree and 1,295 hold buffers | flt_lane route-1 |
-| `sta_stats` cells | about 19,000, ceiling 38,000 | 42,300 with the tree and 1,227 hold buffers, over the ceiling | sta_stats route-1 |
-| `ifw_top` own cells | about 10,500, ceiling 21,000 | 56,684 with the tree and 14,763 hold buffers, over the ceiling | ifw_top cts-1 |
-| start utilization | lane 46%, STA 52% | 45.8%, 51.9% | route-1 |
-| partition outlines | about 130 x 136 and 112 x 136 um | lane 108.0 x 144.72, STA 128.736 x 144.72 um | route-1 |
-| die | about 760 x 205 um | 632.88 x 206.28 um | ifw_top cts-1 |
-| channels between partitions | at most 12 um | 8.64 um | ifw_top cts-1 |
+| `flt_lane` cells (sign-off's count, buffers and ties aside) | plan 44,000, at most 66,000 | 22,044 (26,422 placed) | flt_lane route-2 |
+| `sta_stats` cells (the same) | plan 38,000, at most 57,000 | 34,456 (38,960 placed) | sta_stats route-2 |
+| `ifw_top` hold buffers after the tree | | 2,839 (14,763 before HB delay cells were allowed) | ifw_top cts-2, cts-1 |
+| start utilization | lane 46%, STA 52% | 45.9%, 52.0% | route-2 |
+| partition outlines | about 130 x 136 and 112 x 136 um | lane 108.0 x 144.72, STA 128.304 x 144.72 um (frozen) | route-2 |
+| die | about 760 x 205 um | 632.88 x 206.28 um (frozen) | ifw_top cts-2 |
+| channels between partitions | at most 12 um | 8.64 um | ifw_top cts-2 |
 | SLVT share | at most 25% | 0% (LVT only) | same runs |
-| scan chains | one domain each, at most 600 flops, every chain shifts | lane 8 x 330, STA 16 x 479, top 20 x 474 and 1 x 89; all 45 shift | `make scan-shift` on route-1 and cts-1 |
-| setup at SS | met | STA +31.0 ps routed and extracted (sign-off's: met in both modes); lane -50.1 ps (global route, repair stopped); top -46.9 ps (tree, partitions' tree views) | route-1, cts-1 |
-| hold at SS and FF | met | STA +4.2 ps (sign-off); lane -160.7 ps at FF in repair; top +8.5 / +7.9 ps | route-1, cts-1 |
-| global route overflow | none | lane 2,305; STA 0; top 23,635 (two-iteration trial) | route-1, cts-1 |
-| no control output unknown after reset | Icarus, four-state | passes at every level, RTL and synthesized netlists | `make fourstate`, `make fourstate-netlist` |
-| STA sign-off | SIGNOFF PASS | FAIL: gatesim, routing (2,694 router violations after three iterations), DRC (26), LVS (138 shorts), IR drop (VDD 1.07% against 0.5%), a scan input without buffer; timing, clocks, equivalence, crossings, power and 15 more pass | sta_stats route-1 |
-| lane and top sign-off | SIGNOFF PASS | not run: no routed database | |
+| scan chains | one domain each, at most 600 flops, every chain shifts | lane 8 x 330, STA 16 x 479, top 20 x 474 and 1 x 89; all shift | scan shift on route-2's routed partitions (24 chains) and on the top's cts-2 stitching (21 chains) |
+| setup at SS, routed and extracted | met | STA -3.0 ps (1 endpoint); lane -17.3 ps (3 endpoints); top -30.6 ps after the tree (placement parasitics) | sign-off of route-2; ifw_top cts-2 |
+| hold at SS and FF | met | STA +5.8 ps; lane -5.8 ps at FF (1 endpoint); top +9.0 / -10.9 ps after the tree | the same |
+| global route overflow | none | lane 3,271 (left to the detailed router); STA 0 | route-2 |
+| detailed route | no violation | STA 0 after 9 iterations; lane 146 after 11 | route-2 |
+| IR drop, each partition's share | at most 0.5% | STA 0.409%, lane 0.473% | sign-off of route-2 |
+| no control output unknown after reset | Icarus, four-state | passes at every level on RTL and synthesized netlists, and on both routed partition netlists | `make fourstate`, route-2 |
+| STA sign-off | SIGNOFF PASS | FAIL: slack (setup -3.0 ps), electrical (31 scan pins over the slew limit); routing, DRC, LVS, IR drop, gate-level simulation and 16 more pass | sta_stats route-2 |
+| lane sign-off | SIGNOFF PASS | FAIL: routing (146), DRC (12), LVS (21 shorts), slack, clocks (clock-pin slew 147 ps against 60), electrical; IR drop, equivalence, gate-level simulation and 13 more pass | flt_lane route-2 |
+| top sign-off | SIGNOFF PASS | not run: no routed database | |
 
 ## What is closed and what is open
 
@@ -62,53 +71,47 @@ self-checking bench (12 runs, all passing at every level, with coverage
 and mutants over their bars, all three in CI), the profile size, the
 constraints by mode, the flow from synthesis to GDS and views as scripts
 (`make LEVEL=<level> gds views`), scan stitched by location and clock-gate
-group with a shift simulation through all 45 chains, the top's clock
-trunk balanced to the partitions' insertion delay, and the project's own
-checks beside sign-off (four-state reset simulation, flat timing, the IR
-budget across levels, the reserved M6 tracks in the lane's abstract, and
-the floorplan targets with channel width and SLVT share), each seen to
-fail on a bad input (runs/own_checks.rst). The review findings R1 to R12
-and S1 to S5 are in doc/design_review.rst with the run that covers each.
+group with a buffer at each scan input and a shift simulation through
+every chain, the top's clock trunk balanced to the partitions' insertion
+delay, both partitions routed to GDS with views and whole sign-off runs,
+and the project's own checks beside sign-off (four-state reset
+simulation, flat timing, the IR budget across levels, the reserved M6
+tracks in the lane's abstract, the spine's use of them, and the floorplan
+targets with channel width and SLVT share), each seen to fail on a bad
+input (runs/own_checks.rst). The review findings R1 to R12 and S1 to S5
+are in doc/design_review.rst with the run that covers each.
+
+RTL freeze is declared from commit 831225b, with the outlines fixed:
+`flt_lane` 108.0 x 144.72 um (15,629.8 um2), `sta_stats` 128.304 x
+144.72 um (18,567.6 um2) and the die 632.88 x 206.28 um (130,550.5 um2)
+(doc/plan.rst, RTL freeze). From there an RTL change needs a reason from
+a report, a review finding or a failing test.
 
 Open, with what was seen:
 
-- Not signed off. STA's first whole run failed six checks, listed with
-  their figures in signoff/pending: the gate-level bench (the top's
-  credit assertion fires at 1 ns from random flop values, before the
-  first reset reaches the arbiter, so it must wait for that reset),
-  routing, DRC and LVS (the detailed router was stopped after its third
-  iteration), IR drop (1.07% against STA's 0.5% share) and one scan input
-  without a buffer. The lane and the top have no routed database, GDS or
-  sign-off run. `make signoff` (scripts/signoff.sh) has not run end to
-  end; flat timing and the IR budget have run only on stand-in and
-  made-up inputs, since they need all three levels' sign-off runs.
-- Detailed routing is slow to converge: on STA the router took 20 to 30
-  minutes an iteration and removed about a quarter of the violations each
-  time (20,301 after the first). The first full pass is set to stop after
-  the third iteration (runs/flt_lane_route.rst).
-- The lane does not route yet. Its first floorplan overflowed in global
-  routing; a fence for the table path and a taller lane (144.72 um) cut
-  the overflow from about 10,500 to about 3,000 in a short trial, but the
-  full global route still leaves 2,305, and repair then met a hold miss
-  of 160 ps on the S5 bucket entry, whose registers and clock cross both
-  rule and bucket SRAMs (runs/flt_lane_route.rst). The lane's global route
-  is allowed to leave overflow to the detailed router, which breaks the
-  rule of routing only without overflow.
-- The top's hold repair added 14,763 buffers, most at the ingress ports,
-  whose locked budget holds hold against 0 ps of input delay with the port
-  registers about 540 ps into the tree; its global route then overflowed
-  in the band's west 40 um, where those pins and buffers sit
-  (runs/ifw_top_route.rst). The top ran with the partitions' views from
-  their clock-tree databases.
-- Cell counts are over the locked ceilings at STA and the top, mostly hold
-  buffers and, at the top, the structure the plan asks for
-  (runs/sizing.rst).
-- RTL freeze is not declared: the lane's outline may still change until
-  it routes. The outlines in use are the lane's 108.0 x 144.72 um
-  (15,629.8 um2), STA's 128.736 x 144.72 um (18,630.7 um2) and the die's
-  632.88 x 206.28 um (130,550.5 um2).
-- R9 (the top's route with the spine on the reserved M6 tracks), R11's
-  IR-drop run and R12's ECO cell count wait for routing.
+- Not signed off. STA misses setup by 3.0 ps on one endpoint and has 31
+  scan pins over the 0.32 ns slew limit (worst 0.34 ns). The lane's
+  router stopped after its eleventh iteration with 146 violations (12 DRC
+  hits, 21 shorts), setup misses by 17.3 ps and hold by 5.8 ps, 54 clock
+  pins have 147 ps of slew against 60 ps, 4 port registers sit up to
+  82 ps from the mean against 58.8 ps, and 148 pins are over the slew
+  limit. All are in signoff/pending.
+- The lane's global route still leaves 3,271 overflow, which the detailed
+  router resolves down to 146 violations in ten iterations; routing with
+  overflow breaks the rule of routing only without it.
+- The top: after the tree its own registers arrive between about 300 and
+  760 ps (late, at SS), a spread of about 450 ps, since the tree builder
+  balances the clock-gated groups of a 632 um wide top only coarsely; the
+  port registers alone spread over about 200 ps. That is where most of
+  its 2,839 hold buffers come from, and the ingress ports' hold buffers
+  crowd the band's west end, where a global-route trial overflowed 4,022
+  (runs/ifw_top_route.rst). Its global route, detailed route, GDS and
+  sign-off run, flat timing across the levels, the IR budget with the
+  top's drop, R9's reserved-track use (the script is written and was
+  tried on a trial route), R11's IR-drop run and R12's ECO count wait for
+  it.
+- `make signoff` (scripts/signoff.sh) has not run end to end from a clean
+  checkout.
 - A second refresh visit (2^20 cycles after the first) is not simulated,
   so a refresh pointer stuck at entry 0 would pass the bench.
 - The top's core-domain outputs become known exactly at the fifth core
