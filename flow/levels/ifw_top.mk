@@ -39,6 +39,10 @@ CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 CLOCK_TAP_BUFFER = BUFx12_ASAP7_75t_L
 CLOCK_TRUNK_SPACING = 60
 CLOCK_DELAY_STEP_PS = 22
+# Global routing spent round after round of 30 iterations taking the tree
+# roots' double spacing away (GRT-0273 on clkbuf_top_root_net), as it did
+# in the lane, so the top's tree is also built without it.
+CTS_EXTRA_OPTIONS = -apply_ndr none
 
 # routing
 # Hold repair at global route adds buffers on the ingress ports, whose
