@@ -167,7 +167,36 @@ registers of ``u_port0`` alone between 520 and 726 ps, and the merge's at
 632 um wide top only coarsely. A tree with the top's own registers fed
 from the trunk's repeaters, or balanced gate by gate, is the next step.
 
-Global routing ran 30 extra iterations without clearing its overflow and
-started a second round; it was still running when these records were
-written, so detailed routing, GDS and sign-off of the top were not
-reached.
+Global routing ran 30 extra iterations without clearing its overflow,
+then took the top tree root's double spacing away (GRT-0273 on
+``clkbuf_top_root_net``) and started another 30, as the lane's had done
+before its tree was built without the rule. The run was stopped there.
+
+Run cts-3
+---------
+
+The same with the top's tree built with ``-apply_ndr none`` (commit
+7f876e6), from the tree on. The tree and repair came out as in cts-2
+(setup -30.6 ps, hold +9.0 / -10.9 ps, 2,839 hold buffers), since the rule
+changes only the routing of the root nets.
+
+Global routing ended after 30 extra iterations with this overflow, and
+repair at global route followed:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1373916        493440           35.91%             2 /  1 / 223
+   M3             1787317        456697           25.55%             0 /  2 / 181
+   M4             1371030        578126           42.17%             2 /  1 / 481
+   M5             1497224        265035           17.70%             1 /  2 / 1184
+   M6             1379067        353049           25.60%             2 /  1 / 1537
+   M7             1119268         50377            4.50%             0 /  2 / 370
+   Total          8527822       2196724           25.76%             7 /  9 / 3976
+
+Binned by 40 x 20 um, the overflow now sits over lane 2 (x = 400 to
+440 um, y = 120 to 200 um) and at the row's south edge between x = 320
+and 480 um, where lanes 1 and 2 take their buses; the band holds 92 of
+it. The resources are lower than in the trial (M2 1,373,916 against
+1,612,770) because the unbloated abstracts now show every shape of the
+partitions.

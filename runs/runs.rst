@@ -181,9 +181,9 @@ area in um2, with the macros' area after the slash.
      - 0
      - 6,388 / 6,320
      - sta_stats_route.rst
-   * - cts-2
+   * - cts-2, cts-3
      - ``ifw_top``, 632.88 x 206.28, routed partitions' views
-     - clock tree and repair; global route running
+     - clock tree and repair; global route (see record)
      - -30.6
      - -208.5
      - +9.0 / -10.9

@@ -28,14 +28,14 @@ Not signed off. Both partitions are routed, with GDS, views and a whole
 passed and 2 failed, `flt_lane` SIGNOFF FAIL with 20 passed and 7 failed
 (one of them, a constant output that the specification calls for, since
 allowed). Every miss is in signoff/pending with its figure. `ifw_top` has
-had its tree and repair on the routed partitions' views (run cts-2); its
-global route was still running when this landed, so the top has no
-routed database, GDS or sign-off run yet. The RTL is frozen (see below).
+had its tree, repair and global route on the routed partitions' views
+(runs cts-2 and cts-3); its repair at global route was still running when
+this landed, so the top has no routed database, GDS or sign-off run yet. The RTL is frozen (see below).
 Figures come from commit 09f716c for the partitions (the flow that ran
 route-2; CI rehearsal check-5 on it, `make check` on a fresh clone with an
 empty HOME: 15 passed, 0 failed, 13.1 minutes beside two routing runs)
-unless a row names another run; route-2's sign-off figures are in
-runs/signoff.csv.
+unless a row names another run (check-6 on 7f876e6: 15 passed, 0 failed,
+9.1 minutes); route-2's sign-off figures are in runs/signoff.csv.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -55,7 +55,7 @@ runs/signoff.csv.
 | scan chains | one domain each, at most 600 flops, every chain shifts | lane 8 x 330, STA 16 x 479, top 20 x 474 and 1 x 89; all shift | scan shift on route-2's routed partitions (24 chains) and on the top's cts-2 stitching (21 chains) |
 | setup at SS, routed and extracted | met | STA -3.0 ps (1 endpoint); lane -17.3 ps (3 endpoints); top -30.6 ps after the tree (placement parasitics) | sign-off of route-2; ifw_top cts-2 |
 | hold at SS and FF | met | STA +5.8 ps; lane -5.8 ps at FF (1 endpoint); top +9.0 / -10.9 ps after the tree | the same |
-| global route overflow | none | lane 3,271 (left to the detailed router); STA 0 | route-2 |
+| global route overflow | none | lane 3,271 (left to the detailed router); STA 0; top 3,976, 92 of it in the band | route-2, ifw_top cts-3 |
 | detailed route | no violation | STA 0 after 9 iterations; lane 146 after 11 | route-2 |
 | IR drop, each partition's share | at most 0.5% | STA 0.409%, lane 0.473% | sign-off of route-2 |
 | no control output unknown after reset | Icarus, four-state | passes at every level on RTL and synthesized netlists, and on both routed partition netlists | `make fourstate`, route-2 |
@@ -103,9 +103,10 @@ Open, with what was seen:
   760 ps (late, at SS), a spread of about 450 ps, since the tree builder
   balances the clock-gated groups of a 632 um wide top only coarsely; the
   port registers alone spread over about 200 ps. That is where most of
-  its 2,839 hold buffers come from, and the ingress ports' hold buffers
-  crowd the band's west end, where a global-route trial overflowed 4,022
-  (runs/ifw_top_route.rst). Its global route, detailed route, GDS and
+  its 2,839 hold buffers come from. Its global route (cts-3) leaves 3,976
+  overflow, mostly on M5 and M6 over lane 2 and in the channel between
+  lanes 1 and 2, and only 92 in the band, whose west end overflowed in
+  earlier trials (runs/ifw_top_route.rst). Its detailed route, GDS and
   sign-off run, flat timing across the levels, the IR budget with the
   top's drop, R9's reserved-track use (the script is written and was
   tried on a trial route), R11's IR-drop run and R12's ECO count wait for
