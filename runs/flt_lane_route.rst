@@ -187,3 +187,16 @@ IR drop passes: VDD 0.473% and VSS 0.438% against the lane's 0.5% share,
 the worst at an SRAM's clock buffer. Timing, equivalence, crossings,
 gate-level simulation, power, grid and the rest pass. The layout picture
 is runs/flt_lane_final.png.
+
+A trial with more router iterations
+-----------------------------------
+
+The lane's detailed route rerun in a scratch folder on route-2's global
+route, with ``ROUTE_END_ITERATION=25`` (``make LEVEL=flt_lane
+LEVEL_DIR=build/flt_lane_r20 ROUTE_END_ITERATION=25 flow-tcl
+TCL=flow/detail_route.tcl``, 6 threads). Its first eleven iterations gave
+the same counts as route-2, which shows that the router repeats itself at
+a fixed thread count, and it went on to 54, 28, 25, 25, 25, 1, 1, 1 and 0
+violations: the lane routes clean in 20 iterations and 41 minutes. The
+lane's settings still stop at ten; raising them reroutes the lane and
+renews its views, so it is left for the next pass together with the top.
