@@ -139,6 +139,7 @@ in `$FLOW_HOME/platforms/asap7`, which is read in place.
     make LEVEL=flt_lane gds views                # on to GDS, and a partition's views
     make LEVEL=flt_lane scan-shift               # shift through every chain
     make fourstate fourstate-netlist             # four-state reset simulation
+    make LEVEL=ifw_top flow-tcl TCL=flow/spine_use.tcl   # the spine's M6 use over each lane
     make flat-timing ir-budget                   # after the levels' signoff runs
     make signoff                                 # every level to GDS, signoff and the own checks
     make cases                                   # rewrite tests/cases from the model
