@@ -180,8 +180,11 @@ The same with the top's tree built with ``-apply_ndr none`` (commit
 (setup -30.6 ps, hold +9.0 / -10.9 ps, 2,839 hold buffers), since the rule
 changes only the routing of the root nets.
 
-Global routing ended after 30 extra iterations with this overflow, and
-repair at global route followed:
+Global routing ended after 30 extra iterations (33 minutes) with this
+overflow. The slew and capacitance repair that follows it had not
+finished its first pass over 40,288 nets after 30 minutes, and the run
+was stopped there to land the work, so there is no global-route database
+of the top and no record for R9 yet:
 
 ::
 

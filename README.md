@@ -29,8 +29,9 @@ passed and 2 failed, `flt_lane` SIGNOFF FAIL with 20 passed and 7 failed
 (one of them, a constant output that the specification calls for, since
 allowed). Every miss is in signoff/pending with its figure. `ifw_top` has
 had its tree, repair and global route on the routed partitions' views
-(runs cts-2 and cts-3); its repair at global route was still running when
-this landed, so the top has no routed database, GDS or sign-off run yet. The RTL is frozen (see below).
+(runs cts-2 and cts-3); its repair at global route had not finished its
+first pass after 30 minutes and was stopped, so the top has no routed
+database, GDS or sign-off run yet. The RTL is frozen (see below).
 Figures come from commit 09f716c for the partitions (the flow that ran
 route-2; CI rehearsal check-5 on it, `make check` on a fresh clone with an
 empty HOME: 15 passed, 0 failed, 13.1 minutes beside two routing runs)
