@@ -34,17 +34,22 @@ if {$::env(PLACE_MAX_DISPLACEMENT) ne ""} {
 
 estimate_parasitics -global_routing
 write_timing_report $out/reports/global_route_before_repair.txt "global route, before repair"
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement {*}$displacement
-global_route -end_incremental {*}$congestion -congestion_report_file $out/reports/congestion_repair_design.rpt
+# A level whose repair at global route does not finish in a working
+# session skips it, with the reason in its settings; its timing after the
+# route is then the sign-off's to judge.
+if {$::env(ROUTE_REPAIR)} {
+  repair_design -slew_margin 10 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement {*}$displacement
+  global_route -end_incremental {*}$congestion -congestion_report_file $out/reports/congestion_repair_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 50
-global_route -start_incremental
-detailed_placement {*}$displacement
-global_route -end_incremental {*}$congestion -congestion_report_file $out/reports/congestion_repair_timing.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 50
+  global_route -start_incremental
+  detailed_placement {*}$displacement
+  global_route -end_incremental {*}$congestion -congestion_report_file $out/reports/congestion_repair_timing.rpt
+}
 global_connect
 
 estimate_parasitics -global_routing

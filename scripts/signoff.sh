@@ -38,25 +38,45 @@ run_signoff() {
     tail -n 1 $log_dir/signoff_$level.out; tail -n 1 $log_dir/signoff_$level.out | grep -qx 'SIGNOFF PASS'"
 }
 
-# partitions side by side, then the top
+# An item run in the background writes its line to a result file, which
+# collect then prints and counts.
+run_background() {
+  local name=$1
+  local command=$2
+  run_item "$name" "$command" > "$log_dir/$name.result" &
+}
+collect() {
+  local name
+  for name in "$@"; do
+    cat "$log_dir/$name.result"
+    if grep -q '^pass' "$log_dir/$name.result"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+    fi
+  done
+}
+
+# The partitions side by side, with the top's synthesis, which reads no
+# partition view, beside them.
 for level in flt_lane sta_stats; do
-  run_item "build_$level" "make LEVEL=$level gds views" > "$log_dir/build_$level.result" &
+  run_background "build_$level" "make LEVEL=$level gds views"
+done
+run_background synth_ifw_top "make LEVEL=ifw_top synth"
+wait
+collect build_flt_lane build_sta_stats synth_ifw_top
+
+# Then the top, with the partitions' sign-off runs beside it at half the
+# jobs each. The top's own run comes last, since its levels check reads the
+# partitions' runs.
+run_background build_ifw_top "make LEVEL=ifw_top gds"
+for level in flt_lane sta_stats; do
+  run_background "signoff_$level" "signoff run signoff/$level.toml -j $(( (jobs + 1) / 2 )) > $log_dir/signoff_$level.out 2>&1;
+    tail -n 1 $log_dir/signoff_$level.out; tail -n 1 $log_dir/signoff_$level.out | grep -qx 'SIGNOFF PASS'"
 done
 wait
-for level in flt_lane sta_stats; do
-  cat "$log_dir/build_$level.result"
-  if grep -q '^pass' "$log_dir/build_$level.result"; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-    failures+=("build_$level")
-  fi
-done
-run_item build_ifw_top "make LEVEL=ifw_top gds"
-
-# signoff, partitions first, since the top's levels check reads their runs
-run_signoff flt_lane
-run_signoff sta_stats
+collect build_ifw_top signoff_flt_lane signoff_sta_stats
 run_signoff ifw_top
 
 # the project's own checks

@@ -41,11 +41,11 @@ CTS_EXTRA_OPTIONS = -apply_ndr none
 ROUTE_ALLOW_CONGESTION = 1
 
 # detailed routing
-# On STA the router took 20 to 30 minutes an iteration at first and left
-# 2,694 violations after its third. The lane, which leaves global routing
-# with overflow, stops after ten iterations, to reach GDS and sign-off in
-# this pass however dirty the result.
-ROUTE_END_ITERATION = 10
+# The lane leaves global routing with overflow. Stopped after its eleventh
+# iteration (route-2) it left 146 violations; a trial with a limit of 25
+# reached 0 at its twentieth (41 minutes at six threads), so the lane runs
+# to 20.
+ROUTE_END_ITERATION = 20
 
 # The detailed router repeats its result exactly only at a fixed thread
 # count, and the routing stamp holds it, so the level pins its own.

@@ -51,6 +51,11 @@ CTS_EXTRA_OPTIONS = -apply_ndr none
 # the west 40 um). The rest is left to the detailed router, an open item of
 # closure.
 ROUTE_ALLOW_CONGESTION = 1
+# In run cts-3 the repair at global route had not finished its first pass
+# of repair_design over 40,288 nets after 30 minutes and was stopped. The
+# top skips it in this pass, so that it reaches its detailed route, GDS and
+# sign-off; its timing after the route is left to sign-off and to closure.
+ROUTE_REPAIR = 0
 
 # detailed routing
 # The top stops after ten iterations, as the lane does, to reach GDS and
