@@ -1,5 +1,9 @@
 include = "signoff/ifw_top.limits.toml"
 design = "design.json"
+# The top holds the four lanes and STA, about 118,000 cells with the
+# partitions' own, and its checks read the whole layout; every tool's
+# time-out is given three times its length.
+patience = 3
 
 [files]
 synth = "build/ifw_top/1_synth.v"
