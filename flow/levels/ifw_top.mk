@@ -58,9 +58,14 @@ ROUTE_ALLOW_CONGESTION = 1
 ROUTE_REPAIR = 0
 
 # detailed routing
-# The top stops after ten iterations, as the lane does, to reach GDS and
-# sign-off in this pass.
-ROUTE_END_ITERATION = 10
+# The top's router, at eight threads beside two partitions' routes, had not
+# finished its first iteration after 85 minutes (a trial on the cts-3
+# database, without repair at global route), and the lane's second and
+# third iterations each took as long as its first. In this pass the top
+# stops after its first iteration (iteration 0: the router runs iterations
+# 0 to this number), to reach GDS and sign-off however dirty the result;
+# its overflow is the closure's to remove.
+ROUTE_END_ITERATION = 0
 
 # The detailed router repeats its result exactly only at a fixed thread
 # count, and the routing stamp holds it, so the level pins its own.
