@@ -73,6 +73,55 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
+# The AHB-Lite slave ignores hburst and hprot and takes bursts as single
+# transfers; BUSY and IDLE alike are answered OKAY with no effect, so only
+# htrans[1] is read (interface specification, AHB-Lite slave).
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htrans[0]"]
+reason = "ignored by the AHB-Lite slave, as the specification says"
+
+# Crossings between hclk and core_clk (the plan, Data flow, Phase and reset
+# distribution, and Constraints and budgets): the bridge's four-phase
+# request and acknowledge handshake, the reset status of each domain read
+# by the other, and the interrupt. Each goes into an ifw_sync.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request_reg", "u_bridge_core.acknowledge_reg", "u_sta.irq"]
+reason = "the bridge's request and acknowledge, and STA's interrupt, each into a two-flop ifw_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_hclk_reset.u_sync.stage1_reg"]
+reason = "hclk's asynchronous reset pin, into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.stage1_reg"]
+reason = "core_clk's asynchronous reset pin, into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.reset_status_reg", "u_hclk_reset.reset_status_reg"]
+reason = "each domain's reset status, read by the other through an ifw_sync"
+
+# Words held by the handshake: the access that the request carries, and
+# the answer that the acknowledge carries, are captured under the
+# synchronized handshake signal and stay unchanged until it is answered.
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_write_reg", "u_ahb.request_wdata[*]_reg", "u_ahb.request_address[*]_reg"]
+to = ["u_bridge_core.access_write_reg", "u_bridge_core.access_wdata[*]_reg", "u_bridge_core.access_address[*]_reg"]
+reason = "the access, held by the AHB side until acknowledged, captured by the core side under its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_core.acknowledge_error_reg", "u_bridge_core.acknowledge_rdata[*]_reg"]
+to = ["u_ahb.ahb_hreadyout_reg", "u_ahb.ahb_hresp_reg", "u_ahb.state[*]_reg", "u_ahb.ahb_hrdata[*]_reg"]
+reason = "the answer, held by the core side until the request falls, captured by the AHB side under its synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

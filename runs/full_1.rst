@@ -1,0 +1,88 @@
+make signoff from a clean checkout (run full-1)
+===============================================
+
+Run ``full-1`` is ``make signoff`` (scripts/signoff.sh) in a fresh clone
+with an empty ``build/`` and an empty HOME: every level from RTL to GDS,
+the partitions' views, a whole ``signoff run`` of each level and the
+project's own checks. It is the first full pass's run of record: the
+partitions' route-3 and the top's route-1 below are its stages.
+
+It ran in two invocations in the same clone:
+
+- At commit ded8778 (started 21:49 UTC): the partitions and the top's
+  synthesis. ``flt_lane`` reached GDS and views in 74 minutes and
+  ``sta_stats`` in 118. The run was stopped at 23:52, with the top at
+  placement, to lower the top's detailed-routing iterations (a trial
+  route of the top had not finished its first iteration after 85
+  minutes).
+- At commit 9f0768f (started 23:53 UTC), which changed only the top's
+  settings (``ROUTE_END_ITERATION`` 10 to 0): ``make`` found every
+  partition stage and the top's synthesis and floorplan up to date by
+  their content stamps, and went on from the top's global placement.
+
+Partitions (route-3)
+--------------------
+
+Both partitions repeat route-2's stages, with the lane's router now
+running to 20 iterations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``flt_lane``
+     - ``sta_stats``
+   * - tree and repair, placement parasitics: setup / hold SS / hold FF (ps)
+     - +20.7 / +8.2 / +8.0
+     - +18.4 / +8.0 / +7.4
+   * - global route: overflow
+     - 3,271 (left to the detailed router)
+     - 0
+   * - global route and repair: setup / hold SS / hold FF (ps)
+     - -2.4 / +8.4 / -5.4
+     - +9.3 / +15.1 / +7.5
+   * - detailed route
+     - 0 violations at its twentieth iteration, 50 minutes
+     - 0 violations at its ninth iteration, 100 minutes
+   * - routed and extracted, the flow's own timing (ps)
+     - -18.3 / +2.6 / -7.5
+     - -3.0 / +12.2 / +4.0
+   * - mean insertion delay at SS (view)
+     - 284.4 ps
+     - 267.7 ps
+
+Sign-off, beside the top's build at four jobs each:
+
+::
+
+   SIGNOFF FAIL flt_lane (not signed off): 21 passed; failed: routing, drc, lvs;
+     open: slack, clocks, electrical
+   SIGNOFF OPEN sta_stats (not signed off): 25 passed; open: slack, electrical
+
+``flt_lane``'s routing, DRC and LVS checks passed every item of their own
+(0 router violations, 0 DRC hits on the 36 windows that the deck drew,
+no short or open); each failed only on its pending row, which still
+named route-2's violations ("nothing fails under the pending row: remove
+the row"). The rows were removed after this run, so a sign-off run on
+the same layout now reads OPEN with slack, clocks and electrical open.
+
+What stays open, in signoff/pending:
+
+- ``flt_lane``: setup -18.3 ps at SS (3 endpoints, ``s0_id`` to the
+  bucket SRAM's address) and hold -5.8 ps at FF (one endpoint, to the
+  bucket SRAM's write data); 54 clock pins with 147 ps of slew at TT
+  against 60, and 4 of 829 port registers up to 82 ps from the mean
+  against 58.8; 149 pins over the 0.32 ns slew limit at SS (worst
+  0.43 ns).
+- ``sta_stats``: setup -3.0 ps at SS on one endpoint; 31 scan-enable and
+  scan-input pins over the slew limit (worst 0.34 ns).
+
+The lane's clock-slew miss was read in its final database: the leaf net
+``clknet_4_14__leaf_s4_clk`` of the ``s4_clk`` gated group, driven by one
+BUFx12, reaches 10 registers spread from y = 57 to y = 137 um, so the
+tree builder's clustering put registers of the S4 stage above and below
+the crossbar on one leaf.
+
+IR drop: ``flt_lane`` 0.473%, ``sta_stats`` 0.409% (each against its
+0.5% share). Figures are in build/signoff/NAME/report.json of the run
+and within 2% of runs/signoff.csv (the record check passed at both).
