@@ -203,3 +203,94 @@ and 480 um, where lanes 1 and 2 take their buses; the band holds 92 of
 it. The resources are lower than in the trial (M2 1,373,916 against
 1,612,770) because the unbloated abstracts now show every shape of the
 partitions.
+
+Trial route-0
+-------------
+
+To try the stages after global routing ahead of run full-1, the cts-3
+database was taken on (commit c7f13ba and 9f0768f, at nice 10 beside
+full-1's partitions) without repair at global route and with one
+iteration of detailed routing. Global routing repeated cts-3's result
+exactly (3,976 overflow, 35 minutes); timing with its parasitics read
+setup -840.1 ps and hold -202.3 / -234.1 ps (SS / FF). The worst setup
+path starts at ``u_spine1.vrd_data[7]`` in the channel between lanes 1 and
+2 and reaches a repair buffer placed in the channel between lanes 2 and
+3: the net crosses lane 2 where global routing found no free track, and
+its detour gives the buffer 1.5 ns. The first iteration of detailed
+routing took 67.5 minutes and left 18,502 violations. Fill, extraction,
+GDS (206 MB), the floorplan check, the scan shift (21 chains) and the
+four-state run on the final netlist all ran. A sign-off run of the trial
+failed structure (8 AHB inputs that the specification ignores) and
+crossings (83 unlisted crossings of the bridge handshake, reset status
+and interrupt); both now have entries in signoff/ifw_top.toml, and an
+``--only structure,crossings`` run on the trial passed both. The run was
+stopped in its routing check after 55 minutes to leave the cores to
+full-1.
+
+Run route-1 (in full-1)
+-----------------------
+
+The top's stages in ``make signoff`` (run full-1, runs/full_1.rst), on
+the partitions' route-3 views, with ``ROUTE_REPAIR = 0`` and
+``ROUTE_END_ITERATION = 0`` (commit 9f0768f).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - tree and repair, placement parasitics
+     - setup -25.2 ps, hold +8.4 / +4.0 ps (SS / FF), 5,488 hold buffers;
+       core_clk sinks from 270.2 to 841.0 ps (570.8 ps of skew)
+   * - global route (36.7 minutes)
+     - 4,410 overflow (below); setup -874.3 ps, hold -502.7 / -509.3 ps
+   * - detailed route, first iteration (67.5 minutes)
+     - 18,675 violations
+   * - fill and extraction, the flow's own timing
+     - setup -811.9 ps (TNS -267,817 ps), hold -292.5 / -328.6 ps
+   * - GDS
+     - 206 MB, with both partitions' GDS
+
+The top had 5,488 hold buffers after its tree here against 2,839 in
+cts-3, whose lane views were route-2's; the cause of the difference was
+not looked into. The top's own registers still spread over 570 ps.
+
+Global routing, with the per-layer overflow that R9 asks for:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1373781        491348           35.77%             1 /  0 / 206
+   M3             1787317        457377           25.59%             0 /  1 / 129
+   M4             1371030        564849           41.20%             1 /  0 / 600
+   M5             1497224        274201           18.31%             1 /  2 / 1332
+   M6             1379060        371909           26.97%             2 /  0 / 1678
+   M7             1119268         52679            4.71%             0 /  2 / 465
+   Total          8527680       2212363           25.94%             5 /  5 / 4410
+
+By region, of the 4,237 overflow that the congestion report lists:
+lane 2 2,977 (1,995 horizontal), lane 1 899, lane 3 247, the channel
+between lanes 1 and 2 100, the band 1. The top's cells in the channels
+beside lane 2 are joined across it, and over a lane the top has only the
+reserved M6 tracks and M7.
+
+R9's reserved-track use, ``make LEVEL=ifw_top flow-tcl
+TCL=flow/spine_use.tcl`` on this global route:
+
+::
+
+   lane      tracks  reserved    open  crossing   with M6  use of open
+   u_lane0     2261       753     775         6       278   35.9%
+   u_lane1     2261       753     775         2       356   45.9%
+   u_lane2     2261       753     775         1       501   64.6%
+   u_lane3     2261       753     775         1       353   45.5%
+
+No lane's reserved tracks are used up by count, and few nets cross a
+whole lane; the overflow over lanes 1 and 2 comes from nets that run
+partly over a lane. 3,877 of the report's 4,207 overflowing cells have a
+capacity of 0 (2,287 horizontal, 1,590 vertical): global routing counted
+no free track there at all, though the abstract leaves one M6 track in
+three open. Why the open tracks count for nothing there was not found in
+this pass.
+
+.. image:: ifw_top_final.png
