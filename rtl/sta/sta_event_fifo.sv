@@ -10,12 +10,24 @@ module sta_event_fifo (
   output logic [61:0] head_data
 );
 
-  // The assertions start at the first reset. Before it a gate-level run
-  // starts its flops at random values, and the synchronized reset may
-  // itself start high, so they would judge state that no reset has set.
-  // Only the assertions read this flag, so synthesis removes it.
+  // The assertions start once the reset has been low at four edges in a
+  // row. A gate-level run of the top starts its flops at random values, so
+  // the reset that comes through the top's synchronizer and registers can
+  // read low and then high again for up to three edges before the bench's
+  // reset arrives, while the top's logic that drives this level is not yet
+  // reset. Only the assertions read these flags, so synthesis removes them.
   logic assert_armed = 1'b0;
-  always_ff @(posedge clk) if (!rst_n) assert_armed <= 1'b1;
+  logic [1:0] reset_run = 2'd0;
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_run <= 2'd0;
+    end else if (reset_run != 2'd3) begin
+      reset_run <= reset_run + 2'd1;
+    end
+    if (!rst_n && reset_run == 2'd3) begin
+      assert_armed <= 1'b1;
+    end
+  end
 
   localparam int DEPTH = 4;
 
