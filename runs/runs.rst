@@ -191,9 +191,51 @@ area in um2, with the macros' area after the slash.
      - --
      - 6,624 / 81,150 (at the tree)
      - ifw_top_route.rst
+   * - route-3 (full-1)
+     - ``flt_lane``, router to 20 iterations
+     - GDS, views, signoff FAIL (3 stale pending rows; open: slack, clocks, electrical)
+     - -18.3
+     - -47.1
+     - +13.1 / -5.8
+     - 3,271
+     - 0
+     - 3,167 / 8,730
+     - full_1.rst
+   * - route-3 (full-1)
+     - ``sta_stats``
+     - GDS, views, signoff OPEN (slack, electrical)
+     - -3.0
+     - -3.0
+     - +17.1 / +5.8
+     - 0
+     - 0
+     - 6,388 / 6,320
+     - full_1.rst
+   * - route-0 (trial)
+     - ``ifw_top``, cts-3's database, no repair at global route, one router iteration
+     - GDS; sign-off stopped in its routing check
+     - -601.5
+     - -186,021
+     - -113.4 / -147.3
+     - 3,976
+     - 18,502
+     - --
+     - ifw_top_route.rst
+   * - route-1 (full-1)
+     - ``ifw_top``, on route-3's views, no repair at global route, one router iteration
+     - GDS, signoff @TOPV@
+     - -811.9
+     - -267,817
+     - -292.5 / -328.6
+     - 4,410
+     - 18,675
+     - 6,654 / 81,150 (at the tree)
+     - ifw_top_route.rst, full_1.rst
 
 The hold misses at FF of the placement runs are before any clock tree and
 are not repaired at placement. From cts-1 on, timing has propagated
-clocks; WNS and hold of route-1 are with global-route parasitics. The
+clocks; WNS and hold of the partitions' route-1 are with global-route
+parasitics, those of route-3 are sign-off's, and those of the top's
+route-0 and route-1 are the flow's own after fill and extraction. The
 DRC column counts the detailed router's violations at its last
 iteration.

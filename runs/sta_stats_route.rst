@@ -153,3 +153,20 @@ The four other checks that the run failed (routing, IR drop, DRC and
 LVS) failed only on their pending rows, which named misses that are gone;
 the rows are removed. The
 layout picture is runs/sta_stats_final.png.
+
+ECO trial on route-2
+--------------------
+
+A script outside the flow (not committed) tried an ECO on a copy of
+route-2's routed database: extraction, then repair_design, setup and
+hold repair, detailed placement with the unchanged cells locked, the
+wires of the 70 nets of changed cells destroyed, an incremental global
+route and ``detailed_route``. The repair fixed the 40 pins over the slew
+limit and brought setup to +18.8 ps with 5 hold buffers, but the
+detailed route counted 657,258 violations at 30% of its first iteration,
+a sign that it was routing far more than the touched nets, and it was
+stopped. No ECO stage is in the flow yet.
+
+Run route-3 (in make signoff, run full-1) repeated route-2 exactly:
+0 router violations after the ninth iteration, setup -3.0 ps, the same
+31 slew pins, SIGNOFF OPEN with 25 checks passed (runs/full_1.rst).
