@@ -93,7 +93,9 @@ First review
      - Table words as 32-bit beats; M7 not counted along the row; FLT's
        M6 straps minimum width on tracks that are not reserved.
      - global route of the top with the spine, per-layer overflow and
-       reserved-track use in its run record
+       reserved-track use in its run record (``ifw_top`` route-1 of run
+       full-1: 4,410 overflow, 35.9% to 64.6% of each lane's open
+       reserved tracks in use)
    * - R10
      - At 130 x 126 um the six lane SRAMs cannot be placed.
      - medium
@@ -108,7 +110,9 @@ First review
      - M1 and M2 rails with M3 and M5 straps tied to M7 in the top's
        cell regions, no M6 straps in the band.
      - top floorplan with power grid, the unconnected-supply check in CI,
-       the top's IR-drop run
+       the top's IR-drop run (run full-1: 11.0% on VDD and 13.4% on VSS
+       against 1.5%, with the supplies shorted through the unfinished
+       routing; open)
    * - R12
      - The base revision does not use the safety bit, so synthesis
        removes its pipeline and ECO 1 needs several new flops per lane.

@@ -19,6 +19,11 @@ It ran in two invocations in the same clone:
   settings (``ROUTE_END_ITERATION`` 10 to 0): ``make`` found every
   partition stage and the top's synthesis and floorplan up to date by
   their content stamps, and went on from the top's global placement.
+  Before the top's sign-off run began, the clone was brought to commit
+  357cc0e, which changed only sign-off configuration (the top's unread
+  AHB inputs and its crossings, found by a trial sign-off run of the
+  top, and the lane's stale pending rows) and records; ``make`` was not
+  invoked again.
 
 Partitions (route-3)
 --------------------
@@ -63,8 +68,8 @@ Sign-off, beside the top's build at four jobs each:
 (0 router violations, 0 DRC hits on the 36 windows that the deck drew,
 no short or open); each failed only on its pending row, which still
 named route-2's violations ("nothing fails under the pending row: remove
-the row"). The rows were removed after this run, so a sign-off run on
-the same layout now reads OPEN with slack, clocks and electrical open.
+the row"). The rows were removed after this run; a sign-off run on the
+same layout without them was not made in this pass.
 
 What stays open, in signoff/pending:
 
@@ -86,3 +91,58 @@ the crossbar on one leaf.
 IR drop: ``flt_lane`` 0.473%, ``sta_stats`` 0.409% (each against its
 0.5% share). Figures are in build/signoff/NAME/report.json of the run
 and within 2% of runs/signoff.csv (the record check passed at both).
+
+Top (route-1)
+-------------
+
+The top's build took 125 minutes from global placement to GDS; its
+stages are in runs/ifw_top_route.rst. Its sign-off run (eight jobs,
+``patience = 3``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - structure, crossings
+     - pass, with the 8 unread AHB inputs under [[allow]] and 6
+       [[crossing]] entries (handshake, reset status, interrupt)
+   * - size, placement, design, equiv, bench, grid, coverage,
+       parasitics, corners, power, rtl, constrained, exceptions, sdc,
+       macros, mutants
+     - pass
+   * - electrical
+     - 2,039 pins over the slew limit at SS (worst 2.11 ns), 185 over
+       their capacitance limit
+   * - slack
+     - setup -811.9 ps at SS (859 endpoints), hold -292.5 ps at SS
+       (1,105 endpoints); 13 of 30 items pass
+   * - clocks
+     - port registers up to 231 ps from the mean against 58.8; hclk
+       register clock pins up to 955 ps of slew against 60
+   * - gatesim
+     - the synthesized netlist passes all 12 runs; the final netlist
+       fails all 12 from the random starts on ``head_on_even_edge`` in
+       lane 1
+   * - lvs
+     - 1,143 shorts, one of them joining VDD and VSS through signal nets
+   * - ir
+     - VDD 11.0%, VSS 13.4% against 1.5%
+   * - drc
+     - 423 hits in 12 rules on 269 of 1,344 windows
+
+The gate-level failure was read in the run's own bench: at the first
+core edge lane 1's registered reset read 0 and at the second 1, both
+from the random start of the top's synchronizer and reset registers, so
+the assertion was armed and then judged heads from the top's logic,
+which no reset had set yet. The bench was rebuilt from the same final
+netlist with the lane's assertions armed only after four edges of reset
+in a row; all 48 runs (12 tests, three random starts and all ones)
+passed. The RTL change (commit 4faf9c8) alters synthesis, so it waits
+for the next build of the levels.
+
+Flat timing of the three levels' final netlists and SPEF (``make
+flat-timing`` with its own out folder, on this run's sign-off outputs,
+before ``make signoff`` reached it): setup -1,348.5 ps and hold
+-292.5 ps at SS in the functional mode, -946.4 ps and -328.3 ps at FF;
+shift mode setup met, hold as in the functional mode. FLAT TIMING FAIL.

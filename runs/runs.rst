@@ -223,7 +223,7 @@ area in um2, with the macros' area after the slash.
      - ifw_top_route.rst
    * - route-1 (full-1)
      - ``ifw_top``, on route-3's views, no repair at global route, one router iteration
-     - GDS, signoff @TOPV@
+     - GDS, signoff run (see full_1.rst)
      - -811.9
      - -267,817
      - -292.5 / -328.6

@@ -23,46 +23,52 @@ The block is built as three levels: `flt_lane` (placed four times),
 
 ## Status
 
-Not signed off. Both partitions are routed, with GDS, views and a whole
-`signoff run` each (runs route-2): `sta_stats` SIGNOFF FAIL with 21 checks
-passed and 2 failed, `flt_lane` SIGNOFF FAIL with 20 passed and 7 failed
-(one of them, a constant output that the specification calls for, since
-allowed). Every miss is in signoff/pending with its figure. `ifw_top` has
-had its tree, repair and global route on the routed partitions' views
-(runs cts-2 and cts-3); its repair at global route had not finished its
-first pass after 30 minutes and was stopped, so the top has no routed
-database, GDS or sign-off run yet. The RTL is frozen (see below).
-Figures come from commit 09f716c for the partitions (the flow that ran
-route-2; CI rehearsal check-5 on it, `make check` on a fresh clone with an
-empty HOME: 15 passed, 0 failed, 13.1 minutes beside two routing runs)
-unless a row names another run (check-6 on 7f876e6: 15 passed, 0 failed,
-9.1 minutes); route-2's sign-off figures are in runs/signoff.csv.
+Not signed off. The first full pass is done: `make signoff` rebuilt every
+level from a clean checkout to GDS, ran a whole `signoff run` of each
+level and the project's own checks (run full-1, runs/full_1.rst). Its
+verdicts: `sta_stats` SIGNOFF OPEN (25 passed; open: slack, electrical),
+`flt_lane` SIGNOFF FAIL (21 passed; routing, DRC and LVS passed all their
+own items and failed only on stale pending rows, since removed; open:
+slack, clocks, electrical) and `ifw_top` not yet known: when this was written its run had failed electrical, slack, clocks, gate-level simulation, LVS, IR drop and DRC, passed 18 checks (structure and crossings among them, with the entries added for it), and was still in its routing check. Every miss is in
+signoff/pending with its figure. The top's layout is a first pass: its
+repair at global route is skipped and its router stops after one
+iteration, so its timing, slew, shorts and drop are far from closed.
+
+The figures come from run full-1: commit 9f0768f for every build stage
+(the partitions were built from an empty `build/` at ded8778, which
+differs only in the top's settings), with the top's sign-off
+configuration of 357cc0e. Since then one RTL change (commit 4faf9c8,
+assertion arming only, for the top's gate-level failure) alters
+synthesis, so `make` now rebuilds every level and these figures are not
+yet repeated on it. CI rehearsal check-9 on 4faf9c8 (`make check` on a
+fresh clone with an empty HOME): 15 passed, 0 failed, 9 minutes.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| heads per 1,000 cycles, four lanes | at least 2,000 | 2,000 | check-5, bench `workload` |
-| verdict latency | at most 20 cycles | 15 cycles | check-5, bench `workload` |
-| lines and branches covered | at least 90% | top 99.7%, 98.7%; lane and STA 100%, 100% | check-5 |
-| mutants caught (all, control) | 85%, 70% | top 29/30, 20/20; lane 30/30, 17/20; STA 30/30, 17/20 | check-5 |
+| heads per 1,000 cycles, four lanes | at least 2,000 | 2,000 | check-9, bench `workload` |
+| verdict latency | at most 20 cycles | 15 cycles | check-9, bench `workload` |
+| lines and branches covered | at least 90% | top 99.7%, 98.7%; lane and STA 100%, 100% | check-9 |
+| mutants caught (all, control) | 85%, 70% | top 29/30, 20/20; lane 30/30, 17/20; STA 30/30, 17/20 | check-9 |
 | `SEL_BYTES` | 12 to 20, nearest 22,000 cells per lane | 12 (22,135 logic cells) | sizing sweep |
-| `flt_lane` cells (sign-off's count, buffers and ties aside) | plan 44,000, at most 66,000 | 22,044 (26,422 placed) | flt_lane route-2 |
-| `sta_stats` cells (the same) | plan 38,000, at most 57,000 | 34,456 (38,960 placed) | sta_stats route-2 |
-| `ifw_top` hold buffers after the tree | | 2,839 (14,763 before HB delay cells were allowed) | ifw_top cts-2, cts-1 |
-| start utilization | lane 46%, STA 52% | 45.9%, 52.0% | route-2 |
-| partition outlines | about 130 x 136 and 112 x 136 um | lane 108.0 x 144.72, STA 128.304 x 144.72 um (frozen) | route-2 |
-| die | about 760 x 205 um | 632.88 x 206.28 um (frozen) | ifw_top cts-2 |
-| channels between partitions | at most 12 um | 8.64 um | ifw_top cts-2 |
-| SLVT share | at most 25% | 0% (LVT only) | same runs |
-| scan chains | one domain each, at most 600 flops, every chain shifts | lane 8 x 330, STA 16 x 479, top 20 x 474 and 1 x 89; all shift | scan shift on route-2's routed partitions (24 chains) and on the top's cts-2 stitching (21 chains) |
-| setup at SS, routed and extracted | met | STA -3.0 ps (1 endpoint); lane -17.3 ps (3 endpoints); top -30.6 ps after the tree (placement parasitics) | sign-off of route-2; ifw_top cts-2 |
-| hold at SS and FF | met | STA +5.8 ps; lane -5.8 ps at FF (1 endpoint); top +9.0 / -10.9 ps after the tree | the same |
-| global route overflow | none | lane 3,271 (left to the detailed router); STA 0; top 3,976, 92 of it in the band | route-2, ifw_top cts-3 |
-| detailed route | no violation | STA 0 after 9 iterations; lane 146 after 11 | route-2 |
-| IR drop, each partition's share | at most 0.5% | STA 0.409%, lane 0.473% | sign-off of route-2 |
-| no control output unknown after reset | Icarus, four-state | passes at every level on RTL and synthesized netlists, and on both routed partition netlists | `make fourstate`, route-2 |
-| STA sign-off | SIGNOFF PASS | FAIL: slack (setup -3.0 ps), electrical (31 scan pins over the slew limit); routing, DRC, LVS, IR drop, gate-level simulation and 16 more pass | sta_stats route-2 |
-| lane sign-off | SIGNOFF PASS | FAIL: routing (146), DRC (12), LVS (21 shorts), slack, clocks (clock-pin slew 147 ps against 60), electrical; IR drop, equivalence, gate-level simulation and 13 more pass | flt_lane route-2 |
-| top sign-off | SIGNOFF PASS | not run: no routed database | |
+| `flt_lane` cells (sign-off's count, buffers and ties aside) | plan 44,000, at most 66,000 | 22,044 (26,422 placed) | full-1 |
+| `sta_stats` cells (the same) | plan 38,000, at most 57,000 | 34,456 (38,960 placed) | full-1 |
+| `ifw_top` hold buffers after the tree | | 5,488 | full-1 |
+| start utilization | lane 46%, STA 52% | 45.9%, 52.0% | full-1 |
+| partition outlines | about 130 x 136 and 112 x 136 um | lane 108.0 x 144.72, STA 128.304 x 144.72 um (frozen) | full-1 |
+| die | about 760 x 205 um | 632.88 x 206.28 um (frozen) | full-1 |
+| channels between partitions | at most 12 um | 8.64 um | full-1 |
+| SLVT share | at most 25% | 0% (LVT only) | full-1 |
+| scan chains | one domain each, at most 600 flops, every chain shifts | lane 8 x 330, STA 16 x 479, top 20 x 474 and 1 x 89; all shift | full-1, on each level's final database |
+| setup at SS, routed and extracted | met | STA -3.0 ps (1 endpoint); lane -18.3 ps (3 endpoints); top -811.9 ps (859 endpoints) | full-1 sign-off |
+| hold at SS and FF | met | STA +5.8 ps; lane -5.8 ps at FF (1 endpoint); top -292.5 ps at SS, -328.6 ps at FF (flow's extracted timing) | full-1 sign-off |
+| global route overflow | none | STA 0; lane 3,271 (left to the detailed router); top 4,410, 1 of it in the band | full-1 |
+| detailed route | no violation | STA 0 after 9 iterations; lane 0 after 20; top 18,675 after its one iteration | full-1 |
+| IR drop | partition share at most 0.5%, sum at most 2% | STA 0.409%, lane 0.473%; top 11.0% (VDD) and 13.4% (VSS) | full-1 sign-off |
+| no control output unknown after reset | Icarus, four-state | passes at every level on RTL, synthesized and final netlists (the top's final netlist with both partitions' in trial route-0) | full-1 |
+| flat timing | | FAIL: setup -1,348.5 ps and hold -292.5 ps at SS (func), with every level's final netlist and SPEF (a preview run on full-1's sign-off outputs) | full-1 |
+| STA sign-off | SIGNOFF PASS | OPEN: slack (setup -3.0 ps), electrical (31 scan pins over the slew limit); 25 checks pass | full-1 |
+| lane sign-off | SIGNOFF PASS | FAIL on three stale pending rows; open: slack, clocks (clock-pin slew 147 ps against 60), electrical; 21 checks pass | full-1 |
+| top sign-off | SIGNOFF PASS | FAIL on electrical, slack, clocks, gate-level simulation (an assertion armed by the random start, since changed), LVS (1,143 shorts), IR drop (11.0% / 13.4%) and DRC (423 hits); 18 checks pass; the routing check was still running when this was written | full-1 |
 
 ## What is closed and what is open
 
@@ -74,46 +80,55 @@ constraints by mode, the flow from synthesis to GDS and views as scripts
 (`make LEVEL=<level> gds views`), scan stitched by location and clock-gate
 group with a buffer at each scan input and a shift simulation through
 every chain, the top's clock trunk balanced to the partitions' insertion
-delay, both partitions routed to GDS with views and whole sign-off runs,
-and the project's own checks beside sign-off (four-state reset
+delay, every level routed to GDS with a whole sign-off run, the
+partitions' views, `make signoff` end to end from a clean checkout (run
+full-1), and the project's own checks beside sign-off (four-state reset
 simulation, flat timing, the IR budget across levels, the reserved M6
 tracks in the lane's abstract, the spine's use of them, and the floorplan
 targets with channel width and SLVT share), each seen to fail on a bad
 input (runs/own_checks.rst). The review findings R1 to R12 and S1 to S5
-are in doc/design_review.rst with the run that covers each.
+are in doc/design_review.rst with the run that covers each; R9's record
+and R11's IR-drop run are in runs/ifw_top_route.rst and runs/full_1.rst.
 
 RTL freeze is declared from commit 831225b, with the outlines fixed:
 `flt_lane` 108.0 x 144.72 um (15,629.8 um2), `sta_stats` 128.304 x
 144.72 um (18,567.6 um2) and the die 632.88 x 206.28 um (130,550.5 um2)
 (doc/plan.rst, RTL freeze). From there an RTL change needs a reason from
-a report, a review finding or a failing test.
+a report, a review finding or a failing test; the one since (4faf9c8)
+came from the top's failing gate-level run.
 
 Open, with what was seen:
 
 - Not signed off. STA misses setup by 3.0 ps on one endpoint and has 31
-  scan pins over the 0.32 ns slew limit (worst 0.34 ns). The lane's
-  router stopped after its eleventh iteration with 146 violations (12 DRC
-  hits, 21 shorts), setup misses by 17.3 ps and hold by 5.8 ps, 54 clock
-  pins have 147 ps of slew against 60 ps, 4 port registers sit up to
-  82 ps from the mean against 58.8 ps, and 148 pins are over the slew
-  limit. All are in signoff/pending.
-- The lane's global route still leaves 3,271 overflow, which the detailed
-  router resolves down to 146 violations in ten iterations; routing with
-  overflow breaks the rule of routing only without it.
-- The top: after the tree its own registers arrive between about 300 and
-  760 ps (late, at SS), a spread of about 450 ps, since the tree builder
-  balances the clock-gated groups of a 632 um wide top only coarsely; the
-  port registers alone spread over about 200 ps. That is where most of
-  its 2,839 hold buffers come from. Its global route (cts-3) leaves 3,976
-  overflow, mostly on M5 and M6 over lane 2 and in the channel between
-  lanes 1 and 2, and only 92 in the band, whose west end overflowed in
-  earlier trials (runs/ifw_top_route.rst). Its detailed route, GDS and
-  sign-off run, flat timing across the levels, the IR budget with the
-  top's drop, R9's reserved-track use (the script is written and was
-  tried on a trial route), R11's IR-drop run and R12's ECO count wait for
-  it.
-- `make signoff` (scripts/signoff.sh) has not run end to end from a clean
-  checkout.
+  scan pins over the 0.32 ns slew limit (worst 0.34 ns). The lane misses
+  setup by 18.3 ps and hold by 5.8 ps, 54 clock pins have 147 ps of slew
+  against 60 ps (one leaf of the `s4_clk` group reaches registers 80 um
+  apart), 4 port registers sit up to 82 ps from the mean against 58.8 ps,
+  and 149 pins are over the slew limit. No scripted ECO stage on the
+  routed database exists yet; a trial one on STA wrecked the routing
+  (runs/sta_stats_route.rst).
+- The lane's global route leaves 3,271 overflow, which the detailed
+  router clears in 20 iterations; routing with overflow breaks the rule
+  of routing only without it.
+- The top, in full-1: repair at global route skipped and one router
+  iteration, so setup misses by 811.9 ps, hold by 292.5 ps at SS, 2,039
+  pins are over the slew limit, 1,143 shorts remain (one joining VDD and
+  VSS through signal nets), 423 DRC hits (19 of them V6 spacing in the
+  grid's via arrays, which wants a wider cut pitch), and the static drop
+  reads 11.0% on VDD and 13.4% on VSS against 1.5%, at lanes 0 and 1.
+  Port registers spread 231 ps against 58.8 and hclk register clock pins
+  see up to 955 ps of slew. The gate-level runs of the final netlist fail
+  an assertion in lane 1 that the random start armed early (RTL changed
+  since, commit 4faf9c8).
+- The top's floorplan: 3,877 of the global route's 4,207 overflowing
+  cells, almost all over lanes 1 and 2, have no capacity at all, though
+  the lane's abstract leaves one M6 track in three open; the top's cells
+  in the channels beside lane 2 are joined across it. Its own registers
+  arrive between 270 and 841 ps after the tree, which costs 5,488 hold
+  buffers.
+- The RTL change of 4faf9c8 has not been through a build: the levels are
+  to be rebuilt and signed off on it. A rebuild of full-1's gate-level
+  bench with the lane's new arming passed all 48 runs.
 - A second refresh visit (2^20 cycles after the first) is not simulated,
   so a refresh pointer stuck at entry 0 would pass the bench.
 - The top's core-domain outputs become known exactly at the fifth core
