@@ -111,8 +111,8 @@ First review
        cell regions, no M6 straps in the band.
      - top floorplan with power grid, the unconnected-supply check in CI,
        the top's IR-drop run (run full-1: 11.0% on VDD and 13.4% on VSS
-       against 1.5%, with the supplies shorted through the unfinished
-       routing; open)
+       against 1.5%, worst inside lanes 0 and 1; cause not analysed;
+       open)
    * - R12
      - The base revision does not use the safety bit, so synthesis
        removes its pipeline and ECO 1 needs several new flops per lane.
