@@ -77,6 +77,7 @@ foreach term [$block getBTerms] {
 }
 
 # scan: every flop a scan flop, its SE pin driven from the scan_en port
+# through buffers and delay cells only
 proc driving_port {net} {
   while {$net ne "NULL"} {
     set term [lindex [$net getBTerms] 0]
@@ -89,7 +90,12 @@ proc driving_port {net} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq ""} {
+      return ""
+    }
+    # buffers and the HB delay cells that hold repair puts on scan_en
+    set master [[[$driver getInst] getMaster] getName]
+    if {!([string match BUF* $master] || [string match HB* $master])} {
       return ""
     }
     set net [[[$driver getInst] findITerm A] getNet]

@@ -141,8 +141,53 @@ in a row; all 48 runs (12 tests, three random starts and all ones)
 passed. The RTL change (commit 4faf9c8) alters synthesis, so it waits
 for the next build of the levels.
 
-Flat timing of the three levels' final netlists and SPEF (``make
-flat-timing`` with its own out folder, on this run's sign-off outputs,
-before ``make signoff`` reached it): setup -1,348.5 ps and hold
--292.5 ps at SS in the functional mode, -946.4 ps and -328.3 ps at FF;
-shift mode setup met, hold as in the functional mode. FLAT TIMING FAIL.
+The run's verdict:
+
+::
+
+   SIGNOFF FAIL ifw_top (not signed off): 19 passed; failed: gatesim, routing,
+     ir, drc, lvs, slack, clocks, electrical, levels, record
+   figures: ... synth_cells=28075 die_area_um2=1.3055e+05 cell_area_um2=6396.6
+     wire_length_um=1.2631e+06 power_mw=191.23 setup_slack_ns=-0.8119
+     hold_slack_ns=-0.32834 timed_endpoints=43136
+
+Routing failed on 2,526 shorts, and its rule check had not finished
+after 90 minutes (three times its time-out), so it is unjudged; levels
+failed since the partitions' runs are not PASS; record failed since
+runs/signoff.csv has no row for the top yet. The top's run took 93
+minutes.
+
+The project's own checks
+------------------------
+
+The second invocation of ``make signoff`` ended at 03:41 UTC, 3 hours 48
+minutes after it started (5 hours 52 minutes after the first), with
+``11 passed, 7 failed``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - build of each level, and the top's synthesis (4 items)
+     - pass
+   * - sign-off of each level (3)
+     - fail: verdicts above
+   * - reserved M6 tracks in the lane's abstract
+     - pass
+   * - scan shift on each level's final database (3)
+     - pass: lane 8 chains, STA 16, top 21
+   * - four-state reset simulation, RTL and final netlists (2)
+     - pass
+   * - floorplan targets on each final database (3)
+     - top pass; lane and STA fail: the check did not follow scan_en
+       through the HB delay cells that hold repair put at the port
+       (runs/own_checks.rst); fixed since, and on copies of the same
+       databases both pass
+   * - flat timing
+     - fail: setup -1,348.5 ps and hold -292.5 ps at SS in the
+       functional mode, -946.4 ps and -328.3 ps at FF; shift mode setup
+       met, hold as in the functional mode
+   * - IR budget
+     - fail: the top's 13.417% (VSS) over its 1.5%, and the sum with the
+       worst partition 13.890% over 2%; the partitions within their 0.5%

@@ -132,3 +132,17 @@ Clock-path slew
 The SDCs set no limit on clock-path slew, so the requirements' own check
 of it is not needed; sign-off's own limit on clock pins (60 ps at the
 typical corner on ASAP7) applies.
+
+Scan enable through delay cells
+-------------------------------
+
+In ``make signoff`` (run full-1) the floorplan check failed on both
+partitions' final databases: ``0 flops without scan and 2639 scan flops
+off scan_en in all`` (lane) and 7,663 of 7,663 (STA). The check followed
+the SE net back to the ``scan_en`` port through BUF cells only, and hold
+repair had put two HB4xp67 delay cells at the port (``hold7815``,
+``hold7095`` in the lane). It now follows HB cells too. On copies of the
+same two final databases it passes; with one flop's SE moved to that
+flop's D net in a copy of the lane's (an openroad script, ``$iterm
+disconnect`` and ``connect``) it fails: ``FAIL scan flop
+evt_data\[15\]_reg has SE from elsewhere than scan_en``.
