@@ -29,8 +29,13 @@ level and the project's own checks (run full-1, runs/full_1.rst). Its
 verdicts: `sta_stats` SIGNOFF OPEN (25 passed; open: slack, electrical),
 `flt_lane` SIGNOFF FAIL (21 passed; routing, DRC and LVS passed all their
 own items and failed only on stale pending rows, since removed; open:
-slack, clocks, electrical) and `ifw_top` not yet known: when this was written its run had failed electrical, slack, clocks, gate-level simulation, LVS, IR drop and DRC, passed 18 checks (structure and crossings among them, with the entries added for it), and was still in its routing check. Every miss is in
-signoff/pending with its figure. The top's layout is a first pass: its
+slack, clocks, electrical) and `ifw_top` SIGNOFF FAIL (19 passed;
+failed: gatesim, routing, ir, drc, lvs, slack, clocks, electrical,
+levels, record). `make signoff` itself ended with 11 items passed and 7
+failed: the three sign-off runs, flat timing, the IR budget, and the
+floorplan check on both partitions, which did not follow `scan_en`
+through delay cells (fixed since; it passes on copies of the same
+databases). Every sign-off miss is in signoff/pending with its figure. The top's layout is a first pass: its
 repair at global route is skipped and its router stops after one
 iteration, so its timing, slew, shorts and drop are far from closed.
 
@@ -64,11 +69,11 @@ fresh clone with an empty HOME): 15 passed, 0 failed, 9 minutes.
 | global route overflow | none | STA 0; lane 3,271 (left to the detailed router); top 4,410, 1 of it in the band | full-1 |
 | detailed route | no violation | STA 0 after 9 iterations; lane 0 after 20; top 18,675 after its one iteration | full-1 |
 | IR drop | partition share at most 0.5%, sum at most 2% | STA 0.409%, lane 0.473%; top 11.0% (VDD) and 13.4% (VSS) | full-1 sign-off |
-| no control output unknown after reset | Icarus, four-state | passes at every level on RTL, synthesized and final netlists (the top's final netlist with both partitions' in trial route-0) | full-1 |
-| flat timing | | FAIL: setup -1,348.5 ps and hold -292.5 ps at SS (func), with every level's final netlist and SPEF (a preview run on full-1's sign-off outputs) | full-1 |
+| no control output unknown after reset | Icarus, four-state | passes at every level on RTL and final netlists | full-1 |
+| flat timing | met | FAIL: setup -1,348.5 ps and hold -292.5 ps at SS (func), -946.4 and -328.3 ps at FF, with every level's final netlist and SPEF | full-1 |
 | STA sign-off | SIGNOFF PASS | OPEN: slack (setup -3.0 ps), electrical (31 scan pins over the slew limit); 25 checks pass | full-1 |
 | lane sign-off | SIGNOFF PASS | FAIL on three stale pending rows; open: slack, clocks (clock-pin slew 147 ps against 60), electrical; 21 checks pass | full-1 |
-| top sign-off | SIGNOFF PASS | FAIL on electrical, slack, clocks, gate-level simulation (an assertion armed by the random start, since changed), LVS (1,143 shorts), IR drop (11.0% / 13.4%) and DRC (423 hits); 18 checks pass; the routing check was still running when this was written | full-1 |
+| top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass | full-1 |
 
 ## What is closed and what is open
 
@@ -119,7 +124,13 @@ Open, with what was seen:
   Port registers spread 231 ps against 58.8 and hclk register clock pins
   see up to 955 ps of slew. The gate-level runs of the final netlist fail
   an assertion in lane 1 that the random start armed early (RTL changed
-  since, commit 4faf9c8).
+  since, commit 4faf9c8). Sign-off's routing rule check timed out after
+  90 minutes on this layout, so its rules are unjudged, and
+  runs/signoff.csv has no row for the top yet (a whole run with
+  `--record` is needed). The drop's cause was not analysed; the supply
+  sources are one point per bump, and sign-off's notes report that
+  points along the straps under a pad read about half the drop of one
+  point.
 - The top's floorplan: 3,877 of the global route's 4,207 overflowing
   cells, almost all over lanes 1 and 2, have no capacity at all, though
   the lane's abstract leaves one M6 track in three open; the top's cells
