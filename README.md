@@ -45,8 +45,10 @@ differs only in the top's settings), with the top's sign-off
 configuration of 357cc0e. Since then one RTL change (commit 4faf9c8,
 assertion arming only, for the top's gate-level failure) alters
 synthesis, so `make` now rebuilds every level and these figures are not
-yet repeated on it. CI rehearsal check-9 on 4faf9c8 (`make check` on a
-fresh clone with an empty HOME): 15 passed, 0 failed, 9 minutes.
+yet repeated on it. CI rehearsals (`make check` on a fresh clone with an
+empty HOME): check-9 on 4faf9c8 and check-11 on efe787a (the floorplan
+check's fix), each 15 passed, 0 failed, 9 minutes; later commits change
+documents only.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -130,7 +132,7 @@ Open, with what was seen:
   `--record` is needed). The drop's cause was not analysed; the supply
   sources are one point per bump, and sign-off's notes report that
   points along the straps under a pad read about half the drop of one
-  point.
+  point (`signoff help closing`).
 - The top's floorplan: 3,877 of the global route's 4,207 overflowing
   cells, almost all over lanes 1 and 2, have no capacity at all, though
   the lane's abstract leaves one M6 track in three open; the top's cells
