@@ -635,7 +635,7 @@ review finding or a failing test, named in its commit and here.
      - 15,629.8
    * - ``sta_stats``
      - 128.304 x 144.72
-     - 18,567.6
+     - 18,568.2
    * - die (``ifw_top``)
      - 632.88 x 206.28
      - 130,550.5
