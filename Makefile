@@ -6,6 +6,7 @@ PYTHON ?= python3
 .DEFAULT_GOAL := check
 
 -include flow/flow.mk
+-include eco/eco.mk
 
 .PHONY: check lock model-test cases cases-check bench fourstate fourstate-netlist
 
