@@ -484,8 +484,33 @@ effect. ``hburst`` and ``hprot`` are ignored; bursts are taken as single
 transfers. ``BUSY`` transfers are answered OKAY with no effect.
 
 Accesses to hclk-domain registers take no wait state. An access to a
-core-domain register crosses to ``core_clk`` and back and takes about 12
-to 20 ``hclk`` cycles; the slave holds ``ahb_hreadyout`` low meanwhile.
+core-domain register crosses to ``core_clk`` and back, and the slave holds
+``ahb_hreadyout`` low meanwhile. At the specified clock periods this takes
+the wait states below. The upper figures apply to an access that follows
+the previous one without an idle cycle. The first access after an
+``hclk`` reset can wait longer, until an access that the reset cut short
+has finished in the core domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - ``hclk`` wait states
+   * - register of the top
+     - 5 to 7
+   * - STA register (0x0100 to 0x010C)
+     - 8 to 10
+   * - ``TBL_CMD``, log read
+     - 8 to 11
+   * - ``TBL_CMD``, counter
+     - 11 to 14
+   * - ``TBL_CMD``, rule pair or bucket entry
+     - 15 to 18
+   * - ``TBL_CMD``, profile word
+     - 16 to 19
+   * - ``TBL_CMD`` refused (before the two-cycle ERROR)
+     - 5 to 7
+
 One access is in flight at a time, and accesses complete in order, so
 every access sees the effects of the accesses before it.
 

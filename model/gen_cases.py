@@ -28,6 +28,7 @@ END, WRITE, READ, WRITE_ERROR, READ_ERROR, IDLE, GO, DRAIN = range(8)
 CORE_RESET, HCLK_RESET, VRD_READY, WAIT, MEASURE = range(8, 13)
 WRITE_HCLK_RESET, WRITE_CORE_RESET, IRQ, BOTH_RESETS = range(13, 17)
 HOLD_CORE_RESET, RELEASE_CORE_RESET, LOG_READ = range(17, 20)
+READ_PAIR, WRITE_RESETS, WRITE_AFTER_RESET, SWEEP_CHECK = range(20, 24)
 
 # shortest resets, in core and hclk cycles; 23 core cycles cover 8 hclk cycles
 CORE_RESET_MIN = 16
@@ -139,6 +140,13 @@ class Case:
     def check(self, address, data, mask=FULL):
         """A read whose expectation the model cannot give by itself."""
         self.op(READ, address=address, data=data, mask=mask)
+
+    def read_pair(self, address, mask=FULL):
+        """Two reads, the second address phase during the first data phase."""
+        self.guard(address, 0, False)
+        response, value = self.model.read(address)
+        assert response == m.OKAY
+        self.op(READ_PAIR, address=address, data=value, mask=mask)
 
     # table path
 
@@ -444,6 +452,30 @@ class Case:
         self.guard(address, data, True)
         self.op(code, length << 8 | offset, address=address, data=data)
 
+    def write_with_resets(self, address, data, offset, length, core=True, hclk=False):
+        """0x15, offset and length in core cycles; the access's effect is left to the caller."""
+        assert offset < 256 and length < (1 << 14) and (core or hclk)
+        assert length >= (BOTH_RESET_MIN if hclk else CORE_RESET_MIN)
+        self.guard(address, data, True)
+        self.op(WRITE_RESETS, hclk << 23 | core << 22 | length << 8 | offset, address=address,
+                data=data)
+        if core:
+            self.core_reset_effects()
+
+    def write_after_reset(self, address, data, offset, hclk=False):
+        """0x16: the bench checks the write's effect itself, so the register is left unknown."""
+        assert address in (STAGING, DEFAULT_VERDICT, STA_LOG_THRESHOLD) and offset < 256
+        length = HCLK_RESET_MIN if hclk else CORE_RESET_MIN
+        if hclk:
+            assert self.model.read(address) == (m.OKAY, 0), "register must hold its reset value"
+        self.op(WRITE_AFTER_RESET, hclk << 23 | length << 8 | offset, address=address, data=data)
+        if not hclk:
+            self.core_reset_effects()
+        self.write(address, 0)
+
+    def sweep_check(self):
+        self.op(SWEEP_CHECK)
+
     # output
 
     def check_optional_records(self):
@@ -543,6 +575,12 @@ def run_basic(case):
     case.write(STA_IRQ_EN, 0)
     case.write(STA_LOG_THRESHOLD, 0xFFFF)
     case.read(STA_LOG_THRESHOLD)
+
+    # back-to-back reads, the second address phase in the first data phase,
+    # repeated so that the clocks' phase varies between them
+    for _ in range(6):
+        for address in (ID, LANE_MAP + 8, TS_PRESCALE, STA_LOG_THRESHOLD):
+            case.read_pair(address)
     case.write(STA_LOG_THRESHOLD, 2)
     case.read(STA_STATUS)
     case.read(STA_LOG_COUNT)
@@ -1069,6 +1107,44 @@ def run_pool(case):
     for index in range(2040, 2044):
         case.check_counter(index)
 
+    # Bursts on one bank in which an update takes a low entry of the merge
+    # buffer after the round-robin pointer has passed it. A pick that skips
+    # an entry leaves that update waiting until the bank's next update, so
+    # the frame counts are read after each burst. Each row gives, for each
+    # lane, the two-cycle slot and the counter of every head.
+    bursts = [
+        [[(1, 0), (2, 3), (5, 6)], [(1, 0)], [(0, 3), (3, 2), (6, 7), (7, 7)], []],
+        [[(0, 0), (1, 3), (2, 2)], [], [(0, 0), (2, 0), (3, 3), (4, 3), (7, 3)], [(2, 3), (4, 0)]],
+        [[(1, 5)], [(2, 5), (4, 3), (5, 4), (6, 0), (7, 2)], [(1, 3), (4, 0), (5, 5), (6, 1)],
+         [(0, 5), (1, 1)]],
+        [[(1, 0), (2, 1), (5, 3), (6, 3), (9, 7)], [(2, 0)], [(2, 7), (5, 0), (8, 6)],
+         [(1, 1), (4, 5)]],
+        [[(1, 5), (4, 6)], [(1, 5), (3, 0), (4, 7)], [(0, 5), (3, 0)],
+         [(2, 7), (4, 5), (5, 4), (6, 4)]],
+    ]
+    rules = {}
+    for lane in range(4):
+        names = sorted({name for burst in bursts for _, name in burst[lane]})
+        for bank in range(8):
+            for name in names:
+                rules[lane, bank, name] = case.new_rule(
+                    lane, lane + 4 * name, 0xA0 + 2 * name + bank // 4, way=bank % 4,
+                    counter=8 * (100 + name) + bank, bucket=0, profile=0)
+    for bank in range(8):
+        for burst in bursts:
+            counters = set()
+            for lane, heads in enumerate(burst):
+                free = 0
+                for slot, name in heads:
+                    rule = rules[lane, bank, name]
+                    case.rule_head(lane, rule, 64, 0, gap=2 * (slot - free))
+                    counters.add(rule.fields["counter"])
+                    free = slot + 1
+            case.go()
+            case.drain()
+            for index in sorted(counters):
+                case.table_read(COUNTER, index, masks=[0, FULL])
+
 
 def common_rules(case, set_base, counter_base):
     """One rule per lane on bucket 1 and a second on bucket 2, in set set_base + lane."""
@@ -1156,6 +1232,45 @@ def run_reset_core(case):
     case.set_counter(300, 5)
     case.check_counter(300)
 
+    # A core reset in each core cycle of a counter write, which covers the
+    # request's two synchronizer stages, the access and the answer
+    case.set_counter(300, old)
+    for offset in range(48):
+        case.stage(new, 2)
+        case.write_with_resets(TBL_CMD, m.table_command(1, COUNTER, 300), offset, CORE_RESET_MIN)
+        case.model.stats.counters[300] = new
+        case.table_read(COUNTER, 300, masks=[FULL ^ (old ^ new), 0])
+
+    # a write of a core register in each hclk cycle around the end of a core
+    # reset: refused until the reset has ended, then taken
+    for offset in range(10):
+        case.write_after_reset(STAGING, 0xC0DE0000 | offset, offset)
+    case.sweep_check()
+
+    # heads offered at every port through a core reset, taken in the first
+    # cycle after it; the lane map is 0 then, so all go to lane 0
+    case.configure(prescale=2)
+    case.restore_buckets()
+    traffic(case, after, 20, ts=7000)
+    case.go()
+    case.drain()
+    case.hold_core_reset()
+    rule = after[0][0]
+    for port in range(4):
+        for i in range(3):
+            if port == 0:
+                case.rule_head(0, rule, 40 + i, 7100 + i)
+            else:
+                bus = port + 4 * i
+                case.head(port, bus, case.free_ident(0, bus), 64, 7100 + i)
+    records = len(case.script)
+    case.go()
+    assert len(case.script) == records + 1, "the section needs table writes during the reset"
+    case.release_core_reset()
+    case.drain()
+    case.check_counter(rule.fields["counter"])
+    case.check_counter(2040)
+
     # traffic after all of that, sequence numbers from 0
     case.configure(prescale=2)
     traffic(case, before, 50, ts=9000)
@@ -1210,6 +1325,13 @@ def run_reset_hclk(case):
         case.read(STA_LOG_THRESHOLD, mask=0x1FF ^ 0x00F)
     case.write(STA_LOG_THRESHOLD, 3)
     case.read(STA_LOG_THRESHOLD)
+
+    # a write of a core register in each hclk cycle around the end of an hclk
+    # reset: ignored while the slave is still in reset, then taken
+    case.write(STAGING, 0)
+    for offset in range(4):
+        case.write_after_reset(STAGING, 0x5EED0000 | offset, offset, hclk=True)
+    case.sweep_check()
 
     # An hclk reset in each hclk cycle of a lane table read, which keeps the
     # core side busy far longer than a counter access, and an access in the
@@ -1270,6 +1392,18 @@ def run_reset_both(case):
         case.check(STAGING, 0x1234, FULL ^ 0xFF)
         case.write(STAGING, 0x12CB)
     case.read(STAGING + 4)
+
+    # both resets together in each core cycle of a counter write
+    old, new = 0x1234, 0x12CB
+    for offset in range(48):
+        case.stage(new, 2)
+        case.write_with_resets(TBL_CMD, m.table_command(1, COUNTER, 302), offset,
+                               BOTH_RESET_MIN, hclk=True)
+        case.model.stats.counters[302] = new
+        case.table_read(COUNTER, 302, masks=[FULL ^ (old ^ new), 0])
+    case.set_counter(302, old)
+    case.check_counter(302)
+
     case.configure(prescale=2)
     traffic(case, before, 40, ts=9000)
     case.go()
@@ -1332,6 +1466,48 @@ def run_refresh(case):
     case.go()
     case.drain()
     case.check_bucket(0, 0)
+
+
+def run_refresh_long(case):
+    """The second refresh visit, of entry 1, 2^20 cycles after the first."""
+    case.start()
+    case.configure()
+    zero_profile(case, range(4))
+    now = 0x9000_0000
+    plain = dict(profile=0, v_pass=0, v_mismatch=1, v_rate=1, v_period=2)
+    rules = [case.new_rule(lane, lane, 0x21, counter=80 + lane, bucket=1, **plain)
+             for lane in range(4)]
+
+    # Entry 0 has a last arrival ahead of the lanes' time at both visits, so
+    # neither visit changes it, and entry 1 is stale at the second visit. The
+    # lanes' time there is now + 1,039, about 150 cycles of register writes
+    # after the reset, and the low bits of the refreshed last arrival are
+    # left free.
+    for lane in range(4):
+        case.set_bucket([lane], 0, capacity=100, tokens=5, rate=256, last=now + 4000, seen=1,
+                        enable=1)
+        case.set_bucket([lane], 1, capacity=100, tokens=5, rate=256, last=now - (3 << 29),
+                        seen=1, enable=1)
+    case.write_rules()
+    for lane in range(4):
+        case.set_counter(80 + lane)
+    case.core_reset()
+    case.configure(prescale=1023, now=now)
+    case.wait(m.REFRESH_FIRST + m.REFRESH_CYCLES + 1000)
+    loose = [FULL, FULL >> 2, FULL ^ 0xF, FULL]
+    for lane in range(4):
+        case.model.lanes[lane].refresh(1, now + 1039)
+        case.check_bucket(lane, 0)
+        case.check_bucket(lane, 1, masks=loose)
+
+    # a head on each refreshed entry
+    for lane in range(4):
+        case.rule_head(lane, rules[lane], 300, now + 1100)
+    case.go()
+    case.drain()
+    for lane in range(4):
+        case.check_bucket(lane, 1)
+        case.check_counter(80 + lane)
 
 
 def run_errors(case):
@@ -1713,6 +1889,7 @@ RUNS = {
     "refresh": run_refresh,
     "errors": run_errors,
     "mixed": run_mixed,
+    "refresh_long": run_refresh_long,
 }
 
 

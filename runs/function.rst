@@ -60,6 +60,63 @@ Survivors that stay, each examined:
   until the bank's next update, which a counter read would see only if it
   landed in that state after the bank's last traffic. No run reaches it.
 
+Bench gaps: wait-state bound, reset cases, survivors
+-----------------------------------------------------
+
+The bench now checks the wait states of every AHB access against a bound
+for its class, derived from the bridge's synchronizers and the core side's
+answer time (the specification's table in AHB-Lite slave; the earlier
+"about 12 to 20" held for table commands only). The reset runs gained a
+reset in each core cycle of a counter write (core alone and both
+together), writes in each hclk cycle around the end of each reset, and
+heads held at the ports through a core reset. The access after an hclk
+reset is now sampled at the third edge after the release, the first that
+the slave takes; before, it came one cycle later. Power-on holds both
+resets at their shortest lengths. The ``pool`` run gained bursts that leave
+an update behind the merge buffer's round-robin pointer, and a new run,
+``refresh_long``, reaches the second refresh visit. It is an extra bench of
+``flt_lane`` in its sign-off configuration; the mutant figure with it below
+came from a scratch configuration with the same entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - mutants caught, ``ifw_top`` (all, control)
+     - 29/30, 20/20
+     - 29/30, 20/20
+   * - mutants caught, ``flt_lane``
+     - 30/30, 17/20
+     - 30/30, 17/20 (18/20 with ``refresh_long``)
+   * - mutants caught, ``sta_stats``
+     - 30/30, 17/20
+     - 30/30, 18/20
+   * - lines / branches covered, ``ifw_top``
+     - 99.7% / 98.6%
+     - 99.72% / 98.99%
+   * - simulated cycles, twelve runs
+     - 292,641
+     - 341,970
+
+Each new check was seen to fail once: a slave that raises its request
+three cycles late ("write of top register at 0010 took 8 wait states,
+outside 5 to 7"; a one-cycle slip stays inside the back-to-back allowance
+and is not caught), the merge-buffer mutant ("read of 0044 ... returned
+00000500, expected 00000600") and the refresh-pointer mutant ("read of 0040
+... returned 40000005, expected 40019000").
+
+Survivors that stay: ``sta_stats`` 96 and 101 change only the order of
+counter writes, which the specification leaves free; ``flt_lane`` 94
+changes only the bucket entry of a head inside the block at a core reset,
+which the specification does not fix; ``flt_lane`` 108 is unreachable
+behind the top's 16-cycle hold; ``ifw_top`` 3 changes no output. Not run:
+gate-level simulation of the new runs, and a random start state at RTL
+(``+verilator+rand+reset+2`` passed all twelve runs in scratch but is in no
+run list). The upper wait-state figures of table commands that follow
+without an idle cycle, and STA's 10, are derived but no run reaches them.
+
 Profile size at 12 and 20
 -------------------------
 

@@ -25,6 +25,13 @@ output_ns = [0.0, 0.706]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
+# The refresh pointer's second visit comes 2^20 cycles after the first,
+# beyond the main bench's budget, so a run of its own reaches it.
+[[extra_bench]]
+top = "ifw_tb"
+files = ["rtl/sta/*.sv", "rtl/top/*.sv", "tb/ifw_tb.sv"]
+plusargs = ["+test=refresh_long"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]

@@ -15,17 +15,35 @@ module ifw_tb;
   localparam int RUN_LIMIT = 3000000;
   localparam int POLL_LIMIT = 1000;
 
-  // The interface gives two or three cycles from a reset pin to its
-  // effect. We judge the reset state only after a few more, so that the
-  // checks do not depend on how the reset is distributed inside.
-  localparam int CORE_SETTLE = 8;
+  // A reset takes effect within five cycles of its own clock after the pin
+  // changes, so the reset state is judged from the sixth sample on. irq
+  // crosses back through a synchronizer and gets a few hclk cycles more.
+  localparam int CORE_SETTLE = 6;
   localparam int HCLK_SETTLE = 6;
   localparam int IRQ_SETTLE = 8;
 
-  // hclk edges after a release of hresetn before the next access
-  localparam int HCLK_RELEASE = 2;
+  // hclk edges after a release of hresetn before the next access, whose
+  // address phase is then sampled at the third edge, the first that the
+  // slave takes after its two-flop synchronizer
+  localparam int HCLK_RELEASE = 1;
+
+  // shortest resets, in cycles of their own clock
+  localparam int CORE_RESET_MIN = 16;
+  localparam int HCLK_RESET_MIN = 8;
 
   localparam int END_QUIET = 64;
+
+  // AHB access classes for the wait-state check
+  localparam int WAIT_CLASSES = 9;
+  localparam int HCLK_REGISTER = 0;
+  localparam int REFUSED = 1;
+  localparam int TOP_REGISTER = 2;
+  localparam int STA_REGISTER = 3;
+  localparam int RULE_OR_BUCKET = 4;
+  localparam int PROFILE = 5;
+  localparam int COUNTER = 6;
+  localparam int LOG_READ = 7;
+  localparam int COMMAND_ERROR = 8;
 
   // stream states
   localparam int WAIT_GO = 0;
@@ -191,6 +209,18 @@ module ifw_tb;
   bit ahb_data_phase;
   bit ahb_after_abort;
   bit ahb_address_sent;
+  int ahb_waits;
+
+  // wait-state bounds; off while a reset meets an access, and for the first
+  // core-domain access after an hclk reset that may have cut one short
+  bit waits_unchecked;
+  bit waits_after_abandon;
+  int waits_low [WAIT_CLASSES];
+  int waits_high [WAIT_CLASSES];
+
+  // accesses right after a reset: outcomes seen since the last sweep check
+  int sweep_taken;
+  int sweep_refused;
 
   // op watchdog
   bit op_active;
@@ -323,7 +353,7 @@ module ifw_tb;
     $readmemh(name, ahb_mem, 0, count - 1);
     for (int i = 0; i < count; i++) begin
       record = ahb_mem[i];
-      if (record[127:120] > 8'h13 || record[95:84] != 12'b0) begin
+      if (record[127:120] > 8'h17 || record[95:84] != 12'b0) begin
         fail($sformatf("%s record %0d is outside the format: %h", name, i, record));
         return;
       end
@@ -666,8 +696,10 @@ module ifw_tb;
 
     // reset state
     if (!core_rst_n) begin
+      if (core_low == 0) begin
+        reset_seen = 1;
+      end
       core_low++;
-      reset_seen = 1;
       take = 4'h0;
       if (core_low >= CORE_SETTLE) begin
         core_armed = 1;
@@ -776,6 +808,113 @@ module ifw_tb;
     end
   end
 
+  // AHB wait states
+
+  function automatic int access_class(bit write, logic [15:0] address, logic [2:0] size,
+                                      logic [31:0] wdata, bit error);
+    bit word;
+    bit core;
+    word = size == 3'd2 && address[1:0] == 2'd0;
+    core = word && (address[15:4] == 12'h001 || address == 16'h0020 || address == 16'h0024
+                    || address == 16'h0028 || address == 16'h0030 || address[15:5] == 11'h002
+                    || address[15:4] == 12'h010);
+    if (!core) begin
+      return error ? REFUSED : HCLK_REGISTER;
+    end
+    if (address == 16'h0030 && write) begin
+      if (error) begin
+        return core_rst_n && (wdata[30:28] == 3'd7 || wdata[31:28] == 4'hE) ? COMMAND_ERROR : REFUSED;
+      end
+      case (wdata[30:28])
+        3'd2, 3'd3: return PROFILE;
+        3'd5: return COUNTER;
+        3'd6: return LOG_READ;
+        default: return RULE_OR_BUCKET;
+      endcase
+    end
+    if (error) begin
+      return REFUSED;
+    end
+    return address[15:8] == 8'h01 ? STA_REGISTER : TOP_REGISTER;
+  endfunction
+
+  function automatic string access_name(bit write);
+    if (write) begin
+      return "write";
+    end
+    return "read";
+  endfunction
+
+  function automatic string class_name(int kind);
+    case (kind)
+      HCLK_REGISTER: return "hclk register";
+      REFUSED: return "refused access";
+      TOP_REGISTER: return "top register";
+      STA_REGISTER: return "STA register";
+      RULE_OR_BUCKET: return "rule or bucket command";
+      PROFILE: return "profile command";
+      COUNTER: return "counter command";
+      LOG_READ: return "log read command";
+      default: return "refused command";
+    endcase
+  endfunction
+
+  // The core side raises the acknowledge 4 core cycles after the edge that
+  // first samples the request for a register of the top, 12 or 13 for STA's
+  // registers, 13 to 15 for a log read, 21 to 23 for a counter command, 32
+  // to 34 for a rule or bucket command and 36 to 38 for a profile command.
+  // Rounded up to hclk cycles, plus the request edge, two synchronizer
+  // stages and the answer edge, that gives the low bounds; an access that
+  // starts while the last handshake is still returning to idle waits up to
+  // two cycles more.
+  function automatic void wait_bounds(int kind, output int low, output int high);
+    case (kind)
+      HCLK_REGISTER: begin low = 0; high = 0; end
+      REFUSED: begin low = 1; high = 1; end
+      TOP_REGISTER: begin low = 5; high = 7; end
+      STA_REGISTER: begin low = 8; high = 10; end
+      RULE_OR_BUCKET: begin low = 15; high = 18; end
+      PROFILE: begin low = 16; high = 19; end
+      COUNTER: begin low = 11; high = 14; end
+      LOG_READ: begin low = 8; high = 11; end
+      default: begin low = 6; high = 8; end
+    endcase
+  endfunction
+
+  function automatic void check_waits(bit write, logic [15:0] address, logic [2:0] size,
+                                      logic [31:0] wdata, bit error);
+    int kind;
+    int low;
+    int high;
+    kind = access_class(write, address, size, wdata, error);
+    if (waits_unchecked) begin
+      return;
+    end
+    if (kind != HCLK_REGISTER && kind != REFUSED && waits_after_abandon) begin
+      waits_after_abandon = 0;
+      return;
+    end
+    wait_bounds(kind, low, high);
+    if (ahb_waits < low || ahb_waits > high) begin
+      fail($sformatf("%s of %s at %04x took %0d wait states, outside %0d to %0d", access_name(write),
+                     class_name(kind), address, ahb_waits, low, high));
+    end
+    if (ahb_waits < waits_low[kind]) begin
+      waits_low[kind] = ahb_waits;
+    end
+    if (ahb_waits > waits_high[kind]) begin
+      waits_high[kind] = ahb_waits;
+    end
+  endfunction
+
+  function automatic void report_waits();
+    for (int kind = 0; kind < WAIT_CLASSES; kind++) begin
+      if (waits_high[kind] >= 0) begin
+        $display("wait states of %s: %0d to %0d", class_name(kind), waits_low[kind], waits_high[kind]);
+      end
+    end
+  endfunction
+
   // AHB-Lite master, single transfers
 
   task automatic bus_idle();
@@ -786,54 +925,20 @@ module ifw_tb;
     ahb_hsize = 3'd2;
   endtask
 
-  // Ends one hclk cycle after the edge that completes the data phase.
-  // A fall of hresetn abandons the transfer.
-  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [2:0] size,
-                              input logic [31:0] wdata, output bit error, output logic [31:0] rdata,
-                              output bit aborted);
+  // Waits for the end of a data phase, the bus already driven for what follows
+  task automatic data_phase(input bit write, input logic [15:0] address, output bit error,
+                            output logic [31:0] rdata, output bit aborted);
     bit first_error;
-    error = 0;
-    rdata = 32'h0;
-    aborted = 0;
-
-    // address phase
-    @(posedge hclk);
-    #(hclk_drive);
-    ahb_hsel = 1'b1;
-    ahb_htrans = 2'b10;
-    ahb_haddr = address;
-    ahb_hwrite = write;
-    ahb_hsize = size;
-    ahb_hburst = 3'd0;
-    ahb_hprot = 4'b0011;
-    ahb_address_sent = 1;
-    forever begin
-      @(negedge hclk);
-      if (!hresetn) begin
-        aborted = 1;
-        break;
-      end
-      if (ahb_hready) begin
-        break;
-      end
-    end
-
-    // data phase
-    @(posedge hclk);
-    #(hclk_drive);
-    bus_idle();
-    ahb_hwdata = write ? wdata : 32'h0;
-    if (aborted) begin
-      ahb_after_abort = 1;
-      return;
-    end
-    ahb_data_phase = 1;
     first_error = 0;
+    ahb_waits = 0;
     forever begin
       @(negedge hclk);
       if (!hresetn) begin
         aborted = 1;
         break;
+      end
+      if (!ahb_hreadyout) begin
+        ahb_waits++;
       end
       if (ahb_hreadyout) begin
         if (ahb_hresp && !first_error) begin
@@ -854,20 +959,104 @@ module ifw_tb;
       end
       first_error = ahb_hresp;
     end
+  endtask
+
+  task automatic address_phase(input bit write, input logic [15:0] address, input logic [2:0] size,
+                               output bit aborted);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'b0011;
+    ahb_address_sent = 1;
+    forever begin
+      @(negedge hclk);
+      if (!hresetn) begin
+        aborted = 1;
+        break;
+      end
+      if (ahb_hready) begin
+        break;
+      end
+    end
+  endtask
+
+  // Ends one hclk cycle after the edge that completes the data phase.
+  // A fall of hresetn abandons the transfer.
+  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [2:0] size,
+                              input logic [31:0] wdata, output bit error, output logic [31:0] rdata,
+                              output bit aborted);
+    error = 0;
+    rdata = 32'h0;
+    aborted = 0;
+
+    @(posedge hclk);
+    #(hclk_drive);
+    address_phase(write, address, size, aborted);
+
+    @(posedge hclk);
+    #(hclk_drive);
+    bus_idle();
+    ahb_hwdata = write ? wdata : 32'h0;
+    if (aborted) begin
+      ahb_after_abort = 1;
+      return;
+    end
+    ahb_data_phase = 1;
+    data_phase(write, address, error, rdata, aborted);
 
     @(posedge hclk);
     #(hclk_drive);
     ahb_data_phase = 0;
     if (aborted) begin
       ahb_after_abort = 1;
+    end else begin
+      check_waits(write, address, size, wdata, error);
     end
+  endtask
+
+  // Two reads of one address, the second address phase held on the bus
+  // through the first data phase, as a pipelined master does
+  task automatic ahb_read_pair(input logic [15:0] address, output bit error [2],
+                               output logic [31:0] rdata [2]);
+    bit aborted;
+    aborted = 0;
+    @(posedge hclk);
+    #(hclk_drive);
+    address_phase(0, address, 3'd2, aborted);
+    for (int transfer = 0; transfer < 2; transfer++) begin
+      error[transfer] = 0;
+      rdata[transfer] = 32'h0;
+      @(posedge hclk);
+      #(hclk_drive);
+      if (transfer == 1) begin
+        bus_idle();
+      end
+      ahb_data_phase = 1;
+      if (!aborted) begin
+        data_phase(0, address, error[transfer], rdata[transfer], aborted);
+      end
+      if (aborted) begin
+        fail($sformatf("pipelined read of %04x cut short by an hclk reset", address));
+      end else begin
+        check_waits(0, address, 3'd2, 32'h0, error[transfer]);
+      end
+    end
+    @(posedge hclk);
+    #(hclk_drive);
+    ahb_data_phase = 0;
   endtask
 
   function automatic string response_name(bit error, bit aborted);
     if (aborted) begin
       return "no response";
     end
-    return error ? "ERROR" : "OKAY";
+    if (error) begin
+      return "ERROR";
+    end
+    return "OKAY";
   endfunction
 
   task automatic wait_core_ready();
@@ -925,6 +1114,7 @@ module ifw_tb;
     bit error;
     bit aborted;
     logic [31:0] rdata;
+    waits_unchecked = 1;
     ahb_address_sent = 0;
     fork
       ahb_transfer(1, address, size, data, error, rdata, aborted);
@@ -948,6 +1138,96 @@ module ifw_tb;
         end
       end
     join
+    waits_unchecked = 0;
+    waits_after_abandon = !core_domain;
+  endtask
+
+  // A write with the core reset, hresetn or both pulled in a given core
+  // cycle of the transfer, for argument[21:8] core cycles
+  task automatic write_with_resets(logic [15:0] address, logic [2:0] size, logic [31:0] data,
+                                   logic [23:0] argument);
+    bit error;
+    bit aborted;
+    logic [31:0] rdata;
+    waits_unchecked = 1;
+    ahb_address_sent = 0;
+    fork
+      ahb_transfer(1, address, size, data, error, rdata, aborted);
+      begin
+        wait (ahb_address_sent);
+        repeat (int'(argument[7:0])) @(posedge core_clk);
+        #(core_drive);
+        core_rst_n = !argument[22];
+        hresetn = !argument[23];
+        repeat (int'(argument[21:8])) @(posedge core_clk);
+        #(core_drive);
+        core_rst_n = 1'b1;
+        hresetn = 1'b1;
+        repeat (HCLK_RELEASE) @(posedge hclk);
+      end
+    join
+    waits_unchecked = 0;
+    waits_after_abandon = argument[23] && !argument[22];
+    if (argument[22]) begin
+      wait_core_ready();
+    end
+  endtask
+
+  // A reset of one domain, then a write of a core register argument[7:0]
+  // hclk cycles after the release. The write is taken and must meet its
+  // wait-state bound, or it is refused (ERROR while the core domain is still
+  // seen in reset) or ignored (no wait state while the slave is still in
+  // reset) and must have no effect. A read of the register after the reset
+  // has ended tells which.
+  task automatic write_after_reset(logic [15:0] address, logic [31:0] data, logic [23:0] argument,
+                                   int record);
+    bit error;
+    bit aborted;
+    bit taken;
+    logic [31:0] rdata;
+    if (argument[23]) begin
+      @(posedge hclk);
+      #(hclk_drive);
+      hresetn = 1'b0;
+      repeat (int'(argument[21:8])) @(posedge hclk);
+      #(hclk_drive);
+      hresetn = 1'b1;
+    end else begin
+      @(posedge core_clk);
+      #(core_drive);
+      core_rst_n = 1'b0;
+      repeat (int'(argument[21:8])) @(posedge core_clk);
+      #(core_drive);
+      core_rst_n = 1'b1;
+    end
+    repeat (int'(argument[7:0])) @(posedge hclk);
+
+    waits_unchecked = 1;
+    ahb_transfer(1, address, 3'd2, data, error, rdata, aborted);
+    waits_unchecked = 0;
+    if (argument[23] && error) begin
+      fail($sformatf("write of %04x (ahb.hex record %0d) after an hclk reset ended with ERROR", address, record));
+    end
+    taken = argument[23] ? ahb_waits != 0 : !error;
+    if (taken) begin
+      check_waits(1, address, 3'd2, data, 1'b0);
+      sweep_taken++;
+    end else begin
+      sweep_refused++;
+    end
+
+    wait_core_ready();
+    ahb_transfer(0, address, 3'd2, 32'h0, error, rdata, aborted);
+    if (aborted || error) begin
+      fail($sformatf("read of %04x (ahb.hex record %0d) ended with %s", address, record,
+                     response_name(error, aborted)));
+    end else if (taken && rdata != data) begin
+      fail($sformatf("read of %04x (ahb.hex record %0d) returned %08x after a write of %08x that was taken",
+                     address, record, rdata, data));
+    end else if (!taken && rdata != 32'h0) begin
+      fail($sformatf("read of %04x (ahb.hex record %0d) returned %08x after a write that was not taken",
+                     address, record, rdata));
+    end
   endtask
 
   task automatic wait_quiet();
@@ -973,6 +1253,8 @@ module ifw_tb;
     logic [31:0] entry_high;
     bit error;
     bit aborted;
+    bit pair_error [2];
+    logic [31:0] pair_data [2];
 
     for (int pc = 0; pc < AHB_DEPTH; pc++) begin
       record = ahb_mem[pc];
@@ -994,6 +1276,8 @@ module ifw_tb;
         8'h0C: op_allow += 1000;
         8'h0D: op_allow += 3 * (int'(argument[7:0]) + int'(argument[23:8]));
         8'h0E: op_allow += 3 * int'(argument[7:0]) + int'(argument[23:8]);
+        8'h15: op_allow += int'(argument[7:0]) + int'(argument[21:8]);
+        8'h16: op_allow += 3 * (int'(argument[7:0]) + int'(argument[21:8]));
         default: begin
         end
       endcase
@@ -1009,6 +1293,7 @@ module ifw_tb;
             if (test_name == "workload") begin
               $display("FIGURE verdict_latency_cycles %0d", latency_max);
             end
+            report_waits();
             $display("FIGURE cycles %0d", core_cycle);
             finished = 1;
             $display("BENCH PASS");
@@ -1098,6 +1383,27 @@ module ifw_tb;
           end
           check_log_entry({entry_high, rdata});
         end
+        8'h14: begin
+          ahb_read_pair(address, pair_error, pair_data);
+          for (int transfer = 0; transfer < 2; transfer++) begin
+            if (pair_error[transfer]) begin
+              fail($sformatf("pipelined read %0d of %04x (ahb.hex record %0d) ended with ERROR", transfer, address, pc));
+            end else if ((pair_data[transfer] & mask) != (data & mask)) begin
+              fail($sformatf("pipelined read %0d of %04x (ahb.hex record %0d) returned %08x, expected %08x under mask %08x",
+                             transfer, address, pc, pair_data[transfer], data, mask));
+            end
+          end
+        end
+        8'h15: write_with_resets(address, size, data, argument);
+        8'h16: write_after_reset(address, data, argument, pc);
+        8'h17: begin
+          if (sweep_taken == 0 || sweep_refused == 0) begin
+            fail($sformatf("writes after a reset up to ahb.hex record %0d: %0d taken, %0d not taken; both must occur",
+                           pc, sweep_taken, sweep_refused));
+          end
+          sweep_taken = 0;
+          sweep_refused = 0;
+        end
         default: begin
           fail($sformatf("ahb.hex record %0d is past the end of the script or has op %02x", pc, op));
         end
@@ -1109,12 +1415,13 @@ module ifw_tb;
     end
   endtask
 
+  // Both resets at their shortest, from whatever state the design starts in
   task automatic power_on();
     $display("test %s, core_clk %0.3f ns", test_name, core_period);
     clocks_on = 1;
     fork
-      repeat (32) @(posedge core_clk);
-      repeat (12) @(posedge hclk);
+      repeat (CORE_RESET_MIN) @(posedge core_clk);
+      repeat (HCLK_RESET_MIN) @(posedge hclk);
     join
     @(posedge hclk);
     #(hclk_drive);
@@ -1201,6 +1508,15 @@ module ifw_tb;
     ahb_data_phase = 0;
     ahb_after_abort = 0;
     ahb_address_sent = 0;
+    ahb_waits = 0;
+    waits_unchecked = 0;
+    waits_after_abandon = 0;
+    for (int kind = 0; kind < WAIT_CLASSES; kind++) begin
+      waits_low[kind] = 1000;
+      waits_high[kind] = -1;
+    end
+    sweep_taken = 0;
+    sweep_refused = 0;
     op_active = 0;
     op_record = 0;
     op_code = 0;

@@ -135,6 +135,16 @@ def test_staleness_range():
 
 # lookup, profiles and registers
 
+def test_second_refresh_visit():
+    # the long refresh case: entry 0 unchanged at both visits, entry 1 stale at the second
+    now = 0x9000_0000
+    ahead = entry(last=now + 4000, tokens=5, capacity=100, seen=1)
+    stale = entry(last=now - (3 << 29), tokens=5, capacity=100, seen=1)
+    for seen_now in (now + 16, now + 1024, now + 1087):
+        assert m.refresh(ahead, seen_now) == ahead
+        assert m.refresh(stale, seen_now) == dict(stale, tokens=100 * 1024, seen=0, last=seen_now)
+
+
 def test_hash_and_key():
     for tag, set_index in [(0, 0), (0x7FFFFFF, 255), (0x1234567, 0x5A)]:
         key = m.key_for(tag, set_index)
