@@ -46,5 +46,20 @@ if {$corner eq "ss"} {
   # The shapes as they are: with the default bloat, the routed lane's M6
   # wires merged into obstructions across its whole height, over the
   # reserved tracks too, and the top could not route its spine over it.
-  write_abstract_lef -bloat_factor 0 $out/views/$top.lef
+  write_abstract_lef -bloat_factor 0 $out/views/${top}_shapes.lef
+
+  # Global routing merges a block's obstructions on each layer, so the lane's
+  # M6 goes to blockages that the top places itself (abstract_obs.py).
+  set m6 [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M6]]
+  set tracks [lsort -integer -unique [$m6 getGridY]]
+  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set blockages {}
+  if {$::env(RESERVED_M6_EVERY) > 0} {
+    set blockages [list --blockages $out/views/${top}_m6_blockages.txt]
+  }
+  exec >@ stdout 2>@ stderr $::env(FLOW_PYTHON) $::env(FLOW_DIR)/abstract_obs.py $out/views/${top}_shapes.lef \
+    --out $out/views/$top.lef {*}$blockages --margin $::env(CORE_MARGIN) \
+    --first-track [ord::dbu_to_microns [lindex $tracks 0]] --pitch [ord::dbu_to_microns $pitch] \
+    --width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M6] getWidth]] \
+    --tracks [llength $tracks] --every $::env(RESERVED_M6_EVERY)
 }

@@ -12,6 +12,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--lef", required=True, help="the partition's abstract")
 parser.add_argument("--def", dest="def_file", required=True, help="the partition's final DEF")
+parser.add_argument("--blockages", required=True, help="the partition's M6 blockages that the top places")
 parser.add_argument("--tech-lef", required=True)
 parser.add_argument("--layer", default="M6")
 parser.add_argument("--every", type=int, default=3)
@@ -62,6 +63,20 @@ for line in body.splitlines():
     elif words[0] in ("PIN", "OBS", "END"):
         current = None
 
+# and every blockage that the top places over the partition
+try:
+    lines = open(args.blockages).read().splitlines()
+except OSError as error:
+    fail(f"cannot read {args.blockages}: {error}")
+blockages = [line for line in lines if line.strip() and not line.startswith("#")]
+if not blockages:
+    fail(f"no blockages in {args.blockages}")
+for line in blockages:
+    try:
+        shapes.append(tuple(float(value) for value in line.split()[:4]))
+    except ValueError:
+        fail(f"unreadable blockage line in {args.blockages}: {line}")
+
 covered = []
 for x_low, y_low, x_high, y_high in shapes:
     for y in reserved:
@@ -72,4 +87,4 @@ if covered:
         print(f"reserved tracks: {args.layer} track at y {y:.3f} covered by {box}")
     fail(f"{len(covered)} shapes of {name} cover reserved {args.layer} tracks")
 print(f"reserved tracks: PASS {name}, {len(reserved)} reserved {args.layer} tracks open, "
-      f"{len(shapes)} {args.layer} shapes in the abstract")
+      f"{len(shapes)} {args.layer} shapes in the abstract and its blockages")

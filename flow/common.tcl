@@ -42,7 +42,57 @@ proc set_kit_rules {} {
 
 proc set_parasitics {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+}
+
+# Legalisation. Cells that repair or the tree builder added inside a fence
+# named in FENCE_JOIN_REGIONS join its group first, since the legaliser
+# would otherwise move every one of them out of the fence; in other fences
+# only their members stay. Repair buffers on the top's nets across a
+# partition land over it and are legalised into rows up to
+# PLACE_MAX_DISPLACEMENT away.
+proc legalize {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    set open 0
+    foreach pattern $::env(FENCE_JOIN_REGIONS) {
+      if {[string match $pattern [$region getName]]} {
+        set open 1
+      }
+    }
+    if {!$open} {
+      continue
+    }
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[info exists fences]} {
+    set joined 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach fence $fences {
+        lassign $fence group x_min y_min x_max y_max
+        if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
+          $group addInst $inst
+          incr joined
+          break
+        }
+      }
+    }
+    puts "legalize: $joined cells joined the fence they stand in"
+  }
+  set displacement {}
+  if {$::env(PLACE_MAX_DISPLACEMENT) ne ""} {
+    set displacement [list -max_displacement $::env(PLACE_MAX_DISPLACEMENT)]
+  }
+  detailed_placement {*}$displacement
 }
 
 # Read the SDC with every object query held to a match: a pattern that

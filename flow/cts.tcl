@@ -48,6 +48,83 @@ if {[llength [info procs balance_clock_trunk]]} {
   balance_clock_trunk
 }
 
+# Wide leaves. The builder can hang registers far apart on one leaf when a
+# gated group is small: in the lane, one BUFx12 of the s4_clk group reached
+# 10 registers from y = 57 to 137 um, and their clock pins read 147 ps of
+# slew. A leaf whose registers spread wider than the cluster diameter is
+# split in two across its longer side, the second half on a copy of its
+# buffer next to them.
+proc sink_halves {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+set leaf_limit [ord::microns_to_dbu $::env(CTS_CLUSTER_DIAMETER)]
+set split_count 0
+set pending {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend pending $net
+  }
+}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] < 2 || [llength $sinks] != [llength [$net getITerms]] - 1} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  if {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= $leaf_limit} {
+    continue
+  }
+  lassign [sink_halves $sinks] near far
+  set buffer [$driver getInst]
+  set input [[$buffer findITerm A] getNet]
+  set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_split_$split_count]
+  set copy_net [odb::dbNet_create $block clknet_split_$split_count]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $input
+  [$copy findITerm Y] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set sum_near_x 0
+  set sum_near_y 0
+  foreach sink $near {
+    incr sum_near_x [lindex $sink 1]
+    incr sum_near_y [lindex $sink 2]
+  }
+  $buffer setLocation [expr {$sum_near_x / [llength $near]}] [expr {$sum_near_y / [llength $near]}]
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  incr split_count
+  # either half may still be too wide
+  lappend pending $net $copy_net
+}
+puts "clock tree: $split_count wide leaves split"
+
 # Each SRAM clock pin gets a buffer of its own on the register tree. Its
 # inputs need about 50 ps of hold at every corner, so the SRAM is clocked
 # CTS_SRAM_ADVANCE_PS ahead of the registers' mean arrival at the slow
@@ -123,13 +200,7 @@ foreach entry $sram_clocks {
 close $report
 
 set_placement_padding -global -left 0 -right 0
-# The builder's wire buffers on the top's trunk nets land over a partition,
-# and the top's rows are up to 136 um away from there.
-set displacement {}
-if {$::env(PLACE_MAX_DISPLACEMENT) ne ""} {
-  set displacement [list -max_displacement $::env(PLACE_MAX_DISPLACEMENT)]
-}
-detailed_placement {*}$displacement
+legalize
 global_connect
 check_placement -verbose -report_file_name $out/reports/cts_violations.txt
 

@@ -16,15 +16,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_timing_report $out/reports/cts_before_repair.txt "clock tree, before repair"
 
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 50
 
-set displacement {}
-if {$::env(PLACE_MAX_DISPLACEMENT) ne ""} {
-  set displacement [list -max_displacement $::env(PLACE_MAX_DISPLACEMENT)]
-}
-detailed_placement {*}$displacement
+legalize
 global_connect
 check_placement -verbose -report_file_name $out/reports/cts_repair_violations.txt
 

@@ -9,7 +9,18 @@ set iterations {}
 if {$::env(ROUTE_END_ITERATION) ne ""} {
   set iterations [list -droute_end_iter $::env(ROUTE_END_ITERATION)]
 }
+# a level's own blockages for the router (ROUTE_SCRIPT), for the route only
+set kept [[ord::get_db_block] getObstructions]
+if {$::env(ROUTE_SCRIPT) ne ""} {
+  source $::env(FLOW_DIR)/$::env(ROUTE_SCRIPT)
+  route_blockages
+}
 detailed_route -output_drc $out/reports/route_drc.rpt -output_maze $out/logs/maze.log \
   -or_seed 42 -drc_report_iter_step 10 -verbose 1 {*}$iterations
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  if {$obstruction ni $kept} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
 check_antennas -report_file $out/reports/route_antennas.txt
 write_db $out/5_2_route.odb

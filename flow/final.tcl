@@ -1,7 +1,8 @@
 # Fill, supply connection, final database, netlist and parasitics
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/extract.tcl
 
-read_db $out/5_2_route.odb
+read_db $out/5_3_eco.odb
 read_timing
 set_kit_rules
 
@@ -16,16 +17,11 @@ write_def $out/6_final.def
 write_verilog $out/6_final.v
 write_verilog -include_pwr_gnd $out/6_final_pg.v
 
-# One rule set for the kit, written once for each corner's name
 set_parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/6_final.spef
-
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $out/6_final.spef
+extract_with_cuts $out/6_final.spef
 write_timing_report $out/reports/final_timing.txt "routed, extracted parasitics"
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $out/reports/final_setup_paths.txt

@@ -70,19 +70,29 @@ CTS_SRAM_ADVANCE_PS := 40
 CTS_SRAM_STAGE_PS := 60
 CTS_EXTRA_OPTIONS :=
 CTS_CLUSTER_DIAMETER := 40
+# Clock wires are estimated on the layer that the level's tree is routed on.
+CLOCK_WIRE_LAYER := M5
 CLOCK_TRUNK_SCRIPT :=
 CLOCK_TRUNK_BUFFER :=
 CLOCK_TAP_BUFFER :=
 CLOCK_TRUNK_SPACING :=
 CLOCK_DELAY_STEP_PS :=
-# repair margins in ps
+# fences that cells added by repair or the tree may join (common.tcl, legalize)
+FENCE_JOIN_REGIONS :=
+# repair margins in ps, and in percent for slew
 SETUP_MARGIN := 10
 HOLD_MARGIN := 8
+# With 10%, detailed routing's detours left 149 of the lane's pins and 31
+# of STA's over sign-off's 0.32 ns, up to 0.43 ns.
+SLEW_MARGIN := 20
 ROUTE_ADJUSTMENT := 0.25
 ROUTE_LAYER_ADJUSTMENTS :=
 ROUTE_ALLOW_CONGESTION := 0
 # repair with the global route's parasitics (global_route.tcl)
 ROUTE_REPAIR := 1
+# a level's own capacities and blockages for the routers (global_route.tcl,
+# detail_route.tcl, eco.tcl)
+ROUTE_SCRIPT :=
 ROUTE_END_ITERATION :=
 TAP_DISTANCE := 25
 CLOCK_PERIOD_PS := 1176
@@ -113,7 +123,7 @@ export TOP_ROUTING_LAYER RESERVED_M6_EVERY GRID_SCRIPT STRAP_PITCH
 export M5_STRAP_WIDTH M5_STRAP_SPACING M5_STRAP_OFFSET M6_STRAP_WIDTH M6_STRAP_SPACING M6_STRAP_OFFSET
 export PLACE_DENSITY PLACE_MAX_DISPLACEMENT FLOW_PYTHON FILL_CELLS
 export CTS_SRAM_ADVANCE_PS CTS_SRAM_STAGE_PS CLOCK_TRUNK_SPACING CLOCK_DELAY_STEP_PS CLOCK_TRUNK_BUFFER CLOCK_TAP_BUFFER CTS_EXTRA_OPTIONS CTS_SRAM_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_TRUNK_SCRIPT
-export SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION ROUTE_REPAIR ROUTE_END_ITERATION
+export ROUTE_SCRIPT FENCE_JOIN_REGIONS CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION ROUTE_REPAIR ROUTE_END_ITERATION
 
 # Each stamp holds the tools' versions and the settings that its stage reads.
 TOOL_VERSIONS = $(shell $(YOSYS) -V 2>&1 | head -1; $(OPENROAD) -version 2>&1 | head -1)
@@ -122,12 +132,12 @@ stamp = $(FLOW_PYTHON) $(FLOW_DIR)/stamp.py --setting 'tools=$(TOOL_VERSIONS)' \
 SYNTH_SETTINGS := LEVEL DESIGN_TOP RTL_FILES SRAM_LIBS HARDENED_BLOCKS SYNTH_LIBS SYNTH_DFF_LIB \
   SYNTH_DONT_USE ABC_SCRIPT DRIVER_CELL ABC_LOAD_FF TIEHI_CELL TIELO_CELL BUFFER_CELL CLOCK_PERIOD_PS
 OPENROAD_SETTINGS := LEVEL DESIGN_TOP TECH_LEF CELL_LEFS MACRO_LEFS LIBS_SS LIBS_FF MACRO_LIBS \
-  DONT_USE SDC_FILE FLOW_SDC_MODE TOP_ROUTING_LAYER
+  DONT_USE SDC_FILE FLOW_SDC_MODE TOP_ROUTING_LAYER CLOCK_WIRE_LAYER
 FLOORPLAN_SETTINGS := $(OPENROAD_SETTINGS) CORE_UTILIZATION DIE_HEIGHT DIE_WIDTH CORE_MARGIN \
   MACRO_HALO ROW_SOUTH CHANNEL_WIDTH RESERVED_M6_EVERY GRID_SCRIPT STRAP_PITCH M5_STRAP_WIDTH M5_STRAP_SPACING \
   M5_STRAP_OFFSET M6_STRAP_WIDTH M6_STRAP_SPACING M6_STRAP_OFFSET TIEHI_CELL TIELO_CELL \
   TAP_CELL TAP_DISTANCE
-PLACE_SETTINGS := $(OPENROAD_SETTINGS) PLACE_DENSITY PLACE_MAX_DISPLACEMENT BUFFER_CELL
+PLACE_SETTINGS := $(OPENROAD_SETTINGS) PLACE_DENSITY PLACE_MAX_DISPLACEMENT BUFFER_CELL FENCE_JOIN_REGIONS
 
 OPENROAD_COMMON := $(FLOW_DIR)/common.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(BLOCK_LEFS) $(BLOCK_LIBS_SS) $(BLOCK_LIBS_FF)
 FLOORPLAN_SCRIPTS := $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/floorplan_procs.tcl $(FLOW_DIR)/$(GRID_SCRIPT) \
@@ -179,7 +189,7 @@ $(LEVEL_DIR)/3_place.odb: $(STAMPS)/place
 # 4 clock tree on the stitched database, then repair with the tree
 CTS_SETTINGS := $(PLACE_SETTINGS) CTS_EXTRA_OPTIONS CTS_SRAM_BUFFER CTS_SRAM_ADVANCE_PS CTS_SRAM_STAGE_PS CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_TRUNK_SCRIPT \
   $(if $(CLOCK_TRUNK_SCRIPT),CLOCK_TRUNK_BUFFER CLOCK_TAP_BUFFER CLOCK_TRUNK_SPACING CLOCK_DELAY_STEP_PS)
-REPAIR_SETTINGS := $(PLACE_SETTINGS) SETUP_MARGIN HOLD_MARGIN
+REPAIR_SETTINGS := $(PLACE_SETTINGS) SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN
 .PHONY: cts global-route route final gds
 cts: $(LEVEL_DIR)/4_cts.odb
 
@@ -200,33 +210,53 @@ $(LEVEL_DIR)/4_cts.odb: $(STAMPS)/cts
 	$(OPENROAD_RUN) -log $(LEVEL_DIR)/logs/4_2_cts_repair.log $(FLOW_DIR)/cts_repair.tcl
 
 # 5 routing: global route with repair, then detailed route
-ROUTE_SETTINGS := $(REPAIR_SETTINGS) ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION ROUTE_REPAIR
+ROUTE_SETTINGS := $(REPAIR_SETTINGS) ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION ROUTE_REPAIR \
+  ROUTE_SCRIPT
+ROUTE_FILES = $(if $(ROUTE_SCRIPT),$(FLOW_DIR)/$(ROUTE_SCRIPT) \
+  $(wildcard $(foreach block,$(HARDENED_BLOCKS),build/$(block)/views/$(block)_m6_blockages.txt)))
 global-route: $(LEVEL_DIR)/5_1_global_route.odb
 route: $(LEVEL_DIR)/5_2_route.odb
 
 $(STAMPS)/global_route: $(LEVEL_DIR)/4_cts.odb flow-force
-	@$(call stamp,$(ROUTE_SETTINGS)) $@ $(LEVEL_DIR)/4_cts.odb $(OPENROAD_COMMON) $(FLOW_DIR)/global_route.tcl
+	@$(call stamp,$(ROUTE_SETTINGS)) $@ $(LEVEL_DIR)/4_cts.odb $(OPENROAD_COMMON) $(FLOW_DIR)/global_route.tcl \
+	  $(ROUTE_FILES)
 
 $(LEVEL_DIR)/5_1_global_route.odb: $(STAMPS)/global_route
 	rm -f $@
 	$(OPENROAD_RUN) -log $(LEVEL_DIR)/logs/5_1_global_route.log $(FLOW_DIR)/global_route.tcl
 
 $(STAMPS)/route: $(LEVEL_DIR)/5_1_global_route.odb flow-force
-	@$(call stamp,$(OPENROAD_SETTINGS) FLOW_THREADS ROUTE_END_ITERATION) $@ $(LEVEL_DIR)/5_1_global_route.odb $(FLOW_DIR)/common.tcl \
-	  $(FLOW_DIR)/detail_route.tcl
+	@$(call stamp,$(OPENROAD_SETTINGS) FLOW_THREADS ROUTE_END_ITERATION ROUTE_SCRIPT) $@ $(LEVEL_DIR)/5_1_global_route.odb \
+	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/detail_route.tcl $(ROUTE_FILES)
 
 $(LEVEL_DIR)/5_2_route.odb: $(STAMPS)/route
 	rm -f $@
 	$(OPENROAD_RUN) -log $(LEVEL_DIR)/logs/5_2_route.log $(FLOW_DIR)/detail_route.tcl
+
+# 5.3 ECO on the routed database: repair with extracted parasitics, then
+# legalisation of the new cells and a detailed route (eco.tcl)
+ECO_REPAIR ?= 1
+ECO_SETTINGS := $(REPAIR_SETTINGS) FLOW_THREADS ROUTE_END_ITERATION ECO_REPAIR ROUTE_SCRIPT
+.PHONY: eco
+eco: $(LEVEL_DIR)/5_3_eco.odb
+
+$(STAMPS)/eco: $(LEVEL_DIR)/5_2_route.odb flow-force
+	@$(call stamp,$(ECO_SETTINGS)) $@ $(LEVEL_DIR)/5_2_route.odb $(OPENROAD_COMMON) $(FLOW_DIR)/eco.tcl \
+	  $(FLOW_DIR)/extract.tcl $(ROUTE_FILES)
+
+$(LEVEL_DIR)/5_3_eco.odb: $(STAMPS)/eco
+	rm -f $@
+	ECO_DB=$(LEVEL_DIR)/5_2_route.odb ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD_RUN) -log $(LEVEL_DIR)/logs/5_3_eco.log \
+	  $(FLOW_DIR)/eco.tcl
 
 # 6 fill, final database, netlist, parasitics and GDS
 FINAL_SETTINGS := $(OPENROAD_SETTINGS) FILL_CELLS
 final: $(LEVEL_DIR)/6_final.odb
 gds: $(LEVEL_DIR)/6_final.gds
 
-$(STAMPS)/final: $(LEVEL_DIR)/5_2_route.odb flow-force
-	@$(call stamp,$(FINAL_SETTINGS)) $@ $(LEVEL_DIR)/5_2_route.odb $(OPENROAD_COMMON) $(FLOW_DIR)/final.tcl \
-	  $(FLOW_DIR)/layout_image.py
+$(STAMPS)/final: $(LEVEL_DIR)/5_3_eco.odb flow-force
+	@$(call stamp,$(FINAL_SETTINGS)) $@ $(LEVEL_DIR)/5_3_eco.odb $(OPENROAD_COMMON) $(FLOW_DIR)/final.tcl \
+	  $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/layout_image.py
 
 $(LEVEL_DIR)/6_final.odb: $(STAMPS)/final
 	rm -f $@
@@ -271,10 +301,12 @@ $(VIEW_DIR)/$(DESIGN_TOP).sdc: $(SDC_FILE)
 .PHONY: reserved-tracks
 reserved-tracks: $(VIEW_DIR)/$(DESIGN_TOP)_ss.lib
 	$(FLOW_PYTHON) $(FLOW_DIR)/check_reserved_tracks.py --lef $(VIEW_DIR)/$(DESIGN_TOP).lef \
+	  --blockages $(VIEW_DIR)/$(DESIGN_TOP)_m6_blockages.txt \
 	  --def $(LEVEL_DIR)/6_final.def --tech-lef $(TECH_LEF) --every $(RESERVED_M6_EVERY)
 
 $(STAMPS)/views: $(VIEW_DB) flow-force
-	@$(call stamp,$(OPENROAD_SETTINGS) LIBS_TT) $@ $(VIEW_DB) $(VIEW_SPEF) $(OPENROAD_COMMON) $(FLOW_DIR)/abstract.tcl
+	@$(call stamp,$(OPENROAD_SETTINGS) LIBS_TT CORE_MARGIN RESERVED_M6_EVERY) $@ $(VIEW_DB) $(VIEW_SPEF) $(OPENROAD_COMMON) \
+	  $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/abstract_obs.py
 
 $(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(STAMPS)/views
 	rm -f $@
@@ -316,7 +348,7 @@ flow-clean:
 
 # scan chains, stitched on the placed database
 SCAN_MAX_FLOPS := 600
-SCAN_SETTINGS := $(OPENROAD_SETTINGS) SCAN_MAX_FLOPS PLACE_MAX_DISPLACEMENT
+SCAN_SETTINGS := $(OPENROAD_SETTINGS) SCAN_MAX_FLOPS PLACE_MAX_DISPLACEMENT FENCE_JOIN_REGIONS
 .PHONY: scan scan-shift
 scan: $(LEVEL_DIR)/3_scan.odb
 
@@ -335,6 +367,11 @@ SCAN_DB ?= $(LEVEL_DIR)/3_scan.odb
 scan-shift: $(SCAN_DB)
 	$(FLOW_PYTHON) $(FLOW_DIR)/scan_shift.py --db $(SCAN_DB) --chains $(LEVEL_DIR)/reports/scan_chains.txt \
 	  --work $(LEVEL_DIR)/scan_shift --openroad $(OPENROAD)
+
+# Supply feed points for the top's sign-off configuration, as [power] lines
+.PHONY: power-sources
+power-sources: $(LEVEL_DIR)/2_floorplan.odb
+	SOURCES_DB=$(LEVEL_DIR)/2_floorplan.odb $(OPENROAD_BIN) $(FLOW_DIR)/power_sources.tcl
 
 # A script of one's own in a stage's environment: make LEVEL=x flow-tcl TCL=file
 .PHONY: flow-tcl

@@ -16,6 +16,12 @@ if {[info exists ::env(ROUTE_LAYER_ADJUSTMENTS)]} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
+# a level's own capacities (ROUTE_SCRIPT)
+if {$::env(ROUTE_SCRIPT) ne ""} {
+  source $::env(FLOW_DIR)/$::env(ROUTE_SCRIPT)
+  route_capacity
+}
+
 # A level that may leave overflow to the detailed router says so in its
 # settings, with the reason.
 set congestion {}
@@ -25,29 +31,22 @@ if {$::env(ROUTE_ALLOW_CONGESTION)} {
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $out/reports/congestion.rpt -verbose {*}$congestion
 
-# Repair buffers on the top's nets across a partition are legalised into
-# rows up to 136 um away.
-set displacement {}
-if {$::env(PLACE_MAX_DISPLACEMENT) ne ""} {
-  set displacement [list -max_displacement $::env(PLACE_MAX_DISPLACEMENT)]
-}
-
 estimate_parasitics -global_routing
 write_timing_report $out/reports/global_route_before_repair.txt "global route, before repair"
 # A level whose repair at global route does not finish in a working
 # session skips it, with the reason in its settings; its timing after the
 # route is then the sign-off's to judge.
 if {$::env(ROUTE_REPAIR)} {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
   global_route -start_incremental
-  detailed_placement {*}$displacement
+  legalize
   global_route -end_incremental {*}$congestion -congestion_report_file $out/reports/congestion_repair_design.rpt
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 50
   global_route -start_incremental
-  detailed_placement {*}$displacement
+  legalize
   global_route -end_incremental {*}$congestion -congestion_report_file $out/reports/congestion_repair_timing.rpt
 }
 global_connect

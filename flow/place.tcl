@@ -14,11 +14,7 @@ repair_design -slew_margin 10 -cap_margin 10
 global_connect
 
 # legalisation
-set displacement {}
-if {$::env(PLACE_MAX_DISPLACEMENT) ne ""} {
-  set displacement [list -max_displacement $::env(PLACE_MAX_DISPLACEMENT)]
-}
-detailed_placement {*}$displacement
+legalize
 improve_placement
 optimize_mirroring
 
@@ -26,7 +22,7 @@ optimize_mirroring
 # once more and the new buffers legalised.
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
-detailed_placement {*}$displacement
+legalize
 global_connect
 check_placement -verbose -report_file_name $out/reports/place_violations.txt
 

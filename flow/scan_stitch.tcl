@@ -337,12 +337,88 @@ foreach {bit domain length} $stitched {
 }
 global_connect
 
-# legalisation
-set displacement {}
-if {$::env(PLACE_MAX_DISPLACEMENT) ne ""} {
-  set displacement [list -max_displacement $::env(PLACE_MAX_DISPLACEMENT)]
+# Scan enable by region. Placement's repair built the scan_en tree without
+# regard to where the flops sit, and after routing 31 of STA's SE pins read
+# 0.34 ns of slew against 0.32. The tree is taken down and rebuilt as one
+# buffer for each group of at most 24 pins, the groups found by halving
+# the pins' spread along its longer side; the repair after the clock tree
+# then buffers the port's net to those buffers.
+set enable_group 24
+set enable_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set enable_net [[$block findBTerm scan_en] getNet]
+set enable_sinks {}
+set old_buffers {}
+set pending [list $enable_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend old_buffers $inst
+      lappend pending [[$inst getFirstOutput] getNet]
+    } else {
+      lappend enable_sinks $iterm
+    }
+  }
 }
-detailed_placement {*}$displacement
+foreach inst $old_buffers {
+  set net [[$inst getFirstOutput] getNet]
+  odb::dbInst_destroy $inst
+  if {$net ne $enable_net} {
+    odb::dbNet_destroy $net
+  }
+}
+
+proc split_groups {members size} {
+  if {[llength $members] <= $size} {
+    return [list $members]
+  }
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [split_groups [lrange $sorted $half end] $size]]
+}
+
+set members {}
+foreach iterm $enable_sinks {
+  $iterm disconnect
+  lassign [$iterm getAvgXY] found x y
+  lappend members [list $iterm $x $y]
+}
+set enable_buffers 0
+foreach group [split_groups $members $enable_group] {
+  set sum_x 0
+  set sum_y 0
+  foreach member $group {
+    lassign $member iterm x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $group]
+  set inst [odb::dbInst_create $block $enable_master scan_enable_${enable_buffers}_buffer]
+  set net [odb::dbNet_create $block scan_enable_$enable_buffers]
+  [$inst findITerm A] connect $enable_net
+  [$inst findITerm Y] connect $net
+  foreach member $group {
+    [lindex $member 0] connect $net
+  }
+  set x [expr {min(max($sum_x / $count, [$core xMin]), [$core xMax] - [$enable_master getWidth])}]
+  set y [expr {min(max($sum_y / $count, [$core yMin]), [$core yMax] - [$enable_master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr enable_buffers
+}
+puts "scan enable: [llength $old_buffers] buffers removed, $enable_buffers placed for [llength $enable_sinks] pins"
+global_connect
+
+# legalisation
+legalize
 check_placement -verbose -report_file_name $out/reports/scan_place_violations.txt
 
 set report [open $out/reports/scan_chains.txt w]

@@ -34,10 +34,21 @@ PLACE_DENSITY = 0.65
 # roots' double spacing away, so the lane's tree is built without it.
 CTS_EXTRA_OPTIONS = -apply_ndr none
 
+# repair
+# Hold inside a partition can read 4 to 6 ps worse in flat timing than in
+# the partition's own sign-off, so its hold repair keeps that much more
+# margin than the flow's 8 ps.
+HOLD_MARGIN = 14
+
 # routing
-# Global routing leaves an overflow over the rule SRAMs and at the entry
-# of the hash and tag column that 30 iterations do not clear; the detailed
-# router is left to resolve it (runs/flt_lane_route.rst).
+# M5 and M6 carry no cell pins here, only wires over the SRAMs, and the
+# reserved M6 tracks are obstructions of their own, so global routing
+# takes 5% off their capacity rather than the flow's 25%. In a trial on
+# the tree database that took the overflow from 2,789 to about 340, most
+# of it over the rule pair's east SRAM and in the hash and tag column,
+# where the nets between the two logic columns cross on M6; the detailed
+# router is left to resolve the rest (runs/flt_lane_route.rst).
+ROUTE_LAYER_ADJUSTMENTS = M5 0.05 M6 0.05
 ROUTE_ALLOW_CONGESTION = 1
 
 # detailed routing

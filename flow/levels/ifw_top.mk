@@ -29,6 +29,10 @@ GRID_SCRIPT = top_grid.tcl
 
 # placement
 PLACE_DENSITY = 0.5
+# The channels hold the spine's registers and the repeaters of the nets
+# that run along them or cross the lanes, so repair and tree buffers placed
+# in a fence join it (flow/levels/ifw_top_regions.tcl).
+FENCE_JOIN_REGIONS = spine_* band merge
 # Repair buffers on nets across a partition land over it and are legalised
 # into the nearest rows, up to 73 um away in a channel or 136 um in the band.
 PLACE_MAX_DISPLACEMENT = 80 140
@@ -45,28 +49,17 @@ CLOCK_DELAY_STEP_PS = 22
 CTS_EXTRA_OPTIONS = -apply_ndr none
 
 # routing
-# Hold repair at global route adds buffers on the ingress ports, whose
-# registers sit in the band's west 40 um beside their 1,360 pins, and in a
-# trial the incremental route then overflowed there (4,022, all of it in
-# the west 40 um). The rest is left to the detailed router, an open item of
-# closure.
+# Over a lane only the spine's reserved M6 tracks are open. Global routing
+# gets them as a cut of the lanes' M6 capacity and the detailed router as
+# obstructions (levels/ifw_top_route.tcl, runs/ifw_top_capacity.rst).
+ROUTE_SCRIPT = levels/ifw_top_route.tcl
+# M6 carries no cell pins here: over the lanes it is the spine's alone, and
+# in the band it takes the long nets along the band. The flow's 25% cut
+# left two of the three open tracks in a gcell over a lane.
+ROUTE_LAYER_ADJUSTMENTS = M6 0
 ROUTE_ALLOW_CONGESTION = 1
-# In run cts-3 the repair at global route had not finished its first pass
-# of repair_design over 40,288 nets after 30 minutes and was stopped. The
-# top skips it in this pass, so that it reaches its detailed route, GDS and
-# sign-off; its timing after the route is left to sign-off and to closure.
-ROUTE_REPAIR = 0
 
-# detailed routing
-# The top's router, at eight threads beside two partitions' routes, had not
-# finished its first iteration after 85 minutes (a trial on the cts-3
-# database, without repair at global route), and the lane's second and
-# third iterations each took as long as its first. In this pass the top
-# stops after its first iteration (iteration 0: the router runs iterations
-# 0 to this number), to reach GDS and sign-off however dirty the result;
-# its overflow is the closure's to remove.
-ROUTE_END_ITERATION = 0
-
-# The detailed router repeats its result exactly only at a fixed thread
-# count, and the routing stamp holds it, so the level pins its own.
-FLOW_THREADS = 8
+# The top runs alone after the partitions, and the detailed router repeats
+# its result exactly only at a fixed thread count, which the routing stamp
+# holds, so the level pins its own.
+FLOW_THREADS = 12

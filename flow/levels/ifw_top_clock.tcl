@@ -75,16 +75,73 @@ foreach iterm $partition_pins {
   $iterm connect $tap_net
 }
 
-# root of the top's own tree, beside the trunk root
-set own_net [clock_buffer $tap_master clkbuf_top_root $port_x $trunk_y $root_net]
-foreach iterm $own_loads {
-  $iterm disconnect
-  $iterm connect $own_net
+# Taps for the top's own registers, one for each region: the band under
+# each partition, each spine stage in its channel, the merge and the rest
+# of the east region. A tap stands on the trunk below its
+# registers and feeds a tree of its own, which is balanced after the build.
+set partition_insts [lsort -real -index 1 [lmap iterm $partition_pins {
+  list [$iterm getInst] [ord::dbu_to_microns [[[$iterm getInst] getBBox] xMin]]
+}]]
+set band_edges {}
+for {set index 0} {$index < [llength $partition_insts] - 1} {incr index} {
+  set west [ord::dbu_to_microns [[[lindex $partition_insts $index 0] getBBox] xMax]]
+  set east [ord::dbu_to_microns [[[lindex $partition_insts [expr {$index + 1}] 0] getBBox] xMin]]
+  lappend band_edges [expr {($west + $east) / 2}]
+}
+set row_east [ord::dbu_to_microns [[[lindex $partition_insts end 0] getBBox] xMax]]
+proc region_of {inst} {
+  global band_edges row_east
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    return [$group getName]
+  }
+  lassign [$inst getLocation] x y
+  set x [ord::dbu_to_microns $x]
+  if {$x > $row_east} {
+    return east
+  }
+  set index 0
+  foreach edge $band_edges {
+    if {$x < $edge} {
+      break
+    }
+    incr index
+  }
+  return band_$index
 }
 
-# The tree builder is given the own root, hclk and every net behind their
+set region_loads {}
+foreach iterm $own_loads {
+  dict lappend region_loads [region_of [$iterm getInst]] $iterm
+}
+set own_taps {}
+dict for {region loads} $region_loads {
+  set sum 0
+  foreach iterm $loads {
+    incr sum [lindex [$iterm getAvgXY] 1]
+  }
+  set tap_x [ord::dbu_to_microns [expr {$sum / [llength $loads]}]]
+  set feed $root_net
+  foreach segment $segments {
+    lassign $segment low high net
+    if {$tap_x >= $low && $tap_x < $high} {
+      set feed $net
+    }
+  }
+  set tap_net [clock_buffer $tap_master clkbuf_own_$region $tap_x $trunk_y $feed]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  lappend own_taps clkbuf_own_$region
+}
+
+# The tree builder is given the own taps, hclk and every net behind their
 # clock gates, since with a list it builds only what is listed.
-set clock_tree_nets [list [$own_net getName] [[[$block findBTerm hclk] getNet] getName]]
+set clock_tree_nets [list [[[$block findBTerm hclk] getNet] getName]]
+foreach tap $own_taps {
+  lappend clock_tree_nets ${tap}_net
+}
 set pending $clock_tree_nets
 while {[llength $pending]} {
   set net [$block findNet [lindex $pending 0]]
@@ -105,19 +162,20 @@ while {[llength $pending]} {
 }
 
 # After the tree is built, delay buffers ahead of the taps bring every
-# partition's clock pin to the latest tap's arrival, and a chain ahead of
-# the top's own root then brings the top's registers to the partitions'
-# registers: tap arrival plus each partition's mean insertion delay from
-# its views.
-proc insert_delay_chain {name count} {
+# partition's clock pin to the latest tap's arrival. Then each own tap, and
+# each clock gate below it, gets a chain that brings its registers to the
+# partitions' registers: tap arrival plus each partition's mean insertion
+# delay from its views.
+proc insert_delay_chain {name pin count} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(CLOCK_TAP_BUFFER)]
   set inst [$block findInst $name]
-  set input [[$inst findITerm A] getNet]
+  set input [[$inst findITerm $pin] getNet]
   lassign [$inst getLocation] x y
+  set base [string map {. _ / _ \\ {} [ _ ] _} $name]
   for {set index 0} {$index < $count} {incr index} {
-    set delay [odb::dbInst_create $block $master ${name}_delay_$index]
-    set net [odb::dbNet_create $block ${name}_delay_${index}_net]
+    set delay [odb::dbInst_create $block $master ${base}_delay_$index]
+    set net [odb::dbNet_create $block ${base}_delay_${index}_net]
     $net setSigType CLOCK
     [$delay findITerm A] connect $input
     [$delay findITerm Y] connect $net
@@ -125,8 +183,8 @@ proc insert_delay_chain {name count} {
     $delay setPlacementStatus PLACED
     set input $net
   }
-  [$inst findITerm A] disconnect
-  [$inst findITerm A] connect $input
+  [$inst findITerm $pin] disconnect
+  [$inst findITerm $pin] connect $input
 }
 
 proc tap_arrivals {} {
@@ -139,8 +197,43 @@ proc tap_arrivals {} {
   return $arrivals
 }
 
+# Registers below a clock net, through the tree's buffers: those reached
+# directly, and the clock gates that start trees of their own
+proc tree_sinks {net_name} {
+  set registers {}
+  set gates {}
+  set pending [list [[ord::get_db_block] findNet $net_name]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend gates $inst
+      } elseif {[string match BUF* $master]} {
+        lappend pending [[$inst getFirstOutput] getNet]
+      } elseif {[[$inst getMaster] isSequential]} {
+        lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return [list $registers $gates]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
 proc balance_clock_trunk {} {
-  global partition_pins
+  global partition_pins own_taps
   set report [open $::env(LEVEL_DIR)/reports/clock_trunk.txt w]
 
   # the delay of a BUFx12 that drives the next one 1 um away, at SS
@@ -153,12 +246,12 @@ proc balance_clock_trunk {} {
     set count [expr {int(round(($latest - $arrival) / $step))}]
     puts $report "$name tap_before_ps [format %.1f $arrival] delay_buffers $count"
     if {$count > 0} {
-      insert_delay_chain clkbuf_tap_$name $count
+      insert_delay_chain clkbuf_tap_$name A $count
     }
   }
   estimate_parasitics -placement
 
-  # own registers to the partitions' mean
+  # the partitions' registers
   set target 0.0
   set arrivals [tap_arrivals]
   foreach iterm $partition_pins {
@@ -179,14 +272,50 @@ proc balance_clock_trunk {} {
     set target [expr {$target + $tap + $inside}]
   }
   set target [expr {$target / [llength $partition_pins]}]
-  set own [mean_clock_arrival core_clk ss]
-  set count [expr {max(0, int(round(($target - $own) / $step)))}]
   puts $report "partition_mean_ps [format %.1f $target]"
-  puts $report "own_mean_before_ps [format %.1f $own] delay_buffers $count"
-  if {$count > 0} {
-    insert_delay_chain clkbuf_top_root $count
+
+  # own taps, on the registers they reach directly
+  foreach tap $own_taps {
+    lassign [tree_sinks ${tap}_net] registers gates
+    if {![llength $registers]} {
+      continue
+    }
+    set mean [mean_arrival $registers]
+    set count [expr {max(0, int(round(($target - $mean) / $step)))}]
+    puts $report "$tap registers [llength $registers] gates [llength $gates] mean_before_ps [format %.1f $mean] delay_buffers $count"
+    if {$count > 0} {
+      insert_delay_chain $tap A $count
+    }
   }
   estimate_parasitics -placement
+
+  # clock gates below the own taps, on their registers
+  foreach tap $own_taps {
+    lassign [tree_sinks ${tap}_net] registers gates
+    foreach gate $gates {
+      set gated [lindex [tree_sinks [[[$gate findITerm GCLK] getNet] getName]] 0]
+      if {![llength $gated]} {
+        continue
+      }
+      set mean [mean_arrival $gated]
+      set count [expr {max(0, int(round(($target - $mean) / $step)))}]
+      puts $report "[$gate getName] registers [llength $gated] mean_before_ps [format %.1f $mean] delay_buffers $count"
+      if {$count > 0} {
+        insert_delay_chain [$gate getName] CLK $count
+      }
+    }
+  }
+  estimate_parasitics -placement
+
+  # what the regions reach
+  foreach tap $own_taps {
+    lassign [tree_sinks ${tap}_net] registers gates
+    foreach gate $gates {
+      lappend registers {*}[lindex [tree_sinks [[[$gate findITerm GCLK] getNet] getName]] 0]
+    }
+    set times [lmap pin $registers {get_property [get_pins $pin] arrival_max_rise}]
+    puts $report "$tap after: registers [llength $times] mean_ps [format %.1f [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]] min_ps [format %.1f [tcl::mathfunc::min {*}$times]] max_ps [format %.1f [tcl::mathfunc::max {*}$times]]"
+  }
   puts $report "own_mean_after_ps [format %.1f [mean_clock_arrival core_clk ss]]"
   close $report
 }

@@ -51,3 +51,4 @@ set east_region [expr {$east - $row_east - $halo}]
 if {$east_region < 20} {
   error "the east region is [format %.2f $east_region] um wide, less than 20 um"
 }
+

@@ -1,18 +1,274 @@
-# ifw_top placement regions
+# ifw_top placement regions: the spine stage in each channel and the merge
+# in the east region
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set halo $::env(MACRO_HALO)
-set lanes [find_macros flt_lane u_lane* 4]
-set row_east [um [[[$block findInst [lindex $lanes end]] getBBox] xMax]]
+set row_south $::env(ROW_SOUTH)
+set partitions [lmap name [concat [find_macros sta_stats u_sta 1] [find_macros flt_lane u_lane* 4]] {
+  $block findInst $name
+}]
+set row_east [um [[[lindex $partitions end] getBBox] xMax]]
 
-# The verdict merge is kept in the east region, beside the verdict pins.
-# vrd_tready steers the pops of all four FIFOs and has 611 ps left after its
-# input budget, while the FIFOs' push side, from the spine registers, has a
-# whole cycle. Left free, the placer draws the FIFOs into the channels next
-# to the spine registers, 100 um and more from vrd_tready. The region leaves
-# the east edge to the port buffers and the north end to the AHB slave.
-set merge [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] u_merge.*]
-set members [exclusive_fanin_cone $merge]
-set region_box [list [expr {$row_east + $halo}] [expr {$::env(ROW_SOUTH) + 4}] \
-  [expr {[um [$core xMax]] - 4}] [expr {[um [$core yMax]] - 24}]]
-fence_region merge $region_box $members
+# Edge of a partition that one of its pins stands on
+proc pin_edge {iterm} {
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set distances [list \
+    west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+    south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+  return [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+}
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# Partition pins that a register meets through at most three buffers or
+# inverters, on its data input or its output
+proc partition_pins_of {register} {
+  set found {}
+  set nets {}
+  foreach iterm [$register getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] in {D QN Q}} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $register} {
+          continue
+        }
+        if {[[$inst getMaster] isBlock]} {
+          lappend found $iterm
+        } elseif {[is_repeater $inst]} {
+          foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net ne "NULL" && $other_net ne $net && [$other_net getSigType] ni {POWER GROUND}} {
+              lappend next $other_net
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# Spine stage registers, those of the lane spines and of STA's. A register
+# next to a partition's east or west pins belongs to the channel on that
+# side; the side after the last lane is the east region, whose free rows
+# take those registers. The others, such as a valid bit behind a gate, join
+# the channel that holds most of their module's registers.
+set channel_count [expr {[llength $partitions] - 1}]
+set channel_registers [lrepeat $channel_count {}]
+set spine_names {}
+set unplaced {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![[$inst getMaster] isSequential] || ![regexp {^(u_spine[0-9]+|u_sta_spine)\.} $name -> module]} {
+    continue
+  }
+  set pins [partition_pins_of $inst]
+  if {![llength $pins]} {
+    lappend unplaced $name $module
+    continue
+  }
+  foreach iterm $pins {
+    set index [lsearch -exact $partitions [$iterm getInst]]
+    switch [pin_edge $iterm] {
+      east {set channel $index}
+      west {set channel [expr {$index - 1}]}
+      default {continue}
+    }
+    if {$channel >= 0 && $channel < $channel_count} {
+      lset channel_registers $channel [concat [lindex $channel_registers $channel] [list $name]]
+      lappend spine_names $name
+    }
+    break
+  }
+}
+foreach {name module} $unplaced {
+  set counts {}
+  for {set channel 0} {$channel < $channel_count} {incr channel} {
+    set count [llength [lsearch -all -glob [lindex $channel_registers $channel] $module.*]]
+    if {$count} {
+      lappend counts [list $channel $count]
+    }
+  }
+  if {[llength $counts]} {
+    set channel [lindex [lsort -integer -decreasing -index 1 $counts] 0 0]
+    lset channel_registers $channel [concat [lindex $channel_registers $channel] [list $name]]
+    lappend spine_names $name
+  }
+}
+
+# The merge and its own logic beside the verdict pins. vrd_tready steers
+# the pops of all four FIFOs and has 611 ps left after its input budget,
+# while the FIFOs' push side, from the spine registers, has a whole cycle.
+# The box leaves the east edge to the port buffers and the north end to
+# the AHB slave.
+set merge_names [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] u_merge.*]
+
+# Groups, each with its exclusive fan-in cone
+set groups {}
+for {set channel 0} {$channel < $channel_count} {incr channel} {
+  set west [um [[[lindex $partitions $channel] getBBox] xMax]]
+  set east [um [[[lindex $partitions [expr {$channel + 1}]] getBBox] xMin]]
+  lappend groups spine_$channel [list [expr {$west + $halo}] $row_south [expr {$east - $halo}] [um [$core yMax]]] \
+    [lindex $channel_registers $channel]
+}
+lappend groups merge [list [expr {$row_east + $halo}] [expr {$row_south + 4}] \
+  [expr {[um [$core xMax]] - 4}] [expr {[um [$core yMax]] - 24}]] $merge_names
+# The band: the ingress ports, the arbiter, the lane buses and the units
+# that feed the spine from below (register file, table path, timestamp,
+# bridge), registers found by name. Its cells are sorted out like the
+# others, so that none of them is drawn into a spine stage or the merge,
+# but the band gets no fence. With one, every cell outside the groups, the
+# ingress ports' buffers among them, had only a strip at the west edge and
+# the east region left, and global placement diverged (GPL-0307). With the
+# channels and the merge fenced, the band's logic can only stand in the
+# band or the east region's free rows.
+set band_names {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(u_port|u_arbiter|u_bus|u_regs|u_table|u_timestamp|u_bridge_core|u_core_reset)} $name]
+      && [[$inst getMaster] isSequential] && $name ni $spine_names} {
+    lappend band_names $name
+  }
+}
+lappend groups band {} $band_names
+
+set members {}
+foreach {name box registers} $groups {
+  foreach inst [exclusive_fanin_cone $registers] {
+    if {![dict exists $members $inst]} {
+      dict set members $inst $name
+    }
+  }
+}
+
+# Cells that no cone took, such as the inverter between a register's QN
+# and a partition pin, a tie cell on a partition pin or logic shared by two
+# registers of one group, join the group that more than half of their
+# neighbours belong to. A partition pin counts for the channel on its side,
+# or the band below.
+proc pin_group {iterm} {
+  global partitions channel_count
+  set index [lsearch -exact $partitions [$iterm getInst]]
+  switch [pin_edge $iterm] {
+    east {set channel $index}
+    west {set channel [expr {$index - 1}]}
+    south {return band}
+    default {return ""}
+  }
+  if {$channel >= 0 && $channel < $channel_count} {
+    return spine_$channel
+  }
+  return ""
+}
+
+# Neighbours of a cell: the other cells on its signal nets, and the
+# partition pins there as the group they count for
+proc neighbours_of {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || [llength [$net getITerms]] > 64} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} {
+        continue
+      }
+      if {[[$other_inst getMaster] isBlock]} {
+        lappend found [list pin [pin_group $other]]
+      } else {
+        lappend found [list cell $other_inst]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![dict exists $members $inst] && ![[$inst getMaster] isBlock] && ![$inst isFixed]} {
+    dict set candidates $inst [neighbours_of $inst]
+  }
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+  set joined {}
+  dict for {inst neighbours} $candidates {
+    set votes {}
+    foreach neighbour $neighbours {
+      lassign $neighbour kind item
+      if {$kind eq "pin"} {
+        set group $item
+      } elseif {[dict exists $members $item]} {
+        set group [dict get $members $item]
+      } else {
+        set group ""
+      }
+      if {$group ne ""} {
+        dict incr votes $group
+      }
+    }
+    set chosen ""
+    dict for {name count} $votes {
+      if {2 * $count > [llength $neighbours]} {
+        set chosen $name
+      }
+    }
+    # without a majority, a cell stays with the cell that drives it
+    if {$chosen eq "" && [llength $votes]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set driver [[$iterm getNet] getFirstOutput]
+          if {$driver ne "NULL" && [dict exists $members [$driver getInst]]} {
+            set chosen [dict get $members [$driver getInst]]
+            break
+          }
+        }
+      }
+    }
+    if {$chosen ne ""} {
+      lappend joined $inst $chosen
+    }
+  }
+  if {![llength $joined]} {
+    break
+  }
+  foreach {inst name} $joined {
+    dict set members $inst $name
+    dict unset candidates $inst
+  }
+}
+
+foreach {name box registers} $groups {
+  if {![llength $box]} {
+    continue
+  }
+  set instances {}
+  dict for {inst group} $members {
+    if {$group eq $name} {
+      lappend instances $inst
+    }
+  }
+  fence_region $name $box $instances
+}
+set free 0
+foreach inst [$block getInsts] {
+  if {(![dict exists $members $inst] || [dict get $members $inst] eq "band")
+      && ![[$inst getMaster] isBlock] && ![$inst isFixed]} {
+    incr free
+  }
+}
+puts "regions: $free cells in no fence, placed in the band and the east region"

@@ -32,6 +32,12 @@ M6_STRAP_OFFSET = 1.5
 # placement
 PLACE_DENSITY = 0.70
 
+# repair
+# Hold inside a partition can read 4 to 6 ps worse in flat timing than in
+# the partition's own sign-off, so its hold repair keeps that much more
+# margin than the flow's 8 ps.
+HOLD_MARGIN = 14
+
 # detailed routing
 # On STA the router took 20 to 30 minutes an iteration at first and left
 # 2,694 violations after its third. It now runs to 20 iterations, which

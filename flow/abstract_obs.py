@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+"""Rewrite the routing obstructions of a partition's abstract for the top."""
+
+# The abstract as written holds every wire, via landing and pin shape of the
+# partition as a rectangle of its own. Global routing merges all of a
+# block's obstructions on a layer into their bounding box and widens it by
+# the layer's largest spacing, so the lanes' M6, with the spine's reserved
+# tracks between their wires, counted as blocked whole: in run full-1 most
+# gcells over lanes 1 and 2 had no M6 capacity left. Here the layers that
+# the partition owns are blocked whole. For a partition with reserved M6
+# tracks, M6 leaves the abstract and goes to a list of blockages that the
+# top places as routing obstructions of its own, which global routing takes
+# one by one: a wire-wide rectangle on each of the partition's own tracks
+# across the core, and the shapes in the margin between the die edge and
+# the core, where the pins are, as they were. A partition without reserved
+# tracks keeps M6 in the abstract, blocked whole but for its margins.
+
+import argparse
+import re
+import sys
+
+
+def arguments():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("lef")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--blockages", help="file for the track layer's blockages, with --every above 0")
+    parser.add_argument("--margin", type=float, required=True, help="die edge to core, um")
+    parser.add_argument("--owned", nargs="+", default=["M1", "M2", "M3", "M4"], help="layers blocked whole")
+    parser.add_argument("--pin-layer", default="M5",
+                        help="blocked whole but for its shapes in the north and south margins")
+    parser.add_argument("--track-layer", default="M6")
+    parser.add_argument("--first-track", type=float, required=True, help="first track of the track layer, um")
+    parser.add_argument("--pitch", type=float, required=True)
+    parser.add_argument("--width", type=float, required=True, help="wire width of the track layer, um")
+    parser.add_argument("--tracks", type=int, required=True)
+    parser.add_argument("--every", type=int, required=True, help="every n-th track, from the first, is open; 0 for none")
+    return parser.parse_args()
+
+
+def fmt(value):
+    return f"{value:.4f}".rstrip("0").rstrip(".")
+
+
+def clip(rect, box):
+    x1, y1, x2, y2 = rect
+    bx1, by1, bx2, by2 = box
+    clipped = (max(x1, bx1), max(y1, by1), min(x2, bx2), min(y2, by2))
+    if clipped[0] >= clipped[2] or clipped[1] >= clipped[3]:
+        return None
+    return clipped
+
+
+def main():
+    args = arguments()
+    if args.every and not args.blockages:
+        sys.exit("abstract_obs: reserved tracks need --blockages")
+    text = open(args.lef).read()
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
+    obs = re.search(r"^  OBS\n(.*?)^  END\n", text, re.M | re.S)
+    if not size or not obs:
+        sys.exit(f"abstract_obs: no SIZE or OBS section in {args.lef}")
+    width, height = float(size.group(1)), float(size.group(2))
+    margin = args.margin
+
+    # the shapes as written, by layer
+    shapes = {}
+    layer = None
+    for line in obs.group(1).splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "LAYER":
+            layer = words[1]
+            shapes.setdefault(layer, [])
+        elif words[0] == "RECT":
+            shapes[layer].append(tuple(float(word) for word in words[1:5]))
+        else:
+            sys.exit(f"abstract_obs: unexpected line in OBS: {line.strip()}")
+    if args.track_layer not in shapes:
+        sys.exit(f"abstract_obs: no {args.track_layer} shapes in {args.lef}")
+
+    # supply pins on the track layer, whose tracks stay out of the blockages
+    pin_tracks = set()
+    for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.M | re.S):
+        if not re.search(r"USE (POWER|GROUND)", pin.group(2)):
+            continue
+        for port in re.finditer(r"LAYER (\S+) ;\n((?:\s+RECT .*\n)+)", pin.group(2)):
+            if port.group(1) != args.track_layer:
+                continue
+            for rect in re.findall(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", port.group(2)):
+                middle = (float(rect[1]) + float(rect[3])) / 2
+                pin_tracks.add(round((middle - args.first_track) / args.pitch))
+
+    core = (margin, margin, width - margin, height - margin)
+    north_south = [(0, 0, width, margin), (0, height - margin, width, height)]
+    east_west = [(0, 0, margin, height), (width - margin, 0, width, height)]
+
+    def kept(rects, boxes):
+        return [part for rect in rects for box in boxes for part in [clip(rect, box)] if part]
+
+    rows = [(name, [(0.0, 0.0, width, height)]) for name in args.owned]
+    rows.append((args.pin_layer, [(0.0, margin, width, height - margin)] +
+                 kept(shapes.get(args.pin_layer, []), north_south)))
+    blockages = []
+    open_tracks = 0
+    core_tracks = 0
+    if args.every:
+        for index in range(args.tracks):
+            position = args.first_track + index * args.pitch
+            inside = core[1] < position - args.width / 2 and position + args.width / 2 < core[3]
+            if not inside or index in pin_tracks:
+                continue
+            core_tracks += 1
+            if index % args.every == 0:
+                open_tracks += 1
+            else:
+                blockages.append((core[0], position - args.width / 2, core[2], position + args.width / 2))
+        blockages += kept(shapes[args.track_layer], east_west)
+    else:
+        rows.append((args.track_layer, [(margin, 0.0, width - margin, height)] +
+                     kept(shapes[args.track_layer], east_west)))
+    replaced = set(args.owned) | {args.pin_layer, args.track_layer}
+    rows.extend((name, rects) for name, rects in shapes.items() if name not in replaced)
+
+    lines = ["  OBS"]
+    for name, rects in rows:
+        lines.append(f"    LAYER {name} ;")
+        lines.extend(f"      RECT {' '.join(fmt(value) for value in rect)} ;" for rect in rects)
+    lines.append("  END")
+    out = text[:obs.start()] + "\n".join(lines) + "\n" + text[obs.end():]
+    open(args.out, "w").write(out)
+    if args.blockages:
+        with open(args.blockages, "w") as stream:
+            stream.write(f"# {args.track_layer} blockages of the partition, um from its origin, "
+                         f"written by abstract_obs.py\n")
+            stream.write(f"# open {open_tracks} of {core_tracks} signal tracks\n")
+            stream.writelines(f"{' '.join(fmt(value) for value in rect)}\n" for rect in blockages)
+    print(f"abstract_obs: {sum(len(r) for r in shapes.values())} shapes replaced by "
+          f"{sum(len(r) for _, r in rows)}; {len(blockages)} {args.track_layer} blockages for the top, "
+          f"{len(pin_tracks)} supply tracks left open")
+
+
+if __name__ == "__main__":
+    main()

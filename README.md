@@ -100,7 +100,7 @@ and R11's IR-drop run are in runs/ifw_top_route.rst and runs/full_1.rst.
 RTL freeze is declared from commit 831225b, with the outlines fixed:
 `flt_lane` 108.0 x 144.72 um (15,629.8 um2), `sta_stats` 128.304 x
 144.72 um (18,568.2 um2) and the die 632.88 x 206.28 um (130,550.5 um2)
-(doc/plan.rst, RTL freeze). From there an RTL change needs a reason from
+(the plan, RTL freeze). From there an RTL change needs a reason from
 a report, a review finding or a failing test; the one since (4faf9c8)
 came from the top's failing gate-level run.
 
