@@ -8,13 +8,20 @@ and register value from the same specification, and writes the stimulus
 and the expected results of each run into ``tests/cases/NAME/``. The bench
 is a small interpreter of those files: it drives the four ingress streams
 and the AHB-Lite port, compares each lane's verdicts in order, and
-compares every register read with the model's value. The partitions are
-tested where they stand in the top.
+compares every register read with the model's value. On top of that it
+counts the wait states of every AHB access and watches the ports through
+every reset (see Checks in every run). The partitions are tested where
+they stand in the top.
 
 Runs
 ----
 
 Each run is selected by ``+test=NAME`` and reads ``tests/cases/NAME/``.
+Twelve of them are the bench runs of every level's sign-off
+configuration. The thirteenth, ``refresh_long``, simulates over a million
+core cycles, so it runs only as an extra bench of ``flt_lane`` in that
+level's sign-off configuration (``signoff/flt_lane.toml``), with the top
+around the lane as in every other run.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +35,10 @@ Each run is selected by ``+test=NAME`` and reads ``tests/cases/NAME/``.
        also the power workload
    * - ``basic``
      - rule lookup in every way, profiles, default verdicts, lane map,
-       every table written and read back, counters, log, status and ``irq``
+       every table written and read back, counters, log, status and
+       ``irq``; 24 pipelined read pairs (op 0x14) on ``ID``, ``LANE_MAP2``,
+       ``TS_PRESCALE`` and ``STA_LOG_THRESHOLD``, six rounds, so that the
+       phase between the clocks differs from pair to pair
    * - ``bucket``
      - two and three heads on one bucket in consecutive slots (R1), a
        fractional rate (R8), out-of-order stamps, a flood at 3/256 byte
@@ -42,19 +52,36 @@ Each run is selected by ``+test=NAME`` and reads ``tests/cases/NAME/``.
        would match (R6)
    * - ``pool``
      - more than 8 distinct counters waiting in one bank (slowdown, no
-       count lost), full event room and full log
+       count lost), full event room and full log; 5 traffic patterns on
+       each of the 8 banks in which a late update lands in a merge-buffer
+       entry that the round-robin pointer has already passed, with the
+       frame counts read after each burst
    * - ``reset_core``
-     - core reset alone in mid-traffic, at its minimum length, an access
-       in the first cycle after it
+     - core reset alone in mid-traffic at its minimum length, with an
+       access right after it; a core reset in each hclk cycle (0 to 20) of
+       a counter write and of a register write, and in each of the 48 core
+       cycles of a counter write; writes at hclk cycles 0 to 9 after a core
+       reset ends; heads held at every port through a core reset
    * - ``reset_hclk``
-     - hclk reset alone in mid-traffic and during an AHB access, and in each
-       cycle of a lane table read with an access right after it
+     - hclk reset alone in mid-traffic at its minimum length and during an
+       AHB access; an hclk reset in each hclk cycle (0 to 20) of a counter
+       write, of a register write and of a lane table read, the last with
+       an access right after each; writes at hclk cycles 0 to 3 after an
+       hclk reset ends
    * - ``reset_both``
-     - both resets together from a random start state, and a reset in
-       each cycle of an AHB transfer between the clocks
+     - both resets together from a random start state, at the minimum
+       length and at 40 core cycles; a core reset and an hclk reset in
+       each hclk cycle (0 to 20) of a counter read; both resets together
+       in each of the 48 core cycles of a counter write
    * - ``refresh``
      - the refresh visit: a stale entry, an entry whose last arrival is
        ahead of the lane's time, and a flood on an entry at its visit
+   * - ``refresh_long``
+     - the second visit of every lane, 2^20 core cycles after the first,
+       which must go to entry 1: entry 1, stale by then, is refilled,
+       entry 0, whose last arrival stays ahead of the lane's time, is
+       unchanged, and a head then hits each refreshed entry (extra bench
+       of ``flt_lane``)
    * - ``errors``
      - ERROR responses: bad size, bad address, table 7, log write,
        core-domain access during a core reset
@@ -63,6 +90,127 @@ Each run is selected by ``+test=NAME`` and reads ``tests/cases/NAME/``.
        bit, random buckets with long refills, 128 rules with counters in
        every bank at full rate, events of each ordered pair of lanes and of
        two lanes at full rate; every touched entry read back
+
+Checks in every run
+-------------------
+
+AHB wait states
+~~~~~~~~~~~~~~~
+
+The bench counts the ``hclk`` cycles with ``ahb_hreadyout`` low in the
+data phase of every access and fails the run when the count is outside
+the bound of the access's kind. The bounds are the specification's
+(AHB-Lite slave). The count includes the first cycle of an ERROR
+response, in which ``ahb_hreadyout`` is low too, so a refused command is
+held to the specification's figure plus one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - how the bench tells it
+     - bound
+   * - hclk register
+     - ``ID``, ``BRIDGE_STATUS``
+     - no wait state
+   * - refused at once
+     - bad size or address, or a core-domain register while the core
+       domain is in reset
+     - 1 (the ERROR's first cycle)
+   * - register of the top
+     - any other core-domain address below 0x0100, and reads of
+       ``TBL_CMD``
+     - the specification's
+   * - STA register
+     - 0x0100 to 0x010C
+     - the specification's
+   * - ``TBL_CMD`` write
+     - by table: 6 log read, 5 counter, 0, 1 and 4 rule pair or bucket
+       entry, 2 and 3 profile word
+     - the specification's for each
+   * - refused command
+     - a ``TBL_CMD`` command for table 7, or a write command for table 6,
+       answered with ERROR
+     - the specification's, plus one
+
+Where a reset meets an access (ops 0x0D, 0x0E and 0x15) the access is not
+timed. Nor is the first core-domain access after an ``hclk`` reset that
+cut an access short, since the specification lets it wait until the cut
+access has finished in the core domain. A passing run prints the range
+that it saw for each kind, one line each (``wait states of KIND: LOW to
+HIGH``), before ``FIGURE cycles`` and ``BENCH PASS``.
+
+Resets
+~~~~~~
+
+A reset takes effect within five cycles of its own clock (the
+specification's bound), so the bench judges the reset state from the sixth
+sample of the reset on. While ``core_rst_n`` is low, every ``ingP_tready``
+and ``vrd_tvalid`` must then be low, and ``irq`` must be low from the
+eighth ``hclk`` sample of the core reset, since it comes back through a
+synchronizer. While
+``hresetn`` is low, ``ahb_hreadyout`` must be high and ``ahb_hresp`` and
+``irq`` low. Once a domain has been in reset for six samples, its
+outputs (with ``vrd_tkeep``) must never be unknown, and a bus with no
+transfer in its data phase must see ``ahb_hreadyout`` high with OKAY.
+
+When a core reset begins, each stream drops the rest of its running
+section once, in the first cycle of the reset, and waits for the next go.
+Heads that were inside the block then have optional records in
+``vrd.hex``. A section that starts while the core reset is held (op 0x11,
+then a go) keeps its heads offered at the ports, and they are taken in the
+first cycle that ``tready`` rises after the release.
+
+After an ``hclk`` reset the next access puts its address phase on the bus
+so that the slave samples it at the third ``hclk`` edge after the release,
+the first edge that the slave takes after its two-flop synchronizer.
+
+Every run begins with a power-on reset. Both clocks start with both
+resets low, both stay low until 16 core cycles and 8 ``hclk`` cycles have
+passed (the minimum lengths), and after the release the bench polls
+``BRIDGE_STATUS`` until ``core_reset`` reads 0.
+
+Reset tests
+-----------
+
+The requirements ask for each reset alone in mid-traffic, an access in
+the first cycle after each reset ends, the minimum length, both resets
+together, a random start state and a reset in each cycle of a transfer
+between the clocks. They are covered here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - where
+   * - each reset alone, in mid-traffic
+     - first section of ``reset_core`` (core reset during 300 heads a
+       port) and of ``reset_hclk`` (``hclk`` reset during 400 heads a port,
+       which must all get their verdicts)
+   * - an access in the first cycle after each reset ends
+     - the write sweeps (op 0x16): hclk cycles 0 to 9 after a core reset
+       in ``reset_core`` and 0 to 3 after an ``hclk`` reset in
+       ``reset_hclk``, each closed by op 0x17, which fails unless the
+       sweep saw the write both taken and not taken
+   * - minimum length
+     - ``reset_core``, ``reset_hclk`` and ``reset_both`` (16 core cycles,
+       8 ``hclk`` cycles, and 23 core cycles for both together, which
+       cover 8 ``hclk`` cycles), and the power-on reset of every run
+   * - both resets together
+     - ``reset_both`` (ops 0x10 and 0x15)
+   * - random start state
+     - first section of ``reset_both``: both resets from a state with
+       heads in flight and ``STAGING``, ``STA_LOG_THRESHOLD`` and
+       ``TS_NOW`` written at random. Sign-off's gate-level runs start the
+       netlists from random and all-ones register states. A random start
+       at RTL (``+verilator+rand+reset+2``) is in no run list.
+   * - a reset in each cycle of a transfer between the clocks
+     - ``hclk`` offsets 0 to 20 of table and register accesses (op 0x0E
+       in ``reset_core``, 0x0D in ``reset_hclk``, both in
+       ``reset_both``), and core-cycle offsets 0 to 47
+       of a counter write (op 0x15, core reset in ``reset_core``, both in
+       ``reset_both``), which cover the request's two synchronizer
+       stages, the access and the answer
 
 Case files
 ----------
@@ -98,7 +246,7 @@ every file says in its first line (a ``//`` comment) that it is generated.
    * - 0x00
      - end: wait until the streams have ended and the design is quiet,
        check that every expected verdict that is not optional has arrived,
-       print ``BENCH PASS``
+       print the wait-state ranges, ``FIGURE cycles`` and ``BENCH PASS``
    * - 0x01
      - write, expect OKAY
    * - 0x02
@@ -120,9 +268,9 @@ every file says in its first line (a ``//`` comment) that it is generated.
        stream drops the rest of its running section; then wait until
        ``BRIDGE_STATUS`` reads 0
    * - 0x09
-     - hclk reset: ``hresetn`` low for ``argument`` hclk cycles; the next
-       access starts in the first cycle after the reset has ended (three
-       ``hclk`` cycles after the release)
+     - hclk reset: ``hresetn`` low for ``argument`` hclk cycles; the
+       address phase of the next access is sampled at the third ``hclk``
+       edge after the release, the first cycle after the reset has ended
    * - 0x0A
      - ``vrd_tready`` pattern: ``argument[23:16]`` = 0 always high, 1 low
        for ``argument[15:0]`` core cycles and then high, 2 high with
@@ -156,6 +304,33 @@ every file says in its first line (a ``//`` comment) that it is generated.
        data), a log read command, expect OKAY, read the two words at
        ``argument[15:0]`` and 4 above it, and compare the 64-bit entry with
        the next record of its lane in ``log.hex``
+   * - 0x14
+     - two reads of the address, the second address phase held on the bus
+       through the first data phase, as a pipelined master does; each
+       must end with OKAY, match ``data`` under ``mask`` and meet its
+       wait-state bound
+   * - 0x15
+     - write (address, data) and, ``argument[7:0]`` core cycles after its
+       address phase is driven, pull ``core_rst_n`` (``argument[22]``),
+       ``hresetn`` (``argument[23]``) or both low together for
+       ``argument[21:8]`` core cycles; the access's outcome is free and a
+       later read decides what it may have done; after a core reset, wait
+       until ``BRIDGE_STATUS`` reads 0; streams as for 0x08
+   * - 0x16
+     - reset one domain (``hresetn`` for ``argument[21:8]`` hclk cycles when
+       ``argument[23]`` is set, otherwise ``core_rst_n`` for
+       ``argument[21:8]`` core cycles), then write (address, data) to a
+       core register with its address phase sampled at ``hclk`` edge
+       ``argument[7:0]`` + 2 after the release. The write is either taken,
+       and then held to its wait-state bound, or not taken: refused with
+       ERROR while the core domain is still seen in reset, or ignored with
+       no wait state while the slave is still in reset (an ERROR after an
+       ``hclk`` reset fails the run). Once ``BRIDGE_STATUS`` reads 0 the
+       register is read back and must hold ``data`` if the write was taken
+       and 0 if not
+   * - 0x17
+     - fail unless the writes of op 0x16 since the last 0x17 were taken at
+       least once and not taken at least once, then start counting again
 
 ``ingP.hex``, one file per port, 90 digits (360 bits) per record:
 
@@ -204,4 +379,15 @@ each lane (entry bits ``[45:44]``) are compared in order, and op 0x00 also
 checks that every record has been read.
 
 Every run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``
-and a reason.
+and a reason. A script record with an op above 0x17 fails the run when the
+files are loaded.
+
+Known gaps
+----------
+
+The upper figures of the table commands' bounds, which apply to a
+command that follows another access without an idle cycle, and STA's
+upper figure of 10 are derived but reached by no run (the run record
+Function checks). The reset sweeps, pipelined reads and
+merge-buffer bursts have not yet run on a netlist; sign-off's gate-level
+check runs them with the next netlists.
