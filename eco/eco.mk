@@ -64,3 +64,32 @@ $(foreach eco,$(ECO_REVISIONS),build/$(eco)/patched): build/%/patched: build/%/s
 eco-synth: eco-tree
 	$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) RTL_ROOT=build/$(ECO)/tree/rtl \
 	  SDC_FILE=build/$(ECO)/tree/constraints/$(ECO_LEVEL).sdc LEVEL_DIR=build/$(ECO_LEVEL)-$(ECO) synth
+
+# The revision's partition on the routed database of the revision before:
+# the netlist patch (flow/eco_netlist.py, eco_netlist.tcl) in the ECO stage
+# (flow/eco.tcl), then fill, the final database, GDS and views as for any
+# level (make eco-layout ECO=eco1).
+.PHONY: eco-layout
+ECO_BASE := build/$(ECO_LEVEL)
+ECO_DIR := build/$(ECO_LEVEL)-$(ECO)
+ECO_LEVEL_MAKE = $(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) LEVEL_DIR=$(ECO_DIR) \
+  RTL_ROOT=build/$(ECO)/tree/rtl SDC_FILE=build/$(ECO)/tree/constraints/$(ECO_LEVEL).sdc
+eco_liberty = $(foreach lib,$(call kit_libs,SS) $(SRAM_LIBS),--liberty $(lib))
+
+eco-layout: eco-synth
+	test -f $(ECO_BASE)/6_final.odb && test -f $(ECO_BASE)/6_final.v
+	mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
+	cp $(ECO_BASE)/reports/scan_chains.txt $(ECO_DIR)/reports/scan_chains.txt
+	$(FLOW_PYTHON) $(FLOW_DIR)/eco_netlist.py --old $(ECO_BASE)/1_synth.v --new $(ECO_DIR)/1_synth.v \
+	  --database-netlist $(ECO_BASE)/6_final.v $(eco_liberty) --prefix $(ECO) \
+	  --out $(ECO_DIR)/eco_edits.tcl --work $(ECO_DIR)/eco_work > $(ECO_DIR)/logs/eco_netlist.log
+	$(ECO_LEVEL_MAKE) ECO_DB=$(ECO_BASE)/6_final.odb ECO_EDITS=$(ECO_DIR)/eco_edits.tcl \
+	  ECO_EDIT_SCRIPT=$(FLOW_DIR)/eco_netlist.tcl ECO_REPAIR=1 flow-tcl TCL=$(FLOW_DIR)/eco.tcl \
+	  > $(ECO_DIR)/logs/5_3_eco.log 2>&1 || { tail -20 $(ECO_DIR)/logs/5_3_eco.log; exit 1; }
+	$(ECO_LEVEL_MAKE) flow-tcl TCL=$(FLOW_DIR)/final.tcl > $(ECO_DIR)/logs/6_final.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/6_final.log; exit 1; }
+	$(ECO_LEVEL_MAKE) gds-only
+	for corner in ss tt ff; do \
+	  $(ECO_LEVEL_MAKE) VIEW_DB=$(ECO_DIR)/6_final.odb VIEW_SPEF=$(ECO_DIR)/6_final.spef VIEW_CORNER=$$corner \
+	    SIGNOFF_MODE=func flow-tcl TCL=$(FLOW_DIR)/abstract.tcl > $(ECO_DIR)/logs/4_views_$$corner.log 2>&1 || exit 1; \
+	done

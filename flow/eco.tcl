@@ -51,6 +51,42 @@ if {$::env(ECO_REPAIR)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 }
 
+# New cells of a netlist patch come unplaced: each starts at the middle of
+# the placed pins it connects to, cells that reach only other new cells
+# once those have a place.
+for {set pass 0} {$pass < 10} {incr pass} {
+  set waiting 0
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst && [[$other getInst] isPlaced]} {
+          lassign [[$other getInst] getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {![llength $xs]} {
+      incr waiting
+      continue
+    }
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inst setPlacementStatus PLACED
+  }
+  if {!$waiting} {
+    break
+  }
+}
+
 # Legalisation moves only the cells that are new or resized.
 set moved {}
 set locked {}

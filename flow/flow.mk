@@ -267,12 +267,19 @@ $(STAMPS)/gds: $(LEVEL_DIR)/6_final.odb flow-force
 	@$(call stamp,LEVEL DESIGN_TOP TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS) $@ $(LEVEL_DIR)/6_final.def \
 	  $(FLOW_DIR)/gds.py $(BLOCK_GDS)
 
+GDS_COMMAND = $(FLOW_PYTHON) $(FLOW_DIR)/gds.py --def $(LEVEL_DIR)/6_final.def --top $(DESIGN_TOP) \
+  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(abspath $(lef))) \
+  $(foreach gds,$(CELL_GDS) $(BLOCK_GDS),--gds $(gds)) --allow-empty 'fakeram.*' --out $(LEVEL_DIR)/6_final.gds \
+  > $(LEVEL_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(LEVEL_DIR)/logs/6_gds.log; exit 1; }
+
 $(LEVEL_DIR)/6_final.gds: $(STAMPS)/gds
 	rm -f $@
-	$(FLOW_PYTHON) $(FLOW_DIR)/gds.py --def $(LEVEL_DIR)/6_final.def --top $(DESIGN_TOP) \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(abspath $(lef))) \
-	  $(foreach gds,$(CELL_GDS) $(BLOCK_GDS),--gds $(gds)) --allow-empty 'fakeram.*' --out $@ \
-	  > $(LEVEL_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(LEVEL_DIR)/logs/6_gds.log; exit 1; }
+	$(GDS_COMMAND)
+
+# GDS of a database that another stage wrote (an ECO revision's)
+.PHONY: gds-only
+gds-only:
+	$(GDS_COMMAND)
 
 # views of a partition for the top: abstract LEF and a timing model of
 # each corner, one corner a session, in the functional mode, from the

@@ -231,6 +231,26 @@ area in um2, with the macros' area after the slash.
      - 18,675
      - 6,654 / 81,150 (at the tree)
      - ifw_top_route.rst, full_1.rst
+   * - cap-1 to cap-9 (probes)
+     - ``ifw_top``, full-1's tree database with rewritten lane abstracts
+     - global-route resources only
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ifw_top_capacity.rst
+   * - grid-1 (trial)
+     - ``ifw_top``, full-1's routed database with the grid rebuilt
+     - sign-off's ir check only: 0.889% / 0.842%
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ifw_top_grid.rst
 
 The hold misses at FF of the placement runs are before any clock tree and
 are not repaired at placement. From cts-1 on, timing has propagated

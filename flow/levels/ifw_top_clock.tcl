@@ -1,6 +1,7 @@
 # ifw_top core_clk trunk: a root buffer at the clock pin, a tap buffer under
-# each partition's clock pin, and the root of the top's own register tree.
-# The tree builder then works only below that root and on hclk.
+# each partition's clock pin, and a tap for each region of the top's own
+# registers. The tree builder then works only below the own taps and on
+# hclk.
 set block [ord::get_db_block]
 set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
 set tap_master [[ord::get_db] findMaster $::env(CLOCK_TAP_BUFFER)]
@@ -33,14 +34,15 @@ if {[llength $partition_pins] != 5} {
 }
 
 # root at the pin, then a repeater chain west and one east along the
-# band's north edge, one BUFx12 every CLOCK_TRUNK_SPACING um. A tap takes
-# the chain's net over its own position.
+# band's north edge, one BUFx12 every CLOCK_TRUNK_SPACING um, as far as the
+# partitions' clock pins and the own registers reach. A tap takes the
+# chain's net over its own position.
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set trunk_y [expr {$::env(ROW_SOUTH) - 4.0}]
 set spacing $::env(CLOCK_TRUNK_SPACING)
 set root_net [clock_buffer $trunk_master clkbuf_trunk_root $port_x 8.0 $port_net]
-set pin_xs [lmap iterm $partition_pins {ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]}]
+set pin_xs [lmap iterm [concat $partition_pins $own_loads] {ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]}]
 set segments [list [list [expr {$port_x - $spacing / 2}] [expr {$port_x + $spacing / 2}] $root_net]]
 foreach {side direction} {west -1 east 1} {
   set net $root_net
@@ -59,16 +61,26 @@ foreach {side direction} {west -1 east 1} {
   }
 }
 
+# the chain's net over a point, or the nearest one beyond the chain's ends
+proc trunk_net {x} {
+  global segments
+  set best ""
+  set best_distance 1e9
+  foreach segment $segments {
+    lassign $segment low high net
+    set distance [expr {$x < $low ? $low - $x : ($x >= $high ? $x - $high : 0)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # a tap under each partition's clock pin, on the chain's net over it
 foreach iterm $partition_pins {
   set pin_x [ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]]
-  set feed $root_net
-  foreach segment $segments {
-    lassign $segment low high net
-    if {$pin_x >= $low && $pin_x < $high} {
-      set feed $net
-    }
-  }
+  set feed [trunk_net $pin_x]
   set name [[$iterm getInst] getName]
   set tap_net [clock_buffer $tap_master clkbuf_tap_$name $pin_x $trunk_y $feed]
   $iterm disconnect
@@ -91,12 +103,17 @@ for {set index 0} {$index < [llength $partition_insts] - 1} {incr index} {
 set row_east [ord::dbu_to_microns [[[lindex $partition_insts end 0] getBBox] xMax]]
 proc region_of {inst} {
   global band_edges row_east
+  lassign [$inst getLocation] x y
+  set x [ord::dbu_to_microns $x]
   set group [$inst getGroup]
+  if {$group ne "NULL" && [$group getName] eq "spine"} {
+    # the channel whose middle is nearest
+    set nearest [lindex [lsort -real -index 1 [lmap edge $band_edges {list $edge [expr {abs($x - $edge)}]}]] 0 0]
+    return spine_[lsearch -exact $band_edges $nearest]
+  }
   if {$group ne "NULL"} {
     return [$group getName]
   }
-  lassign [$inst getLocation] x y
-  set x [ord::dbu_to_microns $x]
   if {$x > $row_east} {
     return east
   }
@@ -121,13 +138,7 @@ dict for {region loads} $region_loads {
     incr sum [lindex [$iterm getAvgXY] 1]
   }
   set tap_x [ord::dbu_to_microns [expr {$sum / [llength $loads]}]]
-  set feed $root_net
-  foreach segment $segments {
-    lassign $segment low high net
-    if {$tap_x >= $low && $tap_x < $high} {
-      set feed $net
-    }
-  }
+  set feed [trunk_net $tap_x]
   set tap_net [clock_buffer $tap_master clkbuf_own_$region $tap_x $trunk_y $feed]
   foreach iterm $loads {
     $iterm disconnect

@@ -1,4 +1,4 @@
-# ifw_top placement regions: the spine stage in each channel and the merge
+# ifw_top placement regions: the spine stages in the channels and the merge
 # in the east region
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -116,16 +116,21 @@ foreach {name module} $unplaced {
 # the AHB slave.
 set merge_names [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] u_merge.*]
 
-# Groups, each with its exclusive fan-in cone
+# Groups, each with its exclusive fan-in cone. The spine stages share one
+# fence over the four channels: with a fence for each, global placement
+# did not converge (the rest of the cells stayed at 94% overflow after 800
+# iterations), and a register drawn to its own lane's pins has no reason
+# to go to another channel.
 set groups {}
+set channel_boxes {}
 for {set channel 0} {$channel < $channel_count} {incr channel} {
   set west [um [[[lindex $partitions $channel] getBBox] xMax]]
   set east [um [[[lindex $partitions [expr {$channel + 1}]] getBBox] xMin]]
-  lappend groups spine_$channel [list [expr {$west + $halo}] $row_south [expr {$east - $halo}] [um [$core yMax]]] \
-    [lindex $channel_registers $channel]
+  lappend channel_boxes [list [expr {$west + $halo}] $row_south [expr {$east - $halo}] [um [$core yMax]]]
 }
-lappend groups merge [list [expr {$row_east + $halo}] [expr {$row_south + 4}] \
-  [expr {[um [$core xMax]] - 4}] [expr {[um [$core yMax]] - 24}]] $merge_names
+lappend groups spine $channel_boxes [concat {*}$channel_registers]
+lappend groups merge [list [list [expr {$row_east + $halo}] [expr {$row_south + 4}] \
+  [expr {[um [$core xMax]] - 4}] [expr {[um [$core yMax]] - 24}]]] $merge_names
 # The band: the ingress ports, the arbiter, the lane buses and the units
 # that feed the spine from below (register file, table path, timestamp,
 # bridge), registers found by name. Its cells are sorted out like the
@@ -146,7 +151,7 @@ foreach inst [$block getInsts] {
 lappend groups band {} $band_names
 
 set members {}
-foreach {name box registers} $groups {
+foreach {name boxes registers} $groups {
   foreach inst [exclusive_fanin_cone $registers] {
     if {![dict exists $members $inst]} {
       dict set members $inst $name
@@ -169,7 +174,7 @@ proc pin_group {iterm} {
     default {return ""}
   }
   if {$channel >= 0 && $channel < $channel_count} {
-    return spine_$channel
+    return spine
   }
   return ""
 }
@@ -252,8 +257,8 @@ for {set pass 0} {$pass < 20} {incr pass} {
   }
 }
 
-foreach {name box registers} $groups {
-  if {![llength $box]} {
+foreach {name boxes registers} $groups {
+  if {![llength $boxes]} {
     continue
   }
   set instances {}
@@ -262,7 +267,22 @@ foreach {name box registers} $groups {
       lappend instances $inst
     }
   }
-  fence_region $name $box $instances
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  set box_area 0.0
+  foreach box $boxes {
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x_min y_min x_max y_max
+    odb::dbBox_create $region $x_min $y_min $x_max $y_max
+    set box_area [expr {$box_area + ([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  foreach inst $instances {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  puts "fence $name: [llength $instances] instances, [format %.1f $area] um2 in [format %.1f $box_area] um2"
 }
 set free 0
 foreach inst [$block getInsts] {

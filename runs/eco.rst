@@ -1,0 +1,107 @@
+ECO stage and netlist patches
+=============================
+
+The ECO stage (``flow/eco.tcl``, stage 5.3 of every level and the second
+half of ``make eco-layout``) works on a routed database: it extracts the
+parasitics with the platform's cut resistances, as sign-off does, repairs
+slew, setup and hold with them (``ECO_REPAIR``), applies a netlist patch
+where one is given, legalises the new and resized cells with every other
+cell locked, and routes again.
+
+Routing on the routed database (trials eco-t1 to eco-t3)
+-------------------------------------------------------
+
+The stage was first written as the usual recipe: the wires of the nets
+whose pins changed destroyed, an incremental global route, and a detailed
+route of the whole design around the wires that stay. On copies of run
+full-1's STA database, which routes clean, the detailed router counted no
+violation a fifth into its first iteration and then about 653,000 a
+third into it, each time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - edits
+     - guides kept
+     - violations at 30% of iteration 0
+   * - eco-t1
+     - repair: 55 slew buffers, 5 resized, 266 hold buffers (327 cells,
+       645 nets rerouted)
+     - every net's
+     - 653,264
+   * - eco-t2
+     - none
+     - every net's
+     - 664,130
+   * - eco-t3
+     - as eco-t1
+     - only the rerouted nets'
+     - 653,389
+
+Since the count does not depend on the edits or on the guides, the router
+does not take the wires that stay as routed in this setting; the cause
+was not found. The stage now destroys every signal wire after the
+incremental global route and routes the whole level again from its
+guides, the fallback that the kit's notes give (about 20 minutes for a
+block there). It is skipped when the repair and the patch change nothing.
+Extraction on full-1's STA database before any edit read setup -3.0 ps,
+hold +12.2 ps at SS and +4.4 ps at FF, the same setup as sign-off's.
+
+Netlist patches of the two revisions
+------------------------------------
+
+``flow/eco_netlist.py`` compares the synthesised netlists of the base and
+of the patched RTL register by register, proves unchanged cones equal with
+ABC, and writes an edit list. For a changed register whose new next state
+is its old one under a shared condition (``new = m ? c : old``), it copies
+only the condition's cone, stopped at nets that the routed database
+already has (matched by structure or by simulation and an ABC proof, the
+inverse of a net too), and puts one gate at each D pin. Otherwise it
+copies the register's cone. ``flow/eco_netlist.tcl`` applies the list to
+the loaded database: it creates the cells, reconnects the D pins, puts new
+flops on the clock leaf and scan chain of the nearest register of their
+clock, sweeps dead gates and rewrites the chain report.
+
+On copies of full-1's routed databases (unplaced edits, written out as
+netlists):
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - changed registers, new flops
+     - cells added / removed
+     - whole-cone copy
+     - equiv (6 items)
+     - scan shift
+   * - ``eco1``
+     - ``s5_entry[27:0]``, ``evt_data[43:42]``; ``vrd_data[5]``
+     - 40 + 1 flop / 1
+     - 619 + 1 flop / 280
+     - pass
+     - pass, 8 chains
+   * - ``eco2``
+     - ``u_table.irq``, ``u_table.word_low[2]``; ``overflow``,
+       ``irq_enable[2]``
+     - 26 + 2 flops / 4
+     - 30 + 2 flops
+     - pass
+     - pass, 16 chains
+
+The token field's 28 registers share one condition (payload match, a
+change, the safety bit, not stale and not ``rate_ok``): an OR4, an OR2, a
+polarity inverter and an AND2 at each D pin, 31 cells where the whole
+cones would take 253. Each of these checks was seen to fail: equiv on an
+edit list with ``rate_ok`` swapped for another register's output ("28 of
+2640 registers' next states differ"), equiv on the unpatched database
+against the new synthesis, and the scan shift simulation of the patched
+lane read with the old chain report (1 of 8 chains).
+
+Not yet done: the patched databases placed and routed by the stage, their
+timing (the token loop gets one more gate level, and its 28 AND2 gates one
+condition net to buffer), and sign-off of ``flt_lane-eco1`` and
+``sta_stats-eco2``. A drop and a clearing write of ``STA_STATUS`` in one
+core cycle (the bit stays set) is not reached by the bench, which cannot
+align an AHB write to a core cycle; an RTL copy in which the clear wins
+passed every run.
