@@ -7,6 +7,12 @@ set_kit_rules
 read_sdc_strict $::env(SDC_FILE)
 set_parasitics
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M2-$::env(TOP_ROUTING_LAYER)
+
+# a level's own fences after global placement (PLACE_SCRIPT)
+if {$::env(PLACE_SCRIPT) ne ""} {
+  source $::env(FLOW_DIR)/$::env(PLACE_SCRIPT)
+  place_regions
+}
 estimate_parasitics -placement
 
 # electrical repair, with 10% margin on slew and capacitance

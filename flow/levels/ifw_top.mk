@@ -32,7 +32,9 @@ PLACE_DENSITY = 0.5
 # The channels hold the spine's registers and the repeaters of the nets
 # that run along them or cross the lanes, so repair and tree buffers placed
 # in a fence join it (flow/levels/ifw_top_regions.tcl).
-FENCE_JOIN_REGIONS = spine merge
+FENCE_JOIN_REGIONS = spine_* merge
+# The spine stages' fences come after global placement.
+PLACE_SCRIPT = levels/ifw_top_place.tcl
 # Repair buffers on nets across a partition land over it and are legalised
 # into the nearest rows, up to 73 um away in a channel or 136 um in the band.
 PLACE_MAX_DISPLACEMENT = 80 140

@@ -106,11 +106,6 @@ proc region_of {inst} {
   lassign [$inst getLocation] x y
   set x [ord::dbu_to_microns $x]
   set group [$inst getGroup]
-  if {$group ne "NULL" && [$group getName] eq "spine"} {
-    # the channel whose middle is nearest
-    set nearest [lindex [lsort -real -index 1 [lmap edge $band_edges {list $edge [expr {abs($x - $edge)}]}]] 0 0]
-    return spine_[lsearch -exact $band_edges $nearest]
-  }
   if {$group ne "NULL"} {
     return [$group getName]
   }

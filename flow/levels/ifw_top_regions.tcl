@@ -1,5 +1,5 @@
-# ifw_top placement regions: the spine stages in the channels and the merge
-# in the east region
+# ifw_top placement regions: the merge in the east region, and the spine
+# stages' cells marked for their channels
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set halo $::env(MACRO_HALO)
@@ -116,19 +116,16 @@ foreach {name module} $unplaced {
 # the AHB slave.
 set merge_names [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] u_merge.*]
 
-# Groups, each with its exclusive fan-in cone. The spine stages share one
-# fence over the four channels: with a fence for each, global placement
-# did not converge (the rest of the cells stayed at 94% overflow after 800
-# iterations), and a register drawn to its own lane's pins has no reason
-# to go to another channel.
+# Groups, each with its exclusive fan-in cone. The spine stages get their
+# fences only after global placement (levels/ifw_top_place.tcl): with a
+# fence for each during global placement, the other cells stayed at 94%
+# overflow after 800 iterations, and one fence over all four channels was
+# spread over the lanes between them, where the legaliser could not place
+# its cells. Here their cells are only marked with their channel.
 set groups {}
-set channel_boxes {}
 for {set channel 0} {$channel < $channel_count} {incr channel} {
-  set west [um [[[lindex $partitions $channel] getBBox] xMax]]
-  set east [um [[[lindex $partitions [expr {$channel + 1}]] getBBox] xMin]]
-  lappend channel_boxes [list [expr {$west + $halo}] $row_south [expr {$east - $halo}] [um [$core yMax]]]
+  lappend groups spine_$channel {} [lindex $channel_registers $channel]
 }
-lappend groups spine $channel_boxes [concat {*}$channel_registers]
 lappend groups merge [list [list [expr {$row_east + $halo}] [expr {$row_south + 4}] \
   [expr {[um [$core xMax]] - 4}] [expr {[um [$core yMax]] - 24}]]] $merge_names
 # The band: the ingress ports, the arbiter, the lane buses and the units
@@ -174,7 +171,7 @@ proc pin_group {iterm} {
     default {return ""}
   }
   if {$channel >= 0 && $channel < $channel_count} {
-    return spine
+    return spine_$channel
   }
   return ""
 }
@@ -257,6 +254,14 @@ for {set pass 0} {$pass < 20} {incr pass} {
   }
 }
 
+set marked 0
+dict for {inst group} $members {
+  if {[regexp {^spine_(\d+)$} $group -> channel]} {
+    odb::dbIntProperty_create $inst spine_stage $channel
+    incr marked
+  }
+}
+puts "regions: $marked cells marked for the spine stages"
 foreach {name boxes registers} $groups {
   if {![llength $boxes]} {
     continue
