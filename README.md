@@ -23,39 +23,64 @@ The block is built as three levels: `flt_lane` (placed four times),
 
 ## Status
 
-Not signed off. The first full pass is done: `make signoff` rebuilt every
-level from a clean checkout to GDS, ran a whole `signoff run` of each
-level and the project's own checks (run full-1, runs/full_1.rst). Its
-verdicts: `sta_stats` SIGNOFF OPEN (25 passed; open: slack, electrical),
-`flt_lane` SIGNOFF FAIL (21 passed; routing, DRC and LVS passed all their
-own items and failed only on stale pending rows, since removed; open:
-slack, clocks, electrical) and `ifw_top` SIGNOFF FAIL (19 passed;
-failed: gatesim, routing, ir, drc, lvs, slack, clocks, electrical,
-levels, record). `make signoff` itself ended with 11 items passed and 7
-failed: the three sign-off runs, flat timing, the IR budget, and the
-floorplan check on both partitions, which did not follow `scan_en`
-through delay cells (fixed since; it passes on copies of the same
-databases). Every sign-off miss is in signoff/pending with its figure. The top's layout is a first pass: its
-repair at global route is skipped and its router stops after one
-iteration, so its timing, slew, shorts and drop are far from closed.
+Not signed off. The first full pass (run full-1, runs/full_1.rst) rebuilt
+every level from a clean checkout to GDS and ran a whole `signoff run` of
+each level and the project's own checks: `sta_stats` SIGNOFF OPEN (slack,
+electrical), `flt_lane` SIGNOFF FAIL (slack, clocks, electrical, and
+three stale pending rows) and `ifw_top` SIGNOFF FAIL (gatesim, routing,
+ir, drc, lvs, slack, clocks, electrical, levels, record). Every miss is
+in signoff/pending with its figure. The table's sign-off figures are
+still full-1's: commit 9f0768f for the build stages, with the top's
+sign-off configuration of 357cc0e.
 
-The figures come from run full-1: commit 9f0768f for every build stage
-(the partitions were built from an empty `build/` at ded8778, which
-differs only in the top's settings), with the top's sign-off
-configuration of 357cc0e. Since then one RTL change (commit 4faf9c8,
-assertion arming only, for the top's gate-level failure) alters
-synthesis, so `make` now rebuilds every level and these figures are not
-yet repeated on it. CI rehearsals (`make check` on a fresh clone with an
-empty HOME): check-9 on 4faf9c8 and check-11 on efe787a (the floorplan
-check's fix), each 15 passed, 0 failed, 9 minutes; later commits change
-documents only.
+Closure is under way (its records: runs/ifw_top_capacity.rst,
+runs/ifw_top_grid.rst, runs/eco.rst, runs/partitions_route4.rst). What
+has changed since full-1, and what each change has shown so far:
+
+- The partitions were rebuilt on the RTL of 4faf9c8 with the closure flow
+  (run route-4): scan enable buffered by region, wide clock leaves split,
+  20% slew margin, 14 ps of hold margin, and the lane's M5 and M6 cut by
+  5% in global routing. The lane's global-route overflow fell from 3,271
+  (full-1) to 388, and before its ECO stage, with extraction as sign-off
+  makes it, the lane read setup -12.8 ps and hold +3.1 ps at FF (full-1
+  sign-off: -18.3 and -5.8) and STA setup +13.7 ps (full-1: -3.0). The
+  ECO stage (flow/eco.tcl) and the partitions' sign-off runs on it were
+  still running when this was written.
+- The cause of the top's zero routing capacity over the lanes was found
+  and fixed (runs/ifw_top_capacity.rst): global routing takes each
+  obstruction with its neighbours, so no abstract could leave one M6 track
+  in three open to it. The lane's abstract now leaves M6 out; the top
+  cuts the lanes' M6 capacity to the open share for global routing and
+  gives the detailed router the lane's own tracks as obstructions.
+- The top's grid now reaches the lanes by via columns and is fed at the
+  straps under bump pads; on a copy of full-1's layout sign-off's ir check
+  read 0.889% (VDD) and 0.842% (VSS) against 1.5%, from 11.0% and 13.4%
+  (run grid-1, runs/ifw_top_grid.rst).
+- The top's own registers get a clock tap for each region, balanced to
+  the partitions' mean arrival, and its spine stages and merge are
+  fenced by query. Not yet through a build: a trial of the new floorplan
+  on full-1's views failed legalisation in the merge fence (DPL-0017),
+  which the same fence passed in full-1; the cause is open.
+- The ECO revisions exist as patches with their sign-off configurations,
+  benches (12 of 12 runs at every level on each revision) and netlist
+  patches proved equivalent on copies of full-1's databases (eco1: 40
+  cells and 1 flop, eco2: 26 cells and 2 flops; runs/eco.rst). Their
+  layouts and sign-off wait for the closed base.
+- The bench checks every AHB access's wait states against a derived
+  bound (the specification's table replaces "about 12 to 20") and gained
+  the reset cases the requirements ask for; STA's mutants now stand at
+  18 of 20 in control logic, and the lane's at 18 of 20 with the
+  `refresh_long` extra bench (runs/function.rst).
+
+CI rehearsals (`make check` on a fresh clone with an empty HOME): check-12
+on 6794992, 15 passed, 0 failed, 18 minutes beside two detailed routes.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | heads per 1,000 cycles, four lanes | at least 2,000 | 2,000 | check-9, bench `workload` |
 | verdict latency | at most 20 cycles | 15 cycles | check-9, bench `workload` |
-| lines and branches covered | at least 90% | top 99.7%, 98.7%; lane and STA 100%, 100% | check-9 |
-| mutants caught (all, control) | 85%, 70% | top 29/30, 20/20; lane 30/30, 17/20; STA 30/30, 17/20 | check-9 |
+| lines and branches covered | at least 90% | top 99.72%, 98.99%; lane and STA 100%, 100% | bench-gaps (top), check-9 (partitions) |
+| mutants caught (all, control) | 85%, 70% | top 29/30, 20/20; lane 30/30, 18/20 (with `refresh_long`); STA 30/30, 18/20 | bench-gaps (runs/function.rst) |
 | `SEL_BYTES` | 12 to 20, nearest 22,000 cells per lane | 12 (22,135 logic cells) | sizing sweep |
 | `flt_lane` cells (sign-off's count, buffers and ties aside) | plan 44,000, at most 66,000 | 22,044 (26,422 placed) | full-1 |
 | `sta_stats` cells (the same) | plan 38,000, at most 57,000 | 34,456 (38,960 placed) | full-1 |
@@ -68,9 +93,9 @@ documents only.
 | scan chains | one domain each, at most 600 flops, every chain shifts | lane 8 x 330, STA 16 x 479, top 20 x 474 and 1 x 89; all shift | full-1, on each level's final database |
 | setup at SS, routed and extracted | met | STA -3.0 ps (1 endpoint); lane -18.3 ps (3 endpoints); top -811.9 ps (859 endpoints) | full-1 sign-off |
 | hold at SS and FF | met | STA +5.8 ps; lane -5.8 ps at FF (1 endpoint); top -292.5 ps at SS, -328.6 ps at FF (flow's extracted timing) | full-1 sign-off |
-| global route overflow | none | STA 0; lane 3,271 (left to the detailed router); top 4,410, 1 of it in the band | full-1 |
+| global route overflow | none | STA 0; lane 388 (left to the detailed router); top 4,410 in full-1, most of it over lanes with no M6 capacity | route-4 (partitions), full-1 (top) |
 | detailed route | no violation | STA 0 after 9 iterations; lane 0 after 20; top 18,675 after its one iteration | full-1 |
-| IR drop | partition share at most 0.5%, sum at most 2% | STA 0.409%, lane 0.473%; top 11.0% (VDD) and 13.4% (VSS) | full-1 sign-off |
+| IR drop | partition share at most 0.5%, sum at most 2% | STA 0.409%, lane 0.473%; top 11.0% (VDD) and 13.4% (VSS) in full-1, 0.889% and 0.842% with the new grid on a copy of full-1's layout (sum with the lane 1.363%) | full-1 sign-off, grid-1 |
 | no control output unknown after reset | Icarus, four-state | passes at every level on RTL and final netlists | full-1 |
 | flat timing | met | FAIL: setup -1,348.5 ps and hold -292.5 ps at SS (func), -946.4 and -328.3 ps at FF, with every level's final netlist and SPEF | full-1 |
 | STA sign-off | SIGNOFF PASS | OPEN: slack (setup -3.0 ps), electrical (31 scan pins over the slew limit); 25 checks pass | full-1 |
@@ -106,51 +131,56 @@ came from the top's failing gate-level run.
 
 Open, with what was seen:
 
-- Not signed off. STA misses setup by 3.0 ps on one endpoint and has 31
-  scan pins over the 0.32 ns slew limit (worst 0.34 ns). The lane misses
-  setup by 18.3 ps and hold by 5.8 ps, 54 clock pins have 147 ps of slew
-  against 60 ps (one leaf of the `s4_clk` group reaches registers 80 um
-  apart), 4 port registers sit up to 82 ps from the mean against 58.8 ps,
-  and 149 pins are over the slew limit. No scripted ECO stage on the
-  routed database exists yet; a trial one on STA wrecked the routing
-  (runs/sta_stats_route.rst).
-- The lane's global route leaves 3,271 overflow, which the detailed
-  router clears in 20 iterations; routing with overflow breaks the rule
-  of routing only without it.
-- The top, in full-1: repair at global route skipped and one router
-  iteration, so setup misses by 811.9 ps, hold by 292.5 ps at SS, 2,039
-  pins are over the slew limit, 1,143 shorts remain (one joining VDD and
-  VSS through signal nets), 423 DRC hits (19 of them V6 spacing in the
-  grid's via arrays, which wants a wider cut pitch), and the static drop
-  reads 11.0% on VDD and 13.4% on VSS against 1.5%, at lanes 0 and 1.
-  Port registers spread 231 ps against 58.8 and hclk register clock pins
-  see up to 955 ps of slew. The gate-level runs of the final netlist fail
-  an assertion in lane 1 that the random start armed early (RTL changed
-  since, commit 4faf9c8). Sign-off's routing rule check timed out after
-  90 minutes on this layout, so its rules are unjudged, and
-  runs/signoff.csv has no row for the top yet (a whole run with
-  `--record` is needed). The drop's cause was not analysed; the supply
-  sources are one point per bump, and sign-off's notes report that
-  points along the straps under a pad read about half the drop of one
-  point (`signoff help closing`).
-- The top's floorplan: 3,877 of the global route's 4,207 overflowing
-  cells, almost all over lanes 1 and 2, have no capacity at all, though
-  the lane's abstract leaves one M6 track in three open; the top's cells
-  in the channels beside lane 2 are joined across it. Its own registers
-  arrive between 270 and 841 ps after the tree, which costs 5,488 hold
-  buffers.
-- The RTL change of 4faf9c8 has not been through a build: the levels are
-  to be rebuilt and signed off on it. A rebuild of full-1's gate-level
-  bench with the lane's new arming passed all 48 runs.
-- A second refresh visit (2^20 cycles after the first) is not simulated,
-  so a refresh pointer stuck at entry 0 would pass the bench.
+- Not signed off. In full-1, STA missed setup by 3.0 ps and had 31 scan
+  pins over the 0.32 ns slew limit; the lane missed setup by 18.3 ps and
+  hold by 5.8 ps, with 54 clock pins at 147 ps of slew against 60 ps and
+  149 pins over the slew limit. Route-4 rebuilt both with scan enable
+  buffered by region and wide clock leaves split; its ECO stage and the
+  sign-off runs on it are to be read.
+- The ECO stage routes every signal net again: routing around the wires
+  that stay gave about 653,000 violations a third into the first
+  iteration in three trials, with or without edits (runs/eco.rst); the
+  cause is not found. On the lane the full reroute started from the
+  routed database's guides with 79,461 violations in its first
+  iteration, against 26,816 for the first route.
+- The lane's global route leaves 388 overflow over the rule pair's east
+  SRAM and in the hash and tag column (5% cut on M5 and M6; 2,789 with
+  the flow's 25%), and its first detailed route ended with 38 violations
+  after 20 iterations. Routing with overflow breaks the rule of routing
+  only without it.
+- The top is not rebuilt on the closure flow. Its new floorplan (fences,
+  clock taps, grid, lane abstracts) failed legalisation in the merge fence
+  in a trial on full-1's views (DPL-0017 on a merge register, also with
+  every fence taken away the legaliser had not finished after six
+  minutes), so none of part 2's clock targets is measured yet. Full-1's
+  figures stand: setup -811.9 ps, hold -292.5 ps at SS, 2,039 slew pins,
+  1,143 shorts, 423 DRC hits, port registers 231 ps from the mean, hclk
+  clock pins at 955 ps of slew, 5,488 hold buffers, and no row in
+  runs/signoff.csv. The 19 V6 spacing hits were the unfinished route's
+  own vias, not the grid's (runs/ifw_top_grid.rst).
+- The new grid's drop (0.889% and 0.842%) was measured on a copy of
+  full-1's layout with full-1's power; the 40 um bump pitch behind it is
+  an assumption for the chip to confirm (doc/integration.rst).
+- ECO revisions: layouts, sign-off of `flt_lane-eco1`, `sta_stats-eco2`
+  and the tops, hand-off views and `make signoff` over the revisions are
+  not done. A drop and a clearing write of `STA_STATUS` in one core cycle
+  is not reached by the bench (runs/eco.rst).
 - The top's core-domain outputs become known exactly at the fifth core
   edge after reset, the specification's bound, with no margin; the RTL
   four-state run cannot see a missing reset behind an `if` on an unknown
   reset (runs/own_checks.rst).
-- In the four-state run, reads of core-domain registers with the core idle
-  took 6 to 9 `hclk` wait cycles, against the specification's "about 12
-  to 20"; the specification's figure has not been revisited.
+
+## Hand-off views
+
+`make LEVEL=<level> gds views` writes, under build/<level>/: the GDS
+(6_final.gds), and in views/ the abstract LEF (<level>.lef, with the
+lane's M6 blockages beside it), Liberty at SS, TT and FF (each written in
+a session of its own, from the SDC without port drivers), the netlist, the
+SPEF and the SDC. `make eco-layout ECO=eco1` (or eco2) writes the
+revision's partition under build/<level>-<revision>/: its database, GDS,
+netlist, SPEF, abstract and Liberty views. The chip-level
+view of the top is its GDS and netlist; integration details are in
+doc/integration.rst.
 
 ## Tools
 
@@ -172,6 +202,10 @@ in `$FLOW_HOME/platforms/asap7`, which is read in place.
     make flat-timing ir-budget                   # after the levels' signoff runs
     make signoff                                 # every level to GDS, signoff and the own checks
     make cases                                   # rewrite tests/cases from the model
+    make LEVEL=ifw_top power-sources             # the top's supply points for its sign-off configuration
+    make eco-tree ECO=eco1                       # the revision's patched copy (eco2 builds on eco1)
+    make eco-synth ECO=eco1                      # its partition's synthesis
+    make eco-layout ECO=eco1                     # netlist patch on the routed base, ECO stage, GDS, views
 
 `make check` runs `scripts/check.sh`: the lock, the model's self-test, the
 committed cases against the generator, the four-state reset simulation,
