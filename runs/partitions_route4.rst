@@ -1,0 +1,75 @@
+Partitions on the closure flow (run route-4)
+============================================
+
+Both partitions were rebuilt on the RTL of 4faf9c8 with the closure flow
+of commits 2280889 to 6794992 (``make LEVEL=<level> gds views``, six
+threads each), which changed for them:
+
+- Scan enable by region (``flow/scan_stitch.tcl``): placement's repair
+  tree on ``scan_en`` is taken down and rebuilt as one BUFx4f for each
+  group of at most 24 SE pins, the groups found by halving the pins'
+  spread. Lane: 74 buffers removed, 128 placed for 2,659 pins; STA: 219
+  removed, 512 placed for 7,930 pins. In full-1, 31 of STA's SE and SI
+  pins read 0.34 ns of slew against 0.32 after routing.
+- Wide clock leaves split (``flow/cts.tcl``): a leaf whose registers
+  spread wider than the cluster diameter (40 um) is split across its
+  longer side onto a copy of its buffer. Lane 28 leaves, STA 2. In
+  full-1, one BUFx12 of the lane's ``s4_clk`` group reached registers
+  80 um apart and 54 clock pins read 147 ps of slew.
+- Repair with 20% slew margin (10% before; full-1 left 149 of the lane's
+  pins over 0.32 ns after routing) and, in the partitions, 14 ps of hold
+  margin (8 ps before), since hold inside a partition can read 4 to 6 ps
+  worse in flat timing.
+- The lane's global route cuts M5 and M6 by 5% instead of 25%: no cell
+  pin is on either, and the reserved M6 tracks are obstructions of their
+  own. A trial on the tree database took the overflow from 2,789 to 363
+  with 10% and 316 with 5% on M5 and M6 and 10% on M4.
+- Extraction with the platform's cut resistances (``flow/extract.tcl``),
+  as sign-off extracts, and an ECO stage on the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``flt_lane``
+     - ``sta_stats``
+   * - cells after the tree and repair
+     - 28,347 (50.65%)
+     - 42,450 (55.89%)
+   * - after the tree, placement parasitics: setup / hold SS / hold FF (ps)
+     - +11.5 / +14.5 / +14.0
+     - +13.0 / +8.5 / +8.0
+   * - global route overflow
+     - 388
+     - 0
+   * - global route and repair: setup / hold SS / hold FF (ps)
+     - -26.9 / +27.2 / +3.5
+     - +11.6 / +29.5 / +13.0
+   * - detailed route
+     - 38 violations after 20 iterations
+     - 0 after 5 iterations
+   * - routed and extracted, before the ECO stage: setup / hold SS / hold FF (ps)
+     - -12.8 (TNS -17.6) / +19.0 / +3.1
+     - +13.7 / +25.2 / +8.0
+   * - ECO stage repair
+     - 61 buffers on 72 nets (slew), 14 setup endpoints, 83 hold buffers;
+       161 cells placed, 328 nets with new guides
+     - 27 buffers on 16 nets (slew), 2 resized, 35 hold buffers; 64 cells
+       placed, 122 nets with new guides
+
+In full-1 the same figures at sign-off were: lane setup -18.3 ps and hold
+-5.8 ps at FF, STA setup -3.0 ps.
+
+The stages' stamps were renewed without a rerun for script changes made
+while the run went on that do not act on a partition (the top's place and
+route hooks, which are empty for a partition, and the rule of which fences
+repair buffers may join; STA has no fence). STA's detailed-route script
+was also changed while its route ran, and OpenROAD stopped after
+``write_db`` on a line of the new file; the database was kept after a
+check that 40,914 of its 40,915 signal nets are wired (the other has no
+load) and that the route's last iteration had no violation.
+
+The ECO stages then route every signal net again (runs/eco.rst). The
+lane's first iteration of that route counted 79,461 violations, against
+26,816 in its first route. Not yet read: the ECO stage's end, the final
+timing and the sign-off runs of route-4.
