@@ -1,5 +1,5 @@
 # ECO on a routed database: edits, then placement of only what changed,
-# and the signal nets routed again from their guides. The edits are timing and slew repair with extracted parasitics,
+# and the signal nets routed again. The edits are timing and slew repair with extracted parasitics,
 # a netlist patch (ECO_EDIT_SCRIPT), or both.
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/extract.tcl
@@ -35,11 +35,6 @@ foreach net [$block getNets] {
   }]]
 }
 
-if {$::env(ROUTE_SCRIPT) ne ""} {
-  source $::env(FLOW_DIR)/$::env(ROUTE_SCRIPT)
-  route_capacity
-}
-global_route -start_incremental
 
 # edits
 if {[info exists ::env(ECO_EDIT_SCRIPT)] && $::env(ECO_EDIT_SCRIPT) ne ""} {
@@ -105,7 +100,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Nets whose pins changed, or that reach a cell that moved, get new guides.
+# Nets whose pins changed, or that reach a cell that moved
 set touched {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -124,25 +119,39 @@ foreach net [$block getNets] {
   }
   if {$changed} {
     lappend touched $name
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
   }
 }
-global_route -end_incremental
+puts "eco: [dict size $moved] cells placed, [llength $touched] nets changed"
 
-# The router is run on all signal nets again, from their guides. With the
-# other nets' wires kept, it counted about 653,000 violations a third into
-# its first iteration on STA in three trials: with every net's guides, with
-# guides for the nets routed again only, and with no edit at all (a
-# copy of run full-1's database, about 660,000). The cause was not found.
-puts "eco: [dict size $moved] cells placed, [llength $touched] nets with new guides"
+# Every signal net is routed again, globally and in detail. With the other
+# nets' wires kept, the detailed router counted about 653,000 violations a
+# third into its first iteration on STA in three trials (every net's
+# guides, guides for the changed nets only, and no edit at all); the cause
+# was not found. From the routed database's own guides, which the detailed
+# router has reshaped, the lane's first two iterations left 79,461 and
+# 76,401 violations, against 26,816 and 12,890 in its first route, so a
+# new global route gives the guides.
 if {[llength $touched]} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  if {$::env(ROUTE_SCRIPT) ne ""} {
+    source $::env(FLOW_DIR)/$::env(ROUTE_SCRIPT)
+    route_capacity
+  }
+  set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+  foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set congestion {}
+  if {$::env(ROUTE_ALLOW_CONGESTION)} {
+    set congestion -allow_congestion
+  }
+  pin_access
+  global_route -congestion_iterations 30 -congestion_report_file $out/reports/eco_congestion.rpt {*}$congestion
+
   set iterations {}
   if {$::env(ROUTE_END_ITERATION) ne ""} {
     set iterations [list -droute_end_iter $::env(ROUTE_END_ITERATION)]
@@ -162,7 +171,7 @@ check_antennas -report_file $out/reports/eco_antennas.txt
 
 set report [open $out/reports/eco_changes.txt w]
 puts $report "cells_placed [dict size $moved]"
-puts $report "nets_with_new_guides [llength $touched]"
+puts $report "nets_changed [llength $touched]"
 foreach name [lsort [dict keys $moved]] {
   puts $report "placed $name [[[$block findInst $name] getMaster] getName]"
 }

@@ -239,7 +239,8 @@ $(LEVEL_DIR)/5_2_route.odb: $(STAMPS)/route
 # 5.3 ECO on the routed database: repair with extracted parasitics, then
 # legalisation of the new cells and a detailed route (eco.tcl)
 ECO_REPAIR ?= 1
-ECO_SETTINGS := $(REPAIR_SETTINGS) FLOW_THREADS ROUTE_END_ITERATION ECO_REPAIR ROUTE_SCRIPT
+ECO_SETTINGS := $(REPAIR_SETTINGS) FLOW_THREADS ROUTE_END_ITERATION ECO_REPAIR ROUTE_SCRIPT ROUTE_ADJUSTMENT \
+  ROUTE_LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION
 .PHONY: eco
 eco: $(LEVEL_DIR)/5_3_eco.odb
 
