@@ -60,3 +60,52 @@ PARTIAL with the constrained check passing. The flow's own check of the
 placed top fails only on ``scan_out[0..39]``, the partitions' scan
 outputs, which have no arc in the views until the partitions' chains are
 stitched. IR drop, the clock trees and routing have not been run.
+
+Fences by query (trials fence-1 to fence-5)
+-------------------------------------------
+
+The closure flow fences the top's cells by query
+(``flow/levels/ifw_top_regions.tcl``): the spine stage registers are the
+registers of the lane and STA spines, each put in the channel beside the
+partition pin it meets through at most three buffers or inverters; the
+merge is the ``u_merge`` registers; the band's registers are found by
+module name. Each group takes its registers' exclusive fan-in cone, and
+the cells left over join the group that more than half of their
+neighbours belong to (a partition pin counts for the channel or the band
+on its side). The trials ran the top's floorplan and global placement on
+full-1's views with the new lane abstracts, four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - fences
+     - result
+   * - fence-1
+     - one per channel, merge, band (with a free strip at the west edge)
+     - global placement diverged (GPL-0307) at iteration 220
+   * - fence-2
+     - one per channel and merge, the band only sorted out
+     - the other cells stayed at 94% overflow after 800 iterations; stopped
+   * - fence-3
+     - one fence of four boxes over the channels, merge
+     - converged, but it placed 1,460 of 1,745 spine cells over the lanes
+       between the boxes, and the legaliser could not place them
+       (DPL-0017), also after moving them into the nearest box
+   * - fence-4
+     - merge at placement; channels marked and fenced after global
+       placement (``PLACE_SCRIPT``)
+     - global placement converged in 2,505 iterations; the legaliser
+       failed in the merge fence (DPL-0017 on
+       ``u_merge.g_lane[2].u_fifo.g_entry[1].word[27]_reg``)
+   * - fence-5 (probes on fence-4's database)
+     - merge only; merge with the 133 cells that joined by vote taken out;
+       merge with full-1's lane abstracts swapped back; no fence at all
+     - the first three failed the same way; with no fence the legaliser
+       had not finished after six minutes and was stopped
+
+The same merge fence and legaliser pass on full-1's global placement
+(probe of this session: about two minutes). The difference lies in this
+floorplan's own global placement or grid, not in the vote or the
+abstracts; the cause is open, and with it the top's clock taps and
+everything after placement on the closure flow.
