@@ -58,9 +58,9 @@ has changed since full-1, and what each change has shown so far:
   (run grid-1, runs/ifw_top_grid.rst).
 - The top's own registers get a clock tap for each region, balanced to
   the partitions' mean arrival, and its spine stages and merge are
-  fenced by query. Not yet through a build: a trial of the new floorplan
-  on full-1's views failed legalisation in the merge fence (DPL-0017),
-  which the same fence passed in full-1; the cause is open.
+  fenced by query. Not yet through a build: trials of the new floorplan
+  on full-1's views failed in global placement or legalisation
+  (runs/ifw_top_place.rst, fence-1 to fence-5); the cause is open.
 - The ECO revisions exist as patches with their sign-off configurations,
   benches (12 of 12 runs at every level on each revision) and netlist
   patches proved equivalent on copies of full-1's databases (eco1: 40
