@@ -41,4 +41,25 @@ proc place_regions {} {
     }
     puts "fence spine_$channel: [llength $insts] instances, $moved moved into it"
   }
+
+  # Other cells that global placement put in a channel go down to the band
+  # below it, so that the legaliser does not take them into the fence.
+  set evicted 0
+  foreach region [$block getRegions] {
+    if {![string match spine_* [$region getName]]} {
+      continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $inst setLocation $x [expr {[$box yMin] - [[$inst getMaster] getHeight]}]
+        incr evicted
+      }
+    }
+  }
+  puts "spine fences: $evicted other cells moved down to the band"
 }
