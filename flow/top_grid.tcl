@@ -66,11 +66,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # The band's long nets run on M4 and M6. A strap on M5 would land a via on M4
 # at every rail, and an M6 strap would take whole tracks, so the rails reach
 # M7 through M3 straps and a few M4 stripes instead. The M3 straps stand
-# 1.08 um apart: at twice that, a cell at the end of a channel's row sat
-# 3 um of rail from its nearest strap. The M4 stripes come one of each net
+# 2.16 um apart. At 1.08 um the drop fell by a tenth of a percent (run
+# grid-1), but the legaliser could no longer place the merge fence's cells
+# (DPL-0017, runs/ifw_top_place.rst, fence-6). The M4 stripes come one of each net
 # every 8.64 um, VSS 2.16 um above VDD, so that both lie within 2.2 um of
 # the band's north edge, where the clock trunk and the lanes' taps sit.
-add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 0.99 -pitch 2.16 -offset 1.08 -snap_to_grid
+add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 2.07 -pitch 4.32 -offset 1.08 -snap_to_grid
 add_pdn_stripe -grid top -layer M4 -width 0.12 -spacing 2.04 -pitch 8.64 -offset 4.32 -snap_to_grid
 
 # M7 straps, a VDD and VSS pair every 8.64 um at the least spacing, with

@@ -109,3 +109,17 @@ The same merge fence and legaliser pass on full-1's global placement
 floorplan's own global placement or grid, not in the vote or the
 abstracts; the cause is open, and with it the top's clock taps and
 everything after placement on the closure flow.
+
+Two more trials on the same views found the grid's part in fence-4's
+failure. With the grid of full-1 (fence-6a), the legaliser passed the
+merge fence and failed on 12 repair buffers elsewhere; with the new grid
+but its M3 straps back at 2.16 um apart for each net instead of 1.08
+(fence-6b), it passed the merge fence too and failed on 6 cells
+(``place22699``, ``place22700``, ``place22709``, ``place22710``,
+``_28014_``, ``_30591_``), which were not looked at further. The dense M3
+straps, with a via at every rail crossing, left the legaliser too few
+sites in the merge fence, so the grid keeps them 2.16 um apart; grid-1's
+drop was measured with 1.08 um and is not repeated. In fence-6b the
+spine fences took 514, 409, 409 and 409 cells, 1,055 of them moved into
+their channel, and 768 other cells that global placement had put in a
+channel were moved down to the band.
