@@ -111,3 +111,9 @@ copy and found no V6, V7, V8, M7, M8 or M9 rule beyond the classes that
 stock blocks break. The figures rest on full-1's power and placement,
 before the RTL change of 4faf9c8, and the IR budget row uses full-1's
 partition figures.
+
+The M3 straps of step 3 went back to 2.16 um apart for each net after
+the top's legaliser could not place the merge fence's cells with them at
+1.08 um (runs/ifw_top_place.rst, fence-6). Step 3 took 0.12 and 0.26
+points off the drop, so the committed grid is expected at about 1.0% to
+1.1%; it has not been measured.

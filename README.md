@@ -55,7 +55,9 @@ has changed since full-1, and what each change has shown so far:
 - The top's grid now reaches the lanes by via columns and is fed at the
   straps under bump pads; on a copy of full-1's layout sign-off's ir check
   read 0.889% (VDD) and 0.842% (VSS) against 1.5%, from 11.0% and 13.4%
-  (run grid-1, runs/ifw_top_grid.rst).
+  (run grid-1, runs/ifw_top_grid.rst). That grid had its M3 straps
+  twice as dense as the committed one, which went back to full-1's M3
+  pitch for the legaliser's sake; its drop is not measured.
 - The top's own registers get a clock tap for each region, balanced to
   the partitions' mean arrival, and its spine stages and merge are
   fenced by query. Not yet through a build: trials of the new floorplan
