@@ -69,7 +69,41 @@ was also changed while its route ran, and OpenROAD stopped after
 check that 40,914 of its 40,915 signal nets are wired (the other has no
 load) and that the route's last iteration had no violation.
 
-The ECO stages then route every signal net again (runs/eco.rst). The
-lane's first iteration of that route counted 79,461 violations, against
-26,816 in its first route. Not yet read: the ECO stage's end, the final
-timing and the sign-off runs of route-4.
+The ECO stages then route every signal net again (runs/eco.rst). From
+the routed database's own guides the lane's reroute counted 79,461 and
+76,401 violations in its first two iterations, against 26,816 and 12,890
+in its first route, and was stopped; with a new global route first it
+went 10,124, 4,021, 2,824 and down to 18 after its twentieth iteration.
+
+The lane after its ECO stage (fill, extraction with the cut resistances,
+the flow's own timing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the ECO stage
+     - after it
+   * - setup at SS (ps)
+     - -12.8 (TNS -17.6)
+     - +3.7
+   * - hold at SS / FF (ps)
+     - +19.0 / +3.1
+     - +10.8 / -32.3 (TNS -273.9)
+   * - router violations
+     - 38
+     - 18 (6 end-of-line keep-out, 6 metal spacing, 4 shorts, 2 cut and
+       end-of-line spacing)
+   * - pins over the 0.32 ns slew limit at SS
+     - --
+     - about 30, worst ``s0_seq[0]_reg/D`` at 0.61 ns
+
+The repair was made on the first route's wires, and the reroute laid new
+ones: the worst hold paths are inside the table path's fence
+(``u_table_path.g_word[2].group_word[8]_reg`` to
+``u_table_path.rdb_data[8]_reg``, -32.3 ps), and the slew misses sit on
+nets that the reroute lengthened. A stage that reroutes everything cannot
+keep its own repair; it needs the routing of only the changed nets, which
+failed here (runs/eco.rst), or a second round of repair on the new wires.
+The lane's sign-off run on this database was started; STA's ECO stage was
+still routing when this was written.
