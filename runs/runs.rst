@@ -251,6 +251,56 @@ area in um2, with the macros' area after the slash.
      - --
      - --
      - ifw_top_grid.rst
+   * - route-4
+     - ``flt_lane``, closure flow on the RTL of 4faf9c8, to GR and route
+     - routed, 38 router violations after 20 iterations
+     - -12.8
+     - -17.6
+     - +19.0 / +3.1
+     - 388
+     - 38
+     - 3,220.7 (cells after the tree)
+     - partitions_route4.rst
+   * - route-4 (ECO stage)
+     - ``flt_lane``, repair on the extracted route, full reroute
+     - GDS and views
+     - +3.7
+     - 0
+     - +10.8 / -32.3
+     - --
+     - 18
+     - --
+     - partitions_route4.rst
+   * - route-4
+     - ``sta_stats``, closure flow on the RTL of 4faf9c8
+     - routed, 0 violations after 5 iterations; ECO stage running
+     - +13.7
+     - 0
+     - +25.2 / +8.0
+     - 0
+     - 0
+     - 6,519.0 (cells after the tree)
+     - partitions_route4.rst
+   * - fence-1 to fence-6 (trials)
+     - ``ifw_top``, new floorplan on full-1's views
+     - global placement or legalisation failed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ifw_top_place.rst
+   * - eco-t1 to eco-t3 (trials)
+     - ``sta_stats``, ECO stage on full-1's routed database
+     - stopped in the first router iteration (about 653,000 violations)
+     - -3.0 (before)
+     - --
+     - +12.2 / +4.4 (before)
+     - --
+     - --
+     - --
+     - eco.rst
 
 The hold misses at FF of the placement runs are before any clock tree and
 are not repaired at placement. From cts-1 on, timing has propagated

@@ -44,8 +44,12 @@ has changed since full-1, and what each change has shown so far:
   (full-1) to 388, and before its ECO stage, with extraction as sign-off
   makes it, the lane read setup -12.8 ps and hold +3.1 ps at FF (full-1
   sign-off: -18.3 and -5.8) and STA setup +13.7 ps (full-1: -3.0). The
-  ECO stage (flow/eco.tcl) and the partitions' sign-off runs on it were
-  still running when this was written.
+  ECO stage (flow/eco.tcl) repairs on the routed wires but then routes
+  every net again, and on the lane that undid its own hold repair: after
+  it, setup +3.7 ps, hold -32.3 ps at FF inside the table path's fence,
+  18 router violations and about 30 slew misses (the flow's own timing).
+  STA's ECO stage and both sign-off runs on route-4 were still running
+  when this was written.
 - The cause of the top's zero routing capacity over the lanes was found
   and fixed (runs/ifw_top_capacity.rst): global routing takes each
   obstruction with its neighbours, so no abstract could leave one M6 track
@@ -142,9 +146,9 @@ Open, with what was seen:
 - The ECO stage routes every signal net again: routing around the wires
   that stay gave about 653,000 violations a third into the first
   iteration in three trials, with or without edits (runs/eco.rst); the
-  cause is not found. On the lane the full reroute started from the
-  routed database's guides with 79,461 violations in its first
-  iteration, against 26,816 for the first route.
+  cause is not found. The full reroute does not keep the stage's own
+  repair (the lane's hold at FF went from +3.1 to -32.3 ps), so the stage
+  needs the routing of only the changed nets, or a second round.
 - The lane's global route leaves 388 overflow over the rule pair's east
   SRAM and in the hash and tag column (5% cut on M5 and M6; 2,789 with
   the flow's 25%), and its first detailed route ended with 38 violations
