@@ -107,3 +107,5 @@ keep its own repair; it needs the routing of only the changed nets, which
 failed here (runs/eco.rst), or a second round of repair on the new wires.
 The lane's sign-off run on this database was started; STA's ECO stage was
 still routing when this was written.
+
+.. image:: flt_lane_route4_final.png
