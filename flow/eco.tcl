@@ -19,18 +19,18 @@ extract_with_cuts $out/eco_before.spef
 write_timing_report $out/reports/eco_before.txt "routed, extracted, before the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/eco_before_electrical.txt
 
-# What stands now, so that only new and resized cells move and only their
-# nets are routed again
-set before {}
+# What stands now, so that only new and resized cells move. The names are
+# the stage's own, since an edit script runs in the same scope.
+set stage_masters {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set stage_masters [$inst getName] [[$inst getMaster] getName]
 }
-set connections {}
+set stage_pins {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {
+  dict set stage_pins [$net getName] [lsort [lmap iterm [$net getITerms] {
     list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
   }]]
 }
@@ -83,45 +83,45 @@ for {set pass 0} {$pass < 10} {incr pass} {
 }
 
 # Legalisation moves only the cells that are new or resized.
-set moved {}
-set locked {}
+set stage_moved {}
+set stage_locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+  if {[dict exists $stage_masters $name] && [dict get $stage_masters $name] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend stage_locked $inst
   } elseif {![$inst isFixed]} {
-    dict set moved $name 1
+    dict set stage_moved $name 1
   }
 }
 legalize
-foreach inst $locked {
+foreach inst $stage_locked {
   $inst setPlacementStatus PLACED
 }
 
 # Nets whose pins changed, or that reach a cell that moved
-set touched {}
+set stage_changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
   set name [$net getName]
-  set changed [expr {![dict exists $connections $name] || [dict get $connections $name] ne $pins}]
+  set changed [expr {![dict exists $stage_pins $name] || [dict get $stage_pins $name] ne $pins}]
   if {!$changed} {
     foreach pin $pins {
-      if {[dict exists $moved [lindex $pin 0]]} {
+      if {[dict exists $stage_moved [lindex $pin 0]]} {
         set changed 1
         break
       }
     }
   }
   if {$changed} {
-    lappend touched $name
+    lappend stage_changed $name
   }
 }
-puts "eco: [dict size $moved] cells placed, [llength $touched] nets changed"
+puts "eco: [dict size $stage_moved] cells placed, [llength $stage_changed] nets changed"
 
 # Every signal net is routed again, globally and in detail. With the other
 # nets' wires kept, the detailed router counted about 653,000 violations a
@@ -131,7 +131,7 @@ puts "eco: [dict size $moved] cells placed, [llength $touched] nets changed"
 # router has reshaped, the lane's first two iterations left 79,461 and
 # 76,401 violations, against 26,816 and 12,890 in its first route, so a
 # new global route gives the guides.
-if {[llength $touched]} {
+if {[llength $stage_changed]} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -170,9 +170,9 @@ if {[llength $touched]} {
 check_antennas -report_file $out/reports/eco_antennas.txt
 
 set report [open $out/reports/eco_changes.txt w]
-puts $report "cells_placed [dict size $moved]"
-puts $report "nets_changed [llength $touched]"
-foreach name [lsort [dict keys $moved]] {
+puts $report "cells_placed [dict size $stage_moved]"
+puts $report "nets_changed [llength $stage_changed]"
+foreach name [lsort [dict keys $stage_moved]] {
   puts $report "placed $name [[[$block findInst $name] getMaster] getName]"
 }
 close $report
