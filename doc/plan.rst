@@ -456,10 +456,16 @@ the west three quarters; the log SRAM sits at the north-east corner. Its
 pins are on the east edge in M6, the clock on the south edge.
 
 Every third M6 track over a lane (track index a multiple of 3) carries a
-routing obstruction across the whole lane, 709 of them, and the lane's
-abstract LEF is written without them, so the top's spine can use those
-tracks. A lane's origin at the top must be a multiple of 0.432 um in x and
-8.64 um in y so that its rows, M4 tracks and reserved tracks line up.
+routing obstruction across the whole lane, 754 of them, so that the top's
+spine can use those tracks; 742 of the 2,174 signal tracks in the lane's
+core stay open. The lane's abstract blocks M1 to M5 whole and leaves M6
+out, and the lane's own M6 tracks are written beside it as a list of
+blockages. Global routing at the top takes each lane's M6 capacity cut to
+the open share, and the detailed router takes the list as obstructions,
+since global routing takes every obstruction with its neighbours and could
+not see one track in three open (runs/ifw_top_capacity.rst). A lane's
+origin at the top must be a multiple of 0.432 um in x and 8.64 um in y so
+that its rows, M4 tracks and reserved tracks line up.
 
 Partition power grid
 --------------------
@@ -599,20 +605,23 @@ Top power grid
 --------------
 
 In the top's own regions the grid is M1 and M2 rails, M3 straps (0.09 um
-every 4.32 um) and M4 stripes (0.12 um every 8.64 um) tied up to M7. M5
-appears only as via pads: a full M5 strap would land an M4 via at every
-rail and take the band's long M4 tracks. There are no M6 straps in the
-top's regions. Over everything, M7 pairs 0.544 um wide every 8.64 um, M8
-1.6 um every 21.6 um and M9 1.6 um every 41.472 um, with the supply pins
-on M9, and vias at the cut pitches that the kit's rules need. M7 meets the
-partitions' M6 supply pins.
+every 4.32 um for each net) and M4 stripes (0.12 um every 8.64 um, VSS
+2.16 um above VDD) tied up to M7. M5 appears only as via pads: a full M5
+strap would land an M4 via at every rail and take the band's long M4
+tracks. There are no M6 straps in the top's regions. M7 pairs 0.544 um
+wide every 8.64 um run off the lanes, with one pair over STA's middle.
+The lanes are reached by columns of stacked vias (V6, an M7 pad, V7) on
+their M6 supply pins, one at the middle of the pins and one every 8.64 um
+from it, under M8 straps 1.68 um wide that lie over the lane pins every
+2.688 um. M9 straps 1.9 um wide, 20 pairs to a lane pitch, carry the
+supply pins. The cut pitches are those that the kit's rules need.
 
-Sign-off feeds the top's supplies at the chip's bumps, taken to sit over
-every M9 strap at a quarter and three quarters of the die height, one
-point each, about 41 by 99 um apart for each rail. A partition is fed at
-its M6 supply pins. The drop limit of 2% is shared out as 0.5% inside each
-partition and 1.5% at the top, and a script adds the worst partition's
-drop to the top's.
+Sign-off feeds the top's supplies at the chip's bumps, taken as 16 um pads
+on a 40 um array with VDD and VSS in a checkerboard, each fed at every
+crossing of its own net's M9 and M8 straps under it. The chip team is to
+confirm the pitch. A partition is fed at its M6 supply pins. The drop
+limit of 2% is shared out as 0.5% inside each partition and 1.5% at the
+top, and a script adds the worst partition's drop to the top's.
 
 RTL freeze
 ----------
