@@ -79,7 +79,9 @@ has changed since full-1, and what each change has shown so far:
   `refresh_long` extra bench (runs/function.rst).
 
 CI rehearsals (`make check` on a fresh clone with an empty HOME): check-12
-on 6794992, 15 passed, 0 failed, 18 minutes beside two detailed routes.
+on 6794992 and check-13 on ff52fd3, each 15 passed, 0 failed, about 18
+minutes beside two detailed routes; later commits change documents and
+records only.
 
 | target | specification | measured | run |
 |---|---|---|---|
