@@ -105,7 +105,40 @@ ones: the worst hold paths are inside the table path's fence
 nets that the reroute lengthened. A stage that reroutes everything cannot
 keep its own repair; it needs the routing of only the changed nets, which
 failed here (runs/eco.rst), or a second round of repair on the new wires.
-The lane's sign-off run on this database was started; STA's ECO stage was
-still routing when this was written.
+The lane's sign-off run on this database (``signoff run
+signoff/flt_lane.toml -j 6``, commit ff52fd3's configuration):
+
+::
+
+   SIGNOFF FAIL flt_lane (not signed off): 23 passed; failed: routing, lvs, record;
+   open: slack, clocks, electrical
+   figures: ... synth_cells=24708 cell_area_um2=3231.3 wire_length_um=3.2885e+05
+            power_mw=31.976 setup_slack_ns=0.003665 hold_slack_ns=-0.032301
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - full-1
+     - route-4
+   * - slack
+     - setup -18.3 ps, hold -5.8 ps at FF
+     - setup +3.7 ps, hold -32.3 ps at FF (25 endpoints, table path)
+   * - clocks
+     - clock-pin slew 147 ps (54 pins), port skew 82 ps
+     - clock-pin slew passes; port skew 78.8 ps (7 of 826)
+   * - electrical
+     - 149 pins over 0.32 ns, worst 0.43 ns
+     - 27 pins, worst 0.61 ns (``s0_seq[0]_reg/D``)
+   * - routing, lvs
+     - pass
+     - 18 router violations, 4 shorts; LVS 2 shorts
+   * - drc, ir, gatesim, equiv
+     - pass (IR 0.473%)
+     - pass
+
+Gate-level simulation now passes on the final netlist with the lane's
+new assertion arming. STA's ECO stage routed clean (0 violations) and
+was writing its final database and views when this was written.
 
 .. image:: flt_lane_route4_final.png

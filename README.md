@@ -47,9 +47,11 @@ has changed since full-1, and what each change has shown so far:
   ECO stage (flow/eco.tcl) repairs on the routed wires but then routes
   every net again, and on the lane that undid its own hold repair: after
   it, setup +3.7 ps, hold -32.3 ps at FF inside the table path's fence,
-  18 router violations and about 30 slew misses (the flow's own timing).
-  STA's ECO stage and both sign-off runs on route-4 were still running
-  when this was written.
+  18 router violations with 4 shorts and 27 slew misses; the lane's
+  sign-off run on it failed routing, LVS and record and left slack,
+  port skew (78.8 ps) and slew open, while clock-pin slew, DRC, IR,
+  gate-level simulation and equivalence passed. STA's ECO stage routed
+  clean; its sign-off was not run in this pass.
 - The cause of the top's zero routing capacity over the lanes was found
   and fixed (runs/ifw_top_capacity.rst): global routing takes each
   obstruction with its neighbours, so no abstract could leave one M6 track
