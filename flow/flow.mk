@@ -237,8 +237,12 @@ $(LEVEL_DIR)/5_2_route.odb: $(STAMPS)/route
 	$(OPENROAD_RUN) -log $(LEVEL_DIR)/logs/5_2_route.log $(FLOW_DIR)/detail_route.tcl
 
 # 5.3 ECO on the routed database: repair with extracted parasitics, then
-# legalisation of the new cells and a detailed route (eco.tcl)
-ECO_REPAIR ?= 1
+# legalisation of the new cells and a detailed route (eco.tcl). The stage
+# routes every net again, which undid its own repair in run route-4 (the
+# lane's hold at FF went from +3.1 to -32.3 ps, STA's setup from +13.7 to
+# -18.4 ps, runs/partitions_route4.rst), so by default it repairs nothing
+# and passes the routed database on; ECO_REPAIR=1 turns the repair on.
+ECO_REPAIR ?= 0
 ECO_SETTINGS := $(REPAIR_SETTINGS) FLOW_THREADS ROUTE_END_ITERATION ECO_REPAIR ROUTE_SCRIPT ROUTE_ADJUSTMENT \
   ROUTE_LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION
 .PHONY: eco

@@ -42,22 +42,30 @@ proc place_regions {} {
     puts "fence spine_$channel: [llength $insts] instances, $moved moved into it"
   }
 
-  # Other cells that global placement put in a channel go down to the band
-  # below it, so that the legaliser does not take them into the fence.
-  set evicted 0
+  # Other cells that global placement put in a channel, or over a
+  # partition where there are no rows, go down to the band below, so that
+  # the legaliser neither takes them into a fence nor has to carry them
+  # past the reach it is allowed (up to 145 um from the core's north edge).
+  set boxes {}
   foreach region [$block getRegions] {
-    if {![string match spine_* [$region getName]]} {
+    if {[string match spine_* [$region getName]]} {
+      lappend boxes [lindex [$region getBoundaries] 0]
+    }
+  }
+  foreach pair $partitions {
+    lappend boxes [[lindex $pair 0] getBBox]
+  }
+  set evicted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
       continue
     }
-    set box [lindex [$region getBoundaries] 0]
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
       if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $inst setLocation $x [expr {[$box yMin] - [[$inst getMaster] getHeight]}]
+        $inst setLocation $x [expr {$row_south - [[$inst getMaster] getHeight]}]
         incr evicted
+        break
       }
     }
   }
