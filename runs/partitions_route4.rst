@@ -138,7 +138,14 @@ signoff/flt_lane.toml -j 6``, commit ff52fd3's configuration):
      - pass
 
 Gate-level simulation now passes on the final netlist with the lane's
-new assertion arming. STA's ECO stage routed clean (0 violations) and
-was writing its final database and views when this was written.
+new assertion arming.
+
+STA's ECO stage (27 slew buffers, 35 hold buffers, a new global route and
+a reroute of every net) routed clean, but its final timing read setup
+-18.4 ps (TNS -50.6) and hold -14.2 ps at FF, against +13.7 and +8.0 on
+the first route: the reroute undid the repair here too. The stage now
+repairs nothing unless ``ECO_REPAIR=1`` is given, so that the routed
+database passes on unchanged, and both partitions were taken through it
+again that way for their views.
 
 .. image:: flt_lane_route4_final.png

@@ -51,7 +51,9 @@ has changed since full-1, and what each change has shown so far:
   sign-off run on it failed routing, LVS and record and left slack,
   port skew (78.8 ps) and slew open, while clock-pin slew, DRC, IR,
   gate-level simulation and equivalence passed. STA's ECO stage routed
-  clean; its sign-off was not run in this pass.
+  clean but its reroute took setup from +13.7 to -18.4 ps and hold at FF
+  from +8.0 to -14.2 ps, so the stage now repairs nothing by default
+  (`ECO_REPAIR=1` turns it on) and passes the routed database on.
 - The cause of the top's zero routing capacity over the lanes was found
   and fixed (runs/ifw_top_capacity.rst): global routing takes each
   obstruction with its neighbours, so no abstract could leave one M6 track
