@@ -123,3 +123,37 @@ drop was measured with 1.08 um and is not repeated. In fence-6b the
 spine fences took 514, 409, 409 and 409 cells, 1,055 of them moved into
 their channel, and 768 other cells that global placement had put in a
 channel were moved down to the band.
+
+Own clock taps (trial cts-4)
+----------------------------
+
+With the cells over the partitions moved down to the band as well, the
+trial got through placement (1,173 cells moved out of the channels and
+from over the partitions, 198 and 78 repair buffers joining fences),
+scan (416 ``scan_en`` buffers replaced by 512 regional ones for 9,641
+pins) and the tree in a few minutes (the tree step took 52 minutes in
+full-1; 169 wide leaves split). The trunk report
+(``reports/clock_trunk.txt``):
+
+::
+
+   u_lane1 tap_before_ps 123.1 delay_buffers 9      (partition taps to the latest, 329.3)
+   partition_mean_ps 617.2
+   clkbuf_own_band_1 registers 251 gates 32 mean_before_ps 319.9 delay_buffers 14
+   u_port1.u_first_gate.u_icg registers 337 mean_before_ps 883.6 delay_buffers 0
+   clkbuf_own_band_1 after: registers 6771 mean_ps 838.5 min_ps 704.3 max_ps 902.7
+   clkbuf_own_spine_0 after: registers 168 mean_ps 722.7 min_ps 718.1 max_ps 735.1
+   own_mean_after_ps 761.9
+
+The registers on a tap directly were brought to the target, but most of
+the top's registers sit behind clock gates, whose trees arrive about
+250 ps after the tap's direct registers, and the tap's delay chain delays
+them as well; the step for each gate can only add delay. The own
+registers ended 85 to 220 ps after the partitions' mean (band under lane
+0: 704 to 903 ps against 617), the setup skew reached 656.7 ps
+(``u_bus1.band_data[213]_reg`` at 925.3 ps against lane 1's pin at
+297.4 ps), and timing before repair read setup -3,955.6 ps and hold
+-872.6 ps at SS. The trial was stopped in the repair. The taps need the
+gates hung ahead of the delay chain (a chain for the direct registers
+only) and a target that the gated trees can meet, either later partition
+taps or shallower trees below the gates. hclk was not changed.
