@@ -68,9 +68,12 @@ has changed since full-1, and what each change has shown so far:
   pitch for the legaliser's sake; its drop is not measured.
 - The top's own registers get a clock tap for each region, balanced to
   the partitions' mean arrival, and its spine stages and merge are
-  fenced by query. Not yet through a build: trials of the new floorplan
-  on full-1's views failed in global placement or legalisation
-  (runs/ifw_top_place.rst, fence-1 to fence-5); the cause is open.
+  fenced by query. In trials on full-1's views (runs/ifw_top_place.rst)
+  placement now passes (fence-6, cts-4: spine fences made after global
+  placement, other cells moved off the channels and partitions, M3
+  straps back at full-1's pitch), but the taps leave the top's gated
+  registers 85 to 220 ps after the partitions' mean, so timing before
+  repair read -3,955.6 ps; the taps are to be rebuilt.
 - The ECO revisions exist as patches with their sign-off configurations,
   benches (12 of 12 runs at every level on each revision) and netlist
   patches proved equivalent on copies of full-1's databases (eco1: 40
@@ -160,12 +163,11 @@ Open, with what was seen:
   the flow's 25%), and its first detailed route ended with 38 violations
   after 20 iterations. Routing with overflow breaks the rule of routing
   only without it.
-- The top is not rebuilt on the closure flow. Its new floorplan (fences,
-  clock taps, grid, lane abstracts) failed legalisation in the merge fence
-  in a trial on full-1's views (DPL-0017 on a merge register, also with
-  every fence taken away the legaliser had not finished after six
-  minutes), so none of part 2's clock targets is measured yet. Full-1's
-  figures stand: setup -811.9 ps, hold -292.5 ps at SS, 2,039 slew pins,
+- The top is not rebuilt on the closure flow. Its new floorplan passes
+  placement in trials on full-1's views, but its clock taps delay the
+  gated registers' trees with the rest (own registers 85 to 220 ps late
+  against the partitions' mean, trial cts-4), so no global route or
+  clock target is measured on it yet. Full-1's figures stand: setup -811.9 ps, hold -292.5 ps at SS, 2,039 slew pins,
   1,143 shorts, 423 DRC hits, port registers 231 ps from the mean, hclk
   clock pins at 955 ps of slew, 5,488 hold buffers, and no row in
   runs/signoff.csv. The 19 V6 spacing hits were the unfinished route's
