@@ -98,6 +98,13 @@ edit list with ``rate_ok`` swapped for another register's output ("28 of
 against the new synthesis, and the scan shift simulation of the patched
 lane read with the old chain report (1 of 8 chains).
 
+A first ``make eco-layout ECO=eco1`` on full-1's lane (trial eco-t4)
+applied the patch (41 instances added, 1 removed, 31 sinks changed, 1 new
+register) and then locked no cell: the patch script runs in the stage's
+scope and overwrote its lists of the cells and nets that stood before, so
+legalisation moved all 27,077 cells. The stage's variables now have names
+of their own (commit ff52fd3); the trial was stopped and not repeated.
+
 Not yet done: the patched databases placed and routed by the stage, their
 timing (the token loop gets one more gate level, and its 28 AND2 gates one
 condition net to buffer), and sign-off of ``flt_lane-eco1`` and
