@@ -252,10 +252,14 @@ $(STAMPS)/eco: $(LEVEL_DIR)/5_2_route.odb flow-force
 	@$(call stamp,$(ECO_SETTINGS)) $@ $(LEVEL_DIR)/5_2_route.odb $(OPENROAD_COMMON) $(FLOW_DIR)/eco.tcl \
 	  $(FLOW_DIR)/extract.tcl $(ROUTE_FILES)
 
+# With the repair off the routed database is copied: the stage's
+# extraction would drop the router's patches, and with no reroute after it
+# sign-off then counted thousands of minimum-area and corner-spacing misses
+# in the lane (route-4).
 $(LEVEL_DIR)/5_3_eco.odb: $(STAMPS)/eco
 	rm -f $@
-	ECO_DB=$(LEVEL_DIR)/5_2_route.odb ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD_RUN) -log $(LEVEL_DIR)/logs/5_3_eco.log \
-	  $(FLOW_DIR)/eco.tcl
+	$(if $(filter 1,$(ECO_REPAIR)),ECO_DB=$(LEVEL_DIR)/5_2_route.odb ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD_RUN) \
+	  -log $(LEVEL_DIR)/logs/5_3_eco.log $(FLOW_DIR)/eco.tcl,cp $(LEVEL_DIR)/5_2_route.odb $@)
 
 # 6 fill, final database, netlist, parasitics and GDS
 FINAL_SETTINGS := $(OPENROAD_SETTINGS) FILL_CELLS
