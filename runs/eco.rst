@@ -105,6 +105,16 @@ scope and overwrote its lists of the cells and nets that stood before, so
 legalisation moved all 27,077 cells. The stage's variables now have names
 of their own (commit ff52fd3); the trial was stopped and not repeated.
 
+In run route-4 the stage's full reroute undid its own repair on both
+partitions (the lane's hold at FF went from +3.1 to -32.3 ps, STA's setup
+from +13.7 to -18.4 ps; runs/partitions_route4.rst), so it repairs nothing
+unless ``ECO_REPAIR=1`` is given. With the repair off it first passed the
+database through its extraction with nothing routed after it, and the
+lane's sign-off then counted 6,232 minimum-area and 3,648 corner-spacing
+misses on M2 and M3 among others: extraction drops the router's patches
+(``flow/final.tcl`` writes its database before extracting for the same
+reason). With the repair off the stage now copies the routed database.
+
 Not yet done: the patched databases placed and routed by the stage, their
 timing (the token loop gets one more gate level, and its 28 AND2 gates one
 condition net to buffer), and sign-off of ``flt_lane-eco1`` and
