@@ -148,4 +148,9 @@ repairs nothing unless ``ECO_REPAIR=1`` is given, so that the routed
 database passes on unchanged, and both partitions were taken through it
 again that way for their views.
 
+The layouts of route-4's final databases (the first route, passed through
+the stage):
+
 .. image:: flt_lane_route4_final.png
+
+.. image:: sta_stats_route4_final.png
