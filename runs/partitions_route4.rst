@@ -105,48 +105,75 @@ ones: the worst hold paths are inside the table path's fence
 nets that the reroute lengthened. A stage that reroutes everything cannot
 keep its own repair; it needs the routing of only the changed nets, which
 failed here (runs/eco.rst), or a second round of repair on the new wires.
-The lane's sign-off run on this database (``signoff run
-signoff/flt_lane.toml -j 6``, commit ff52fd3's configuration):
-
-::
-
-   SIGNOFF FAIL flt_lane (not signed off): 23 passed; failed: routing, lvs, record;
-   open: slack, clocks, electrical
-   figures: ... synth_cells=24708 cell_area_um2=3231.3 wire_length_um=3.2885e+05
-            power_mw=31.976 setup_slack_ns=0.003665 hold_slack_ns=-0.032301
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - full-1
-     - route-4
-   * - slack
-     - setup -18.3 ps, hold -5.8 ps at FF
-     - setup +3.7 ps, hold -32.3 ps at FF (25 endpoints, table path)
-   * - clocks
-     - clock-pin slew 147 ps (54 pins), port skew 82 ps
-     - clock-pin slew passes; port skew 78.8 ps (7 of 826)
-   * - electrical
-     - 149 pins over 0.32 ns, worst 0.43 ns
-     - 27 pins, worst 0.61 ns (``s0_seq[0]_reg/D``)
-   * - routing, lvs
-     - pass
-     - 18 router violations, 4 shorts; LVS 2 shorts
-   * - drc, ir, gatesim, equiv
-     - pass (IR 0.473%)
-     - pass
-
-Gate-level simulation now passes on the final netlist with the lane's
-new assertion arming.
+The lane's sign-off run on that database (``signoff run
+signoff/flt_lane.toml -j 6``) failed routing, LVS and record and left
+slack, clocks and electrical open (23 checks passed); its figures are in
+the column "ECO stage on" below. Gate-level simulation passed on the final
+netlist with the lane's new assertion arming.
 
 STA's ECO stage (27 slew buffers, 35 hold buffers, a new global route and
 a reroute of every net) routed clean, but its final timing read setup
 -18.4 ps (TNS -50.6) and hold -14.2 ps at FF, against +13.7 and +8.0 on
 the first route: the reroute undid the repair here too. The stage now
-repairs nothing unless ``ECO_REPAIR=1`` is given, so that the routed
-database passes on unchanged, and both partitions were taken through it
-again that way for their views.
+repairs nothing unless ``ECO_REPAIR=1`` is given. Passed through the
+stage that way, the databases first lost the router's patches to its
+extraction (runs/eco.rst); the stage now copies the routed database, and
+both partitions' final databases, views and sign-off runs are of their
+first route:
+
+::
+
+   SIGNOFF FAIL sta_stats (not signed off): 27 passed; failed: slack, electrical
+   (both only on their pending rows from full-1, which nothing fails any more)
+   figures: ... synth_cells=37886 cell_area_um2=6479.4 power_mw=48.687
+            setup_slack_ns=0.013716 hold_slack_ns=0.008024
+
+   SIGNOFF FAIL flt_lane (not signed off): 22 passed; failed: drc;
+   open: routing, lvs, slack, clocks, electrical, record
+   figures: ... synth_cells=24708 cell_area_um2=3216.9 power_mw=31.971
+            setup_slack_ns=-0.012755 hold_slack_ns=0.00307
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``flt_lane`` full-1
+     - ``flt_lane`` route-4, ECO stage on
+     - ``flt_lane`` route-4
+     - ``sta_stats`` route-4
+   * - slack
+     - setup -18.3 ps, hold -5.8 ps at FF
+     - setup +3.7 ps, hold -32.3 ps at FF
+     - setup -12.8 ps (3 endpoints), hold +3.1 ps
+     - pass: setup +13.7 ps, hold +8.0 ps
+   * - clocks
+     - clock-pin slew 147 ps (54 pins), port skew 82 ps
+     - clock-pin slew passes, port skew 78.8 ps
+     - clock-pin slew 77 ps (16 pins), port skew 78.9 ps
+     - pass
+   * - electrical
+     - 149 pins over 0.32 ns
+     - 27 pins, worst 0.61 ns
+     - 96 pins, worst 0.74 ns
+     - pass (31 scan pins over in full-1)
+   * - routing, lvs
+     - pass
+     - 18 router violations, 2 LVS shorts
+     - 38 router violations, 3 LVS shorts
+     - pass
+   * - drc
+     - pass
+     - pass
+     - 2 hits of M4.S.1
+     - pass
+   * - ir
+     - 0.473%
+     - pass
+     - pass
+     - pass
+
+STA's two pending rows were removed, and a whole run with ``--record``
+was started on the same database.
 
 The layouts of route-4's final databases (the first route, passed through
 the stage):

@@ -38,22 +38,21 @@ runs/ifw_top_grid.rst, runs/eco.rst, runs/partitions_route4.rst). What
 has changed since full-1, and what each change has shown so far:
 
 - The partitions were rebuilt on the RTL of 4faf9c8 with the closure flow
-  (run route-4): scan enable buffered by region, wide clock leaves split,
-  20% slew margin, 14 ps of hold margin, and the lane's M5 and M6 cut by
-  5% in global routing. The lane's global-route overflow fell from 3,271
-  (full-1) to 388, and before its ECO stage, with extraction as sign-off
-  makes it, the lane read setup -12.8 ps and hold +3.1 ps at FF (full-1
-  sign-off: -18.3 and -5.8) and STA setup +13.7 ps (full-1: -3.0). The
-  ECO stage (flow/eco.tcl) repairs on the routed wires but then routes
-  every net again, and on the lane that undid its own hold repair: after
-  it, setup +3.7 ps, hold -32.3 ps at FF inside the table path's fence,
-  18 router violations with 4 shorts and 27 slew misses; the lane's
-  sign-off run on it failed routing, LVS and record and left slack,
-  port skew (78.8 ps) and slew open, while clock-pin slew, DRC, IR,
-  gate-level simulation and equivalence passed. STA's ECO stage routed
-  clean but its reroute took setup from +13.7 to -18.4 ps and hold at FF
-  from +8.0 to -14.2 ps, so the stage now repairs nothing by default
-  (`ECO_REPAIR=1` turns it on) and passes the routed database on.
+  (run route-4, runs/partitions_route4.rst): scan enable buffered by
+  region, wide clock leaves split, 20% slew margin, 14 ps of hold margin,
+  and the lane's M5 and M6 cut by 5% in global routing (overflow 3,271 in
+  full-1, 388 now). STA's sign-off run on it passes every check but for
+  its two pending rows from full-1, which nothing fails any more: setup
+  +13.7 ps, hold +8.0 ps, no slew miss, routing, DRC, LVS and IR clean. The
+  rows were removed and a whole run with `--record` was started. The lane
+  reads setup -12.8 ps (3 endpoints), hold +3.1 ps, port skew 78.9 ps,
+  16 clock pins at 77 ps of slew, 96 slew pins, and 38 router violations
+  with 3 LVS shorts and 2 DRC hits after 20 iterations.
+- The ECO stage (flow/eco.tcl) repairs on the routed wires but then
+  routes every net again, and in route-4 that undid its own repair (the
+  lane's hold at FF went from +3.1 to -32.3 ps, STA's setup from +13.7 to
+  -18.4 ps), so it is off by default (`ECO_REPAIR=1` turns it on) and the
+  routed database is copied on.
 - The cause of the top's zero routing capacity over the lanes was found
   and fixed (runs/ifw_top_capacity.rst): global routing takes each
   obstruction with its neighbours, so no abstract could leave one M6 track
@@ -146,12 +145,13 @@ came from the top's failing gate-level run.
 
 Open, with what was seen:
 
-- Not signed off. In full-1, STA missed setup by 3.0 ps and had 31 scan
-  pins over the 0.32 ns slew limit; the lane missed setup by 18.3 ps and
-  hold by 5.8 ps, with 54 clock pins at 147 ps of slew against 60 ps and
-  149 pins over the slew limit. Route-4 rebuilt both with scan enable
-  buffered by region and wide clock leaves split; its ECO stage and the
-  sign-off runs on it are to be read.
+- Not signed off. STA passes every check of its route-4 sign-off but for
+  the stale pending rows, since removed; its recorded rerun is to be read.
+  The lane in route-4 misses setup by 12.8 ps on the bucket entry's bypass
+  (`s3_near_match` to `s5_entry`), its verdict port registers sit up to
+  78.9 ps from the mean against 58.8, 16 clock pins see 77 ps of slew,
+  96 pins are over the slew limit, and its route ends with 38 violations,
+  3 LVS shorts and 2 DRC hits. Each is in signoff/pending.
 - The ECO stage routes every signal net again: routing around the wires
   that stay gave about 653,000 violations a third into the first
   iteration in three trials, with or without edits (runs/eco.rst); the
