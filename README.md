@@ -29,9 +29,11 @@ each level and the project's own checks: `sta_stats` SIGNOFF OPEN (slack,
 electrical), `flt_lane` SIGNOFF FAIL (slack, clocks, electrical, and
 three stale pending rows) and `ifw_top` SIGNOFF FAIL (gatesim, routing,
 ir, drc, lvs, slack, clocks, electrical, levels, record). Every miss is
-in signoff/pending with its figure. The table's sign-off figures are
-still full-1's: commit 9f0768f for the build stages, with the top's
-sign-off configuration of 357cc0e.
+in signoff/pending with its figure. The table's figures name their run:
+full-1 (commit 9f0768f for the build stages, the top's sign-off
+configuration of 357cc0e) for the top, route-4 (the partitions' flow of
+commits 2280889 to a3d29ce, sign-off configurations of d1e8e2e) for the
+partitions.
 
 Closure is under way (its records: runs/ifw_top_capacity.rst,
 runs/ifw_top_grid.rst, runs/eco.rst, runs/partitions_route4.rst). What
@@ -105,15 +107,15 @@ records only.
 | channels between partitions | at most 12 um | 8.64 um | full-1 |
 | SLVT share | at most 25% | 0% (LVT only) | full-1 |
 | scan chains | one domain each, at most 600 flops, every chain shifts | lane 8 x 330, STA 16 x 479, top 20 x 474 and 1 x 89; all shift | full-1, on each level's final database |
-| setup at SS, routed and extracted | met | STA -3.0 ps (1 endpoint); lane -18.3 ps (3 endpoints); top -811.9 ps (859 endpoints) | full-1 sign-off |
-| hold at SS and FF | met | STA +5.8 ps; lane -5.8 ps at FF (1 endpoint); top -292.5 ps at SS, -328.6 ps at FF (flow's extracted timing) | full-1 sign-off |
+| setup at SS, routed and extracted | met | STA +13.7 ps; lane -12.8 ps (3 endpoints); top -811.9 ps (859 endpoints) | route-4 sign-off (partitions), full-1 (top) |
+| hold at SS and FF | met | STA +8.0 ps; lane +3.1 ps; top -292.5 ps at SS, -328.6 ps at FF (flow's extracted timing) | route-4 sign-off (partitions), full-1 (top) |
 | global route overflow | none | STA 0; lane 388 (left to the detailed router); top 4,410 in full-1, most of it over lanes with no M6 capacity | route-4 (partitions), full-1 (top) |
-| detailed route | no violation | STA 0 after 9 iterations; lane 0 after 20; top 18,675 after its one iteration | full-1 |
+| detailed route | no violation | STA 0 after 5 iterations; lane 38 after 20; top 18,675 after its one iteration | route-4 (partitions), full-1 (top) |
 | IR drop | partition share at most 0.5%, sum at most 2% | STA 0.409%, lane 0.473%; top 11.0% (VDD) and 13.4% (VSS) in full-1, 0.889% and 0.842% with the new grid on a copy of full-1's layout (sum with the lane 1.363%) | full-1 sign-off, grid-1 |
 | no control output unknown after reset | Icarus, four-state | passes at every level on RTL and final netlists | full-1 |
 | flat timing | met | FAIL: setup -1,348.5 ps and hold -292.5 ps at SS (func), -946.4 and -328.3 ps at FF, with every level's final netlist and SPEF | full-1 |
-| STA sign-off | SIGNOFF PASS | OPEN: slack (setup -3.0 ps), electrical (31 scan pins over the slew limit); 25 checks pass | full-1 |
-| lane sign-off | SIGNOFF PASS | FAIL on three stale pending rows; open: slack, clocks (clock-pin slew 147 ps against 60), electrical; 21 checks pass | full-1 |
+| STA sign-off | SIGNOFF PASS | FAIL only on two stale pending rows (since removed); 27 checks pass, slack and electrical met | route-4 |
+| lane sign-off | SIGNOFF PASS | FAIL: drc (2 hits); open: routing, lvs, slack, clocks (port skew 78.9 ps, clock-pin slew 77 ps), electrical, record; 22 checks pass | route-4 |
 | top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass | full-1 |
 
 ## What is closed and what is open
