@@ -173,7 +173,17 @@ first route:
      - pass
 
 STA's two pending rows were removed, and a whole run with ``--record``
-was started on the same database.
+on the same database (``signoff run signoff/sta_stats.toml -j 12
+--record``, commit d1e8e2e) passed:
+
+::
+
+   SIGNOFF PASS sta_stats: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... synth_cells=37886 die_area_um2=18568 cell_area_um2=6479.4 power_mw=48.687
+            setup_slack_ns=0.013716 hold_slack_ns=0.008024 timed_endpoints=32626
+
+Its figures are now STA's row in runs/signoff.csv. It is one run on the
+build's database, not ``make signoff`` from a clean checkout.
 
 The layouts of route-4's final databases (the first route, passed through
 the stage):

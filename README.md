@@ -23,7 +23,8 @@ The block is built as three levels: `flt_lane` (placed four times),
 
 ## Status
 
-Not signed off. The first full pass (run full-1, runs/full_1.rst) rebuilt
+Not signed off as a whole; `sta_stats` has SIGNOFF PASS on its route-4
+database (below). The first full pass (run full-1, runs/full_1.rst) rebuilt
 every level from a clean checkout to GDS and ran a whole `signoff run` of
 each level and the project's own checks: `sta_stats` SIGNOFF OPEN (slack,
 electrical), `flt_lane` SIGNOFF FAIL (slack, clocks, electrical, and
@@ -46,7 +47,8 @@ has changed since full-1, and what each change has shown so far:
   full-1, 388 now). STA's sign-off run on it passes every check but for
   its two pending rows from full-1, which nothing fails any more: setup
   +13.7 ps, hold +8.0 ps, no slew miss, routing, DRC, LVS and IR clean. The
-  rows were removed and a whole run with `--record` was started. The lane
+  rows were removed, and the whole run with `--record` that followed ended
+  SIGNOFF PASS (28 checks); its figures are in runs/signoff.csv. The lane
   reads setup -12.8 ps (3 endpoints), hold +3.1 ps, port skew 78.9 ps,
   16 clock pins at 77 ps of slew, 96 slew pins, and 38 router violations
   with 3 LVS shorts and 2 DRC hits after 20 iterations.
@@ -114,7 +116,7 @@ records only.
 | IR drop | partition share at most 0.5%, sum at most 2% | STA 0.409%, lane 0.473%; top 11.0% (VDD) and 13.4% (VSS) in full-1, 0.889% and 0.842% with the new grid on a copy of full-1's layout (sum with the lane 1.363%) | full-1 sign-off, grid-1 |
 | no control output unknown after reset | Icarus, four-state | passes at every level on RTL and final netlists | full-1 |
 | flat timing | met | FAIL: setup -1,348.5 ps and hold -292.5 ps at SS (func), -946.4 and -328.3 ps at FF, with every level's final netlist and SPEF | full-1 |
-| STA sign-off | SIGNOFF PASS | FAIL only on two stale pending rows (since removed); 27 checks pass, slack and electrical met | route-4 |
+| STA sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (recorded in runs/signoff.csv) | route-4 |
 | lane sign-off | SIGNOFF PASS | FAIL: drc (2 hits); open: routing, lvs, slack, clocks (port skew 78.9 ps, clock-pin slew 77 ps), electrical, record; 22 checks pass | route-4 |
 | top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass | full-1 |
 
@@ -147,8 +149,9 @@ came from the top's failing gate-level run.
 
 Open, with what was seen:
 
-- Not signed off. STA passes every check of its route-4 sign-off but for
-  the stale pending rows, since removed; its recorded rerun is to be read.
+- Not signed off as a whole. STA's route-4 database has SIGNOFF PASS
+  from a single sign-off run on its build, not yet from `make signoff` on
+  a clean checkout.
   The lane in route-4 misses setup by 12.8 ps on the bucket entry's bypass
   (`s3_near_match` to `s5_entry`), its verdict port registers sit up to
   78.9 ps from the mean against 58.8, 16 clock pins see 77 ps of slew,
