@@ -252,8 +252,8 @@ area in um2, with the macros' area after the slash.
      - --
      - ifw_top_grid.rst
    * - route-4
-     - ``flt_lane``, closure flow on the RTL of 4faf9c8, to GR and route
-     - routed, 38 router violations after 20 iterations
+     - ``flt_lane``, closure flow on the RTL of 4faf9c8
+     - GDS, views; sign-off FAIL (drc), open: routing, lvs, slack, clocks, electrical
      - -12.8
      - -17.6
      - +19.0 / +3.1
@@ -273,7 +273,7 @@ area in um2, with the macros' area after the slash.
      - partitions_route4.rst
    * - route-4
      - ``sta_stats``, closure flow on the RTL of 4faf9c8
-     - routed, 0 violations after 5 iterations; ECO stage running
+     - GDS, views; SIGNOFF PASS (28 checks)
      - +13.7
      - 0
      - +25.2 / +8.0
