@@ -95,7 +95,11 @@ First review
      - global route of the top with the spine, per-layer overflow and
        reserved-track use in its run record (``ifw_top`` route-1 of run
        full-1: 4,410 overflow, 35.9% to 64.6% of each lane's open
-       reserved tracks in use)
+       reserved tracks in use); the overflow over the lanes came from
+       global routing taking each obstruction with its neighbours, so
+       that it saw no M6 track open over most of a lane (probes cap-1 to
+       cap-9, runs/ifw_top_capacity.rst); a global route on the fix is
+       still to be run
    * - R10
      - At 130 x 126 um the six lane SRAMs cannot be placed.
      - medium
@@ -111,16 +115,23 @@ First review
        cell regions, no M6 straps in the band.
      - top floorplan with power grid, the unconnected-supply check in CI,
        the top's IR-drop run (run full-1: 11.0% on VDD and 13.4% on VSS
-       against 1.5%, worst inside lanes 0 and 1; cause not analysed;
-       open)
+       against 1.5%, worst inside lanes 0 and 1, from the lanes' thin M6
+       pins fed far from the M7 straps and one source point a bump; with
+       via columns onto the lane pins and bump pads as sources, 0.889% and
+       0.842% on a copy of full-1's layout, run grid-1,
+       runs/ifw_top_grid.rst; the committed grid, with sparser M3, is not
+       yet measured)
    * - R12
      - The base revision does not use the safety bit, so synthesis
        removes its pipeline and ECO 1 needs several new flops per lane.
      - low
      - The safety bit is carried to the verdict record as the
        safety-class bit.
-     - ECO 1's cell count against the 1% limit in its run record;
-       ``basic`` checks the safety-class bit
+     - ECO 1's cell count against the 1% limit in its run record
+       (runs/eco.rst: 40 cells and 1 flop in the netlist patch, about
+       0.17% of the lane; placement and routing not yet done);
+       ``basic`` checks the safety-class bit, and ECO 1's cases check
+       the flag with it in every verdict slot
 
 Second review
 -------------
