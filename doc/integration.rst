@@ -208,10 +208,8 @@ x = 16.44, y = 23.14), VDD and VSS in a checkerboard, and each pad feeding
 its rail where its own M9 and M8 straps cross under it. The chip must
 confirm the bump pitch, the pad size, the array's position on the die and
 which rail each bump carries, since the drop figures rest on them. The
-supply points in ``signoff/ifw_top.toml`` are still those of the earlier
-model (one point per bump over the earlier, sparser M9 straps).
-``make LEVEL=ifw_top power-sources`` prints the new model's points from a
-floorplan, for that configuration.
+supply points in ``signoff/ifw_top.toml`` are this model's, printed by
+``make LEVEL=ifw_top power-sources`` from the top's floorplan.
 
 IR drop
 -------
