@@ -83,7 +83,7 @@ eco-layout: eco-synth
 	$(FLOW_PYTHON) $(FLOW_DIR)/eco_netlist.py --old $(ECO_BASE)/1_synth.v --new $(ECO_DIR)/1_synth.v \
 	  --database-netlist $(ECO_BASE)/6_final.v $(eco_liberty) --prefix $(ECO) \
 	  --out $(ECO_DIR)/eco_edits.tcl --work $(ECO_DIR)/eco_work > $(ECO_DIR)/logs/eco_netlist.log
-	$(ECO_LEVEL_MAKE) ECO_DB=$(ECO_BASE)/6_final.odb ECO_EDITS=$(ECO_DIR)/eco_edits.tcl \
+	$(ECO_LEVEL_MAKE) ECO_DB=$(ECO_BASE)/6_final.odb ECO_SPEF=$(ECO_BASE)/6_final.spef ECO_EDITS=$(ECO_DIR)/eco_edits.tcl \
 	  ECO_EDIT_SCRIPT=$(FLOW_DIR)/eco_netlist.tcl ECO_REPAIR=1 flow-tcl TCL=$(FLOW_DIR)/eco.tcl \
 	  > $(ECO_DIR)/logs/5_3_eco.log 2>&1 || { tail -20 $(ECO_DIR)/logs/5_3_eco.log; exit 1; }
 	$(ECO_LEVEL_MAKE) flow-tcl TCL=$(FLOW_DIR)/final.tcl > $(ECO_DIR)/logs/6_final.log 2>&1 \

@@ -116,8 +116,20 @@ while {[llength $pending]} {
     incr sum_near_x [lindex $sink 1]
     incr sum_near_y [lindex $sink 2]
   }
+  # The copy stands halfway between the tree's driver and its half of the
+  # registers. At their centroid, a copy in the lane's s6 group drove one
+  # verdict register 62 um from the driver, and that stage read 37 ps with
+  # placement parasitics and 91 ps routed.
+  set far_x [expr {$sum_x / [llength $far]}]
+  set far_y [expr {$sum_y / [llength $far]}]
+  set parent [$input getFirstOutput]
+  if {$parent ne "NULL"} {
+    lassign [[$parent getInst] getLocation] parent_x parent_y
+    set far_x [expr {($parent_x + $far_x) / 2}]
+    set far_y [expr {($parent_y + $far_y) / 2}]
+  }
   $buffer setLocation [expr {$sum_near_x / [llength $near]}] [expr {$sum_near_y / [llength $near]}]
-  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setLocation $far_x $far_y
   $copy setPlacementStatus PLACED
   incr split_count
   # either half may still be too wide

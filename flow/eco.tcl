@@ -1,8 +1,10 @@
 # ECO on a routed database: edits, then placement of only what changed,
-# and the signal nets routed again. The edits are timing and slew repair with extracted parasitics,
-# a netlist patch (ECO_EDIT_SCRIPT), or both.
+# and an incremental route of the nets whose pins changed or moved. The
+# edits are timing and slew repair with extracted parasitics (ECO_SPEF,
+# written from the same database in a session of its own, since extraction
+# rewrites the wires that it reads), a netlist patch (ECO_EDIT_SCRIPT), or
+# both.
 source $::env(FLOW_DIR)/common.tcl
-source $::env(FLOW_DIR)/extract.tcl
 
 read_db $::env(ECO_DB)
 remove_fillers
@@ -15,7 +17,9 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
 set block [ord::get_db_block]
 
-extract_with_cuts $out/eco_before.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 write_timing_report $out/reports/eco_before.txt "routed, extracted, before the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/eco_before_electrical.txt
 
@@ -35,6 +39,18 @@ foreach net [$block getNets] {
   }]]
 }
 
+
+# The global router follows the edits from here, from the routed
+# database's guides.
+if {$::env(ROUTE_SCRIPT) ne ""} {
+  source $::env(FLOW_DIR)/$::env(ROUTE_SCRIPT)
+  route_capacity
+}
+set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
 
 # edits
 if {[info exists ::env(ECO_EDIT_SCRIPT)] && $::env(ECO_EDIT_SCRIPT) ne ""} {
@@ -123,34 +139,22 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $stage_moved] cells placed, [llength $stage_changed] nets changed"
 
-# Every signal net is routed again, globally and in detail. With the other
-# nets' wires kept, the detailed router counted about 653,000 violations a
-# third into its first iteration on STA in three trials (every net's
-# guides, guides for the changed nets only, and no edit at all); the cause
-# was not found. From the routed database's own guides, which the detailed
-# router has reshaped, the lane's first two iterations left 79,461 and
-# 76,401 violations, against 26,816 and 12,890 in its first route, so a
-# new global route gives the guides.
+# Only the changed nets lose their wires; the router keeps every other
+# wire as routed. (The stage's first form extracted in this session, and the
+# router then counted about 653,000 violations on STA and 800,368 on the
+# lane a third into its first iteration, with or without edits: runs/eco.rst.)
 if {[llength $stage_changed]} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  foreach name $stage_changed {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-  }
-  if {$::env(ROUTE_SCRIPT) ne ""} {
-    source $::env(FLOW_DIR)/$::env(ROUTE_SCRIPT)
-    route_capacity
-  }
-  set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
-  foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
   }
   set congestion {}
   if {$::env(ROUTE_ALLOW_CONGESTION)} {
     set congestion -allow_congestion
   }
-  pin_access
-  global_route -congestion_iterations 30 -congestion_report_file $out/reports/eco_congestion.rpt {*}$congestion
+  global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt {*}$congestion
 
   set iterations {}
   if {$::env(ROUTE_END_ITERATION) ne ""} {
@@ -166,6 +170,8 @@ if {[llength $stage_changed]} {
       odb::dbObstruction_destroy $obstruction
     }
   }
+} else {
+  global_route -end_incremental
 }
 check_antennas -report_file $out/reports/eco_antennas.txt
 

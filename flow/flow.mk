@@ -77,6 +77,10 @@ CLOCK_TRUNK_BUFFER :=
 CLOCK_TAP_BUFFER :=
 CLOCK_TRUNK_SPACING :=
 CLOCK_DELAY_STEP_PS :=
+# register arrival balancing after the builder (clock_balance.tcl, as the
+# level's CLOCK_TRUNK_SCRIPT): the clock's root net and the tolerance
+CTS_BALANCE_ROOT :=
+CTS_BALANCE_TOLERANCE_PS :=
 # fences that cells added by repair or the tree may join (common.tcl, legalize)
 FENCE_JOIN_REGIONS :=
 # a level's own fences after global placement (place.tcl)
@@ -125,6 +129,7 @@ export TOP_ROUTING_LAYER RESERVED_M6_EVERY GRID_SCRIPT STRAP_PITCH
 export M5_STRAP_WIDTH M5_STRAP_SPACING M5_STRAP_OFFSET M6_STRAP_WIDTH M6_STRAP_SPACING M6_STRAP_OFFSET
 export PLACE_DENSITY PLACE_MAX_DISPLACEMENT FLOW_PYTHON FILL_CELLS
 export CTS_SRAM_ADVANCE_PS CTS_SRAM_STAGE_PS CLOCK_TRUNK_SPACING CLOCK_DELAY_STEP_PS CLOCK_TRUNK_BUFFER CLOCK_TAP_BUFFER CTS_EXTRA_OPTIONS CTS_SRAM_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_TRUNK_SCRIPT
+export CTS_BALANCE_ROOT CTS_BALANCE_TOLERANCE_PS
 export ROUTE_SCRIPT PLACE_SCRIPT FENCE_JOIN_REGIONS CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION ROUTE_REPAIR ROUTE_END_ITERATION
 
 # Each stamp holds the tools' versions and the settings that its stage reads.
@@ -191,7 +196,8 @@ $(LEVEL_DIR)/3_place.odb: $(STAMPS)/place
 
 # 4 clock tree on the stitched database, then repair with the tree
 CTS_SETTINGS := $(PLACE_SETTINGS) CTS_EXTRA_OPTIONS CTS_SRAM_BUFFER CTS_SRAM_ADVANCE_PS CTS_SRAM_STAGE_PS CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_TRUNK_SCRIPT \
-  $(if $(CLOCK_TRUNK_SCRIPT),CLOCK_TRUNK_BUFFER CLOCK_TAP_BUFFER CLOCK_TRUNK_SPACING CLOCK_DELAY_STEP_PS)
+  $(if $(CLOCK_TRUNK_SCRIPT),CLOCK_TRUNK_BUFFER CLOCK_TAP_BUFFER CLOCK_TRUNK_SPACING CLOCK_DELAY_STEP_PS) \
+  $(if $(CTS_BALANCE_TOLERANCE_PS),CTS_BALANCE_ROOT CTS_BALANCE_TOLERANCE_PS)
 REPAIR_SETTINGS := $(PLACE_SETTINGS) SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN
 .PHONY: cts global-route route final gds
 cts: $(LEVEL_DIR)/4_cts.odb
@@ -237,12 +243,12 @@ $(LEVEL_DIR)/5_2_route.odb: $(STAMPS)/route
 	$(OPENROAD_RUN) -log $(LEVEL_DIR)/logs/5_2_route.log $(FLOW_DIR)/detail_route.tcl
 
 # 5.3 ECO on the routed database: repair with extracted parasitics, then
-# legalisation of the new cells and a detailed route (eco.tcl). The stage
-# routes every net again, which undid its own repair in run route-4 (the
-# lane's hold at FF went from +3.1 to -32.3 ps, STA's setup from +13.7 to
-# -18.4 ps, runs/partitions_route4.rst), so by default it repairs nothing
-# and passes the routed database on; ECO_REPAIR=1 turns the repair on.
-ECO_REPAIR ?= 0
+# legalisation of the new and resized cells with every other cell locked,
+# and an incremental route of the nets that changed (eco.tcl). Extraction
+# runs in a session of its own (eco_extract.tcl), since it rewrites the
+# wires of the database that it reads. ECO_REPAIR=0 passes the routed
+# database on unchanged.
+ECO_REPAIR ?= 1
 ECO_SETTINGS := $(REPAIR_SETTINGS) FLOW_THREADS ROUTE_END_ITERATION ECO_REPAIR ROUTE_SCRIPT ROUTE_ADJUSTMENT \
   ROUTE_LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION
 .PHONY: eco
@@ -250,15 +256,13 @@ eco: $(LEVEL_DIR)/5_3_eco.odb
 
 $(STAMPS)/eco: $(LEVEL_DIR)/5_2_route.odb flow-force
 	@$(call stamp,$(ECO_SETTINGS)) $@ $(LEVEL_DIR)/5_2_route.odb $(OPENROAD_COMMON) $(FLOW_DIR)/eco.tcl \
-	  $(FLOW_DIR)/extract.tcl $(ROUTE_FILES)
+	  $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/extract.tcl $(ROUTE_FILES)
 
-# With the repair off the routed database is copied: the stage's
-# extraction would drop the router's patches, and with no reroute after it
-# sign-off then counted thousands of minimum-area and corner-spacing misses
-# in the lane (route-4).
 $(LEVEL_DIR)/5_3_eco.odb: $(STAMPS)/eco
 	rm -f $@
-	$(if $(filter 1,$(ECO_REPAIR)),ECO_DB=$(LEVEL_DIR)/5_2_route.odb ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD_RUN) \
+	$(if $(filter 1,$(ECO_REPAIR)),ECO_DB=$(LEVEL_DIR)/5_2_route.odb ECO_SPEF=$(LEVEL_DIR)/eco_before.spef $(OPENROAD_RUN) \
+	  -log $(LEVEL_DIR)/logs/5_3_eco_extract.log $(FLOW_DIR)/eco_extract.tcl && \
+	  ECO_DB=$(LEVEL_DIR)/5_2_route.odb ECO_SPEF=$(LEVEL_DIR)/eco_before.spef ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD_RUN) \
 	  -log $(LEVEL_DIR)/logs/5_3_eco.log $(FLOW_DIR)/eco.tcl,cp $(LEVEL_DIR)/5_2_route.odb $@)
 
 # 6 fill, final database, netlist, parasitics and GDS

@@ -40,8 +40,9 @@ third into it, each time:
      - 653,389
 
 Since the count does not depend on the edits or on the guides, the router
-does not take the wires that stay as routed in this setting; the cause
-was not found. The stage now destroys every signal wire after the
+does not take the wires that stay as routed in this setting. The cause
+was found later (trial eco-t5, below): the stage extracted the parasitics
+in the same session, and extraction rewrites the wires that it reads. The stage now destroys every signal wire after the
 incremental global route and routes the whole level again from its
 guides, the fallback that the kit's notes give (about 20 minutes for a
 block there). It is skipped when the repair and the patch change nothing.
@@ -122,3 +123,37 @@ condition net to buffer), and sign-off of ``flt_lane-eco1`` and
 core cycle (the bit stays set) is not reached by the bench, which cannot
 align an AHB write to a core cycle; an RTL copy in which the clear wins
 passed every run.
+
+Extraction and the incremental route (trial eco-t5)
+---------------------------------------------------
+
+Two sessions on copies of route-4's routed lane (``5_2_route.odb``, 38
+violations left by its route) ran the same incremental route with no edit:
+``global_route -start_incremental``, ``-end_incremental`` and one
+``detailed_route`` iteration, four threads. The only difference was an
+extraction (``extract_with_cuts``) ahead of it in the second:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - violations at 30% / 60% / 100% of iteration 0
+   * - no extraction
+     - 8 / 8 / 38
+   * - extraction first
+     - 800,368 / 1,274,708 / (stopped)
+
+OpenRCX reorders the wires of the database that it extracts and drops the
+router's patches, which is also why route-4's pass-through database lost
+them. The stage now reads the parasitics from a SPEF that a session of its
+own writes from the same database (``flow/eco_extract.tcl``; for
+``make eco-layout`` the base's ``6_final.spef``), opens the incremental
+global route before the edits, destroys only the wires of the nets whose
+pins changed or moved, and routes them incrementally around every other
+wire. With that the repair is on by default again (``ECO_REPAIR=1``).
+
+On the same lane database (trial eco-t6, four threads) the repair found
+79 slew violations (61 buffers on 72 nets, 15 resized), 14 setup endpoints
+(WNS -12.8 to +2.3 ps by two resizes and a pin swap) and 76 hold endpoints
+(83 buffers); 161 cells were placed and 328 nets rerouted. The incremental
+route's first iterations counted 7,651, 2,302, 1,811 and 1,035 violations.

@@ -33,6 +33,12 @@ PLACE_DENSITY = 0.65
 # The router spent round after round of 30 iterations taking the clock
 # roots' double spacing away, so the lane's tree is built without it.
 CTS_EXTRA_OPTIONS = -apply_ndr none
+# The builder left the gated groups' registers from 278 to 371 ps at SS
+# with placement parasitics (310 to 443 ps routed, route-4), so the gates
+# and leaves are moved onto nets of the tree that bring them to the mean.
+CLOCK_TRUNK_SCRIPT = clock_balance.tcl
+CTS_BALANCE_ROOT = core_clk
+CTS_BALANCE_TOLERANCE_PS = 15
 
 # repair
 # Hold inside a partition can read 4 to 6 ps worse in flat timing than in
@@ -52,12 +58,11 @@ ROUTE_LAYER_ADJUSTMENTS = M5 0.05 M6 0.05
 ROUTE_ALLOW_CONGESTION = 1
 
 # detailed routing
-# The lane leaves global routing with overflow. Stopped after its eleventh
-# iteration (route-2) it left 146 violations; a trial with a limit of 25
-# reached 0 at its twentieth (41 minutes at six threads), so the lane runs
-# to 20.
-ROUTE_END_ITERATION = 20
+# The lane leaves global routing with overflow. Route-2 stopped after 11
+# iterations with 146 violations, full-1 reached 0 at its twentieth and
+# route-4 had 38 left after 20, so the router now runs to its own end.
+ROUTE_END_ITERATION =
 
 # The detailed router repeats its result exactly only at a fixed thread
 # count, and the routing stamp holds it, so the level pins its own.
-FLOW_THREADS = 6
+FLOW_THREADS = 8
