@@ -14,6 +14,13 @@
 # across the core, and the shapes in the margin between the die edge and
 # the core, where the pins are, as they were. A partition without reserved
 # tracks keeps M6 in the abstract, blocked whole but for its margins.
+#
+# A shape in a margin that touches a signal pin on the same layer is that
+# pin's own metal (the via landing that joins the pin from inside), so it
+# joins the pin's port rather than the obstructions. As an obstruction it
+# stood 0.043 um from the pin's inner end, inside the end-of-line keep-out
+# of every top wire that ended on the pin: the top's route-5 kept 204 such
+# violations at the lanes' east-edge M6 pins to the router's end.
 
 import argparse
 import re
@@ -49,6 +56,37 @@ def clip(rect, box):
     if clipped[0] >= clipped[2] or clipped[1] >= clipped[3]:
         return None
     return clipped
+
+
+def touches(rect, other):
+    return (rect[0] <= other[2] and other[0] <= rect[2] and
+            rect[1] <= other[3] and other[1] <= rect[3])
+
+
+def signal_pins(text):
+    """Signal pins' rectangles by layer: {layer: [(rect, pin name)]}."""
+    found = {}
+    for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.M | re.S):
+        if re.search(r"USE (POWER|GROUND)", pin.group(2)):
+            continue
+        for port in re.finditer(r"LAYER (\S+) ;\n((?:\s+RECT .*\n)+)", pin.group(2)):
+            for rect in re.findall(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", port.group(2)):
+                found.setdefault(port.group(1), []).append((tuple(float(v) for v in rect), pin.group(1)))
+    return found
+
+
+def join_pins(text, joined):
+    """Add the rectangles in joined ({(pin, layer): [rect]}) to the pins' ports."""
+    for (name, layer), rects in joined.items():
+        pin = re.search(r"^  PIN " + re.escape(name) + r"\n(.*?)^  END " + re.escape(name) + r"\n",
+                        text, re.M | re.S)
+        port = re.search(r"LAYER " + re.escape(layer) + r" ;\n((?:\s+RECT .*\n)+)", pin.group(1))
+        if not port:
+            sys.exit(f"abstract_obs: pin {name} has no {layer} port")
+        at = pin.start(1) + port.end()
+        added = "".join(f"        RECT  {' '.join(fmt(value) for value in rect)} ;\n" for rect in rects)
+        text = text[:at] + added + text[at:]
+    return text
 
 
 def main():
@@ -96,12 +134,25 @@ def main():
     north_south = [(0, 0, width, margin), (0, height - margin, width, height)]
     east_west = [(0, 0, margin, height), (width - margin, 0, width, height)]
 
-    def kept(rects, boxes):
-        return [part for rect in rects for box in boxes for part in [clip(rect, box)] if part]
+    pins = signal_pins(text)
+    joined = {}
+
+    def kept(rects, boxes, layer):
+        parts = [part for rect in rects for box in boxes for part in [clip(rect, box)] if part]
+        left = []
+        for part in parts:
+            owners = {name for rect, name in pins.get(layer, []) if touches(part, rect)}
+            if len(owners) > 1:
+                sys.exit(f"abstract_obs: {layer} shape {part} touches pins {sorted(owners)}")
+            if owners:
+                joined.setdefault((owners.pop(), layer), []).append(part)
+            else:
+                left.append(part)
+        return left
 
     rows = [(name, [(0.0, 0.0, width, height)]) for name in args.owned]
     rows.append((args.pin_layer, [(0.0, margin, width, height - margin)] +
-                 kept(shapes.get(args.pin_layer, []), north_south)))
+                 kept(shapes.get(args.pin_layer, []), north_south, args.pin_layer)))
     blockages = []
     open_tracks = 0
     core_tracks = 0
@@ -116,10 +167,10 @@ def main():
                 open_tracks += 1
             else:
                 blockages.append((core[0], position - args.width / 2, core[2], position + args.width / 2))
-        blockages += kept(shapes[args.track_layer], east_west)
+        blockages += kept(shapes[args.track_layer], east_west, args.track_layer)
     else:
         rows.append((args.track_layer, [(margin, 0.0, width - margin, height)] +
-                     kept(shapes[args.track_layer], east_west)))
+                     kept(shapes[args.track_layer], east_west, args.track_layer)))
     replaced = set(args.owned) | {args.pin_layer, args.track_layer}
     rows.extend((name, rects) for name, rects in shapes.items() if name not in replaced)
 
@@ -129,6 +180,7 @@ def main():
         lines.extend(f"      RECT {' '.join(fmt(value) for value in rect)} ;" for rect in rects)
     lines.append("  END")
     out = text[:obs.start()] + "\n".join(lines) + "\n" + text[obs.end():]
+    out = join_pins(out, joined)
     open(args.out, "w").write(out)
     if args.blockages:
         with open(args.blockages, "w") as stream:
@@ -138,7 +190,8 @@ def main():
             stream.writelines(f"{' '.join(fmt(value) for value in rect)}\n" for rect in blockages)
     print(f"abstract_obs: {sum(len(r) for r in shapes.values())} shapes replaced by "
           f"{sum(len(r) for _, r in rows)}; {len(blockages)} {args.track_layer} blockages for the top, "
-          f"{len(pin_tracks)} supply tracks left open")
+          f"{len(pin_tracks)} supply tracks left open, "
+          f"{sum(len(r) for r in joined.values())} margin shapes joined to {len(joined)} pins")
 
 
 if __name__ == "__main__":
