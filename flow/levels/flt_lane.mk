@@ -47,15 +47,14 @@ CTS_BALANCE_TOLERANCE_PS = 15
 HOLD_MARGIN = 14
 
 # routing
-# M5 and M6 carry no cell pins here, only wires over the SRAMs, so global
-# routing takes 5% off their capacity rather than the flow's 25%. It does
-# not see the reserved M6 tracks, though: its M6 capacity is every track,
-# a third more than the detailed router may use. With M6 cut to the open
-# share (trial gr-C2) 1,292 gcells overflowed, almost all on M6 where the
-# nets between the hash and tag column and the bucket column cross the
-# SRAMs. The detailed router is left to resolve that
-# (runs/flt_lane_route5.rst).
-ROUTE_LAYER_ADJUSTMENTS = M5 0.05 M6 0.05
+# M5 and M6 carry no cell pins here, only wires over the SRAMs. Global
+# routing does not take the reserved M6 tracks, which are obstructions for
+# the detailed router only, off its capacity, so M6 is cut by 0.323, which
+# leaves 64.3% of its resource, the share of tracks that the lane may use,
+# and M5 keeps all of its own (trial gr-C2). Global routing
+# then shows the overflow that the detailed router meets: 365 gcells on
+# route-6's floorplan (trial t3), 1,292 on route-5's.
+ROUTE_LAYER_ADJUSTMENTS = M5 0 M6 0.323
 ROUTE_ALLOW_CONGESTION = 1
 
 # detailed routing

@@ -20,7 +20,15 @@ lassign [find_macros fakeram_256x128 *rule* 2] rule_west rule_east
 lassign [find_macros fakeram_256x128 *bucket* 2] bucket_west bucket_east
 lassign [macro_size $rule_west] column_width column_height
 set column_south [expr {$north - $column_height}]
-set middle [expr {($west + $east) / 2}]
+# The inner pair stands 4.54 um west of the middle: the hash and tag column
+# is 12.9 um wide and the bucket column 22 um. With equal columns (17.5 um)
+# the bucket logic (about 1,110 um2 of cells with its registers, against
+# 170 for the hash and tag column, in route-5's placement) filled its column
+# at the placement density and spilled across the SRAMs into the other, and
+# its nets took the M6 over them: with M6 cut to the share of tracks that
+# the lane may use, global routing overflowed in 1,292 gcells (trial gr-C2);
+# with this split, in 365 (trial t3, runs/flt_lane_route6.rst).
+set middle [expr {($west + $east) / 2 - 4.54}]
 place_sram $rule_west $west $column_south MY
 place_sram $rule_east [expr {$middle - $halo - $column_width}] $column_south R0
 place_sram $bucket_west [expr {$middle + $halo}] $column_south MY
