@@ -1,5 +1,6 @@
 # ECO on a routed database: edits, then placement of only what changed,
-# and an incremental route of the nets whose pins changed or moved. The
+# an incremental global route of the nets whose pins changed or moved, and
+# a detailed route of the whole block on the guides. The
 # edits are timing and slew repair with extracted parasitics (ECO_SPEF,
 # written from the same database in a session of its own, since extraction
 # rewrites the wires that it reads), a netlist patch (ECO_EDIT_SCRIPT), or
@@ -139,17 +140,27 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $stage_moved] cells placed, [llength $stage_changed] nets changed"
 
-# Only the changed nets lose their wires; the router keeps every other
-# wire as routed. (The stage's first form extracted in this session, and the
-# router then counted about 653,000 violations on STA and 800,368 on the
-# lane a third into its first iteration, with or without edits: runs/eco.rst.)
+# Every signal net loses its wires and keeps its guide, and the detailed
+# router routes the block again on the guides, the changed nets' from the
+# incremental global route. Routing only the changed nets, with every
+# other wire kept, did not converge: on STA's route-5 (80 cells placed,
+# 149 nets changed) the router went from 0 to 2,347 violations in its
+# first iteration, and to 2,817 at 30% of it with the placed cells'
+# neighbours rerouted too (trial eco-t7). With every wire destroyed (trial
+# eco-t8) the router started from 19,952 violations after its first
+# iteration, as the block's own route did from 19,661 (runs/eco.rst).
+# (The stage's first form extracted in this session, and the router then
+# counted about 653,000 violations on STA and 800,368 on the lane a third
+# into its first iteration, with or without edits.)
 if {[llength $stage_changed]} {
-  foreach name $stage_changed {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr destroyed
     }
   }
+  puts "eco: the wires of $destroyed nets destroyed, their guides kept"
   set congestion {}
   if {$::env(ROUTE_ALLOW_CONGESTION)} {
     set congestion -allow_congestion
