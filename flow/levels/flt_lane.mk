@@ -47,14 +47,18 @@ CTS_BALANCE_TOLERANCE_PS = 15
 HOLD_MARGIN = 14
 
 # routing
-# M5 and M6 carry no cell pins here, only wires over the SRAMs. Global
-# routing does not take the reserved M6 tracks, which are obstructions for
-# the detailed router only, off its capacity, so M6 is cut by 0.323, which
-# leaves 64.3% of its resource, the share of tracks that the lane may use,
-# and M5 keeps all of its own (trial gr-C2). Global routing
-# then shows the overflow that the detailed router meets: 365 gcells on
-# route-6's floorplan (trial t3), 1,292 on route-5's.
-ROUTE_LAYER_ADJUSTMENTS = M5 0 M6 0.323
+# M5 and M6 carry no cell pins here, only wires over the SRAMs, so global
+# routing takes 5% off their capacity rather than the flow's 25%. It does
+# not take the reserved M6 tracks, which are obstructions for the detailed
+# router only, off its capacity, so it sees a third more M6 than the
+# detailed router may use. Cut to the open share (0.323), global routing
+# shows the overflow that the detailed router meets (365 gcells on
+# route-6's floorplan, 1,292 on route-5's), but its guides then led the
+# detailed router to more violations, not fewer: on route-6's placement,
+# 39,236, 26,013, 26,430, 18,717 and 16,234 in its first five iterations
+# with the cut (trial r6-cut), against 27,721 and 14,254 in the first two
+# with 5% (trial r6-5pct, four threads; runs/flt_lane_route6.rst).
+ROUTE_LAYER_ADJUSTMENTS = M5 0.05 M6 0.05
 ROUTE_ALLOW_CONGESTION = 1
 
 # detailed routing
