@@ -191,3 +191,63 @@ there. Rerouting the neighbours does not help, and each iteration of the
 incremental route took as long as one of the full route (about 20
 minutes on STA), so the router works over the whole block even for a
 few hundred nets.
+
+Every wire destroyed, guides kept (trial eco-t8)
+------------------------------------------------
+
+Trial eco-t8 ran the stage on STA's route-5 routed database with the
+same repair (``ECO_REPAIR=1``, the flow's own extraction of route-5
+before it), but destroyed the wires of every signal net before the
+detailed route, not only those of the 149 changed nets; the guides of the
+unchanged nets stayed as the routed database had them, and the changed
+nets got theirs from the incremental global route. It ran from a copy of
+the stage script in a build folder of its own, at four threads (STA pins
+eight) and at a lower priority beside other runs. The repair was the same
+as before: 21 slew violations (31 buffers on 20 nets, 2 resized), no
+setup endpoint, 49 hold endpoints (47 buffers); 80 cells placed, 149 nets
+changed, 40,982 nets' wires destroyed.
+
+The detailed route counted 19,952, 3,855, 3,041, 80, 10, 10 and 0
+violations in seven iterations (STA's own route-5: 19,661, 3,656, 2,981,
+92, 14, 13, 13 and 0 in eight), in 2 hours 23 minutes at four threads,
+with no antenna violation. The stage script now routes so
+(``flow/eco.tcl``): its cost is one detailed route of the whole block,
+whatever the size of the change. ``ECO_REPAIR`` stays 0 by default until
+the stage has run at each level's pinned thread count.
+
+The trial's database then went through the flow's final stage (fill,
+extraction: setup +36.7 ps, hold +22.8 / +12.6 ps, no electrical
+violation) and its GDS, and sign-off ran on it with STA's configuration
+pointed at the trial's files (``signoff run`` at four threads, its own
+``--out``; the configuration copy is not part of the repository):
+SIGNOFF PASS, 29 checks, as route-5. Before and after, sign-off's
+figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-5 (before)
+     - eco-t8 (after)
+   * - setup slack at SS
+     - +34.75 ps
+     - +36.74 ps
+   * - hold slack
+     - +6.06 ps
+     - +12.62 ps
+   * - cell area
+     - 6,486.2 um2
+     - 6,493.3 um2
+   * - wire length
+     - 328,381 um
+     - 328,380 um
+   * - power
+     - 48.70 mW
+     - 48.70 mW
+   * - router violations
+     - 0
+     - 0
+
+The hold repair's 14 ps margin was reached by the flow's estimate, and
+sign-off reads 12.6 ps. This was a trial; the recorded row of STA in
+runs/signoff.csv stays route-5's.

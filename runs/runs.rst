@@ -411,6 +411,56 @@ area in um2, with the macros' area after the slash.
      - 205
      - 7,125.7 (top's cells after the tree)
      - ifw_top_route5.rst
+   * - t2, t3, t4 (trials)
+     - ``flt_lane``, floorplan trials to global routing alone, M6 at the open share: SRAMs upside down (t2), inner pair 4.54 um west (t3), both (t4)
+     - global route
+     - --
+     - --
+     - --
+     - 993, 365, 655
+     - --
+     - --
+     - flt_lane_route6.rst
+   * - r6-cut (trial)
+     - ``flt_lane``, route-6's floorplan, global routing at the open M6 share
+     - stopped in the sixth router iteration
+     - -135.6
+     - -267.3
+     - +15.9 / -4.5
+     - 365
+     - 16,234 after the fifth iteration
+     - --
+     - flt_lane_route6.rst
+   * - r6-5pct (trial)
+     - ``flt_lane``, as r6-cut with 5% off M5 and M6, four threads
+     - stopped in the third router iteration
+     - +12.5
+     - 0
+     - +19.5 / +12.0
+     - 105
+     - 14,254 after the second iteration
+     - --
+     - flt_lane_route6.rst
+   * - route-6a
+     - ``ifw_top``, pin landings in the views, repair buffers moved to the channels
+     - stopped in repair at global route
+     - --
+     - --
+     - --
+     - 152
+     - --
+     - --
+     - ifw_top_route6.rst
+   * - eco-t8 (trial)
+     - ``sta_stats``, ECO stage with repair on route-5, every wire destroyed and routed again on the guides
+     - GDS; sign-off run (see record)
+     - +36.7 (flow's extraction)
+     - 0
+     - +22.8 / +12.6
+     - --
+     - 0
+     - --
+     - eco.rst
 
 The hold misses at FF of the placement runs are before any clock tree and
 are not repaired at placement. From cts-1 on, timing has propagated
