@@ -33,7 +33,30 @@ d1e8e2e) for the lane, and for the top full-1 (9f0768f) and route-5
 trials tap-2 and gr-top-2 (runs/ifw_top_clock.rst) where named.
 
 Closure is under way. What has changed since full-1, and what each change
-has shown so far:
+has shown so far (the latest first):
+
+- The ECO stage now routes the whole block again on its guides after the
+  edits, every signal wire destroyed: on STA's route-5 with the stage's
+  repair (80 cells placed, 149 nets changed) the router reached 0
+  violations in seven iterations, and sign-off on the result read
+  SIGNOFF PASS with setup +36.7 ps and hold +12.6 ps (before: +34.8 and
+  +6.1 ps; trial eco-t8, runs/eco.rst). Routing only the changed nets
+  had not converged. The stage is still off by default until it has run
+  at each level's pinned thread count.
+- The lane's floorplan moves its inner SRAM pair 4.54 um west, so that the
+  bucket column (22 um) holds the bucket logic, which had spilled across
+  the SRAMs into the hash and tag column: with M6 counted at the lane's
+  open share, global routing overflowed in 365 gcells instead of 1,292
+  (trial t3, runs/flt_lane_route6.rst). Global routing itself stays at 5%
+  off M5 and M6, since its guides with the true M6 share led the detailed
+  router to more violations (trial r6-cut). Route-6 of the lane was
+  routing in detail at this README's writing.
+- The 204 end-of-line misses of the top's route-5 came from the lanes'
+  views: the via landing inside each east-edge M6 pin was written as an
+  obstruction next to the pin. The views now add such shapes to the pin
+  (runs/ifw_top_route6.rst). Moving repair buffers from over a lane to
+  the channel beside it (route-6a) made global routing overflow over
+  lane 0, and was taken back; the top was rebuilt as route-6b.
 
 - The partitions were rebuilt on the RTL of 4faf9c8 with the closure flow
   (route-4, runs/partitions_route4.rst): scan enable buffered by region,
@@ -155,30 +178,36 @@ Open, with what was seen:
   registers sit up to 78.9 ps from the mean against 58.8, 16 clock pins
   see 77 ps of slew, 96 pins are over the slew limit, and its route ends
   with 38 violations, 3 LVS shorts and 2 DRC hits. Each is in
-  signoff/pending. Its route-5 has not finished detailed routing.
+  signoff/pending. Its route-5 stopped at 337 router violations;
+  route-6 is described below.
 - The lane's global routing does not count its reserved M6 tracks, so
   it sees a third more M6 than the detailed router may use. With M6 cut
-  to the open share 1,292 gcells overflow (trial gr-C2), where the nets
-  between the hash and tag column and the bucket column cross the SRAMs.
-  The outline is the specification's largest, so the cause is
-  structural; the floorplan was not changed, and the lane routes with
-  overflow, against the rule of routing only without it.
-- The ECO stage's incremental route does not converge (runs/eco.rst), so
-  the stage is off by default and the ECO revisions, which need it, have
-  no layout yet. Rerouting the new cells' neighbours as well made its
-  first iteration worse (trial eco-t7), and each iteration works over the
-  whole block; the cause is not found.
-- The top is built by the closure flow to detailed routing (route-5),
-  which ends with 205 violations: 204 M6 end-of-line keep-outs between
-  top wires and the east ends of the lanes' M6 blockages. At global route:
-  setup -41.0 ps at a clock gate's enable, hold -2.1 ps at FF, 28 slew
-  misses (STA's `evt_data` inputs up to 713 ps), on the lane's route-4
-  database; global placement puts a lane's band registers far from it
-  (`u_bus3` under STA in a trial), the band under lanes 0 to 2 is at 80
-  to 100% of its M6, and repair's repeaters over a lane are lowered to
-  the band. The top's extracted timing, DRC, LVS, IR drop, flat timing
-  and sign-off stand at full-1's figures: setup -811.9 ps, hold -292.5 ps
-  at SS, 1,143 shorts, 423 DRC hits, and no row in runs/signoff.csv.
+  to the open share, 1,292 gcells overflowed on route-5's floorplan
+  (trial gr-C2) and 365 on route-6's (trial t3), where the bucket column
+  is wider; routing with the cut made the detailed route worse, so the
+  lane still routes with overflow, against the rule of routing only
+  without it. Route-6's detailed route was running when this README was
+  written (695 violations after 14 iterations, all in the crossbar region
+  between the profile SRAMs and in the band; route-5 had 625 at that
+  point and stalled near 340).
+- The ECO stage converges with every wire destroyed and routed again on
+  the guides (trial eco-t8 on STA, SIGNOFF PASS), but it has not yet run
+  at a level's pinned thread count or on the lane or the top, and stays
+  off by default; the ECO revisions therefore still have no layout.
+- The top's route-6b (the views with joined pin landings, route-5's
+  legalisation) was in repair at global route when this README was
+  written: global routing left 123 overflowing gcells (route-5: none),
+  most over lane 0's west edge and channel 0, 98 of them at a capacity
+  of one M6 track where a lane leaves about three open; repair
+  at global route reroutes incrementally and is slow with overflow
+  (route-6a's did not finish in 50 minutes). After the repair of slew
+  (753 violations, 1,032 buffers) setup read -45.9 ps (33 endpoints, a
+  clock gate's enable in u_port3 the worst). Its detailed route, fill,
+  extraction, DRC, LVS, IR drop, flat timing and sign-off are open; the
+  top's extracted figures stand at full-1's: setup -811.9 ps, hold
+  -292.5 ps at SS, 1,143 shorts, 423 DRC hits, and no row in
+  runs/signoff.csv. STA's `evt_data` inputs, reached over lane 0 through
+  the band, had 28 slew misses at route-5's global route.
 - The new grid's drop (0.889% and 0.842%) was measured on a copy of
   full-1's layout with full-1's power; the 40 um bump pitch behind it is
   an assumption for the chip to confirm (doc/integration.rst).
