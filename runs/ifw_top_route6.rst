@@ -59,3 +59,51 @@ Route-6b
 
 Route-6b is the same build with route-5's legalisation, from the
 floorplan (the common script changed).
+After the tree and repair setup read -32.6 ps and hold +11.5 / +8.0 ps
+at SS / FF (route-5: -20.2, +11.7 / +7.9). Global routing again took
+30 extra rounds and left 123 overflowing gcells (102 on M6; route-5:
+none), 81 of them over lane 0's west edge and in channel 0 (x = 130 to
+150 um, y = 90 to 115 um), 98 at a capacity of one track. Global routing
+thus counts the lanes' M6 wrongly in places whether or not the buffers
+move, and route-5's clean global route was not a property of its
+legalisation alone; the views' changed pin shapes and a different global
+placement (the common script changed, so placement ran again) are what
+else differs. The repair at global route then took about 75 minutes (753
+slew violations, 1,032 buffers; 1,049 hold endpoints, 1,026 buffers).
+After it: setup -34.1 ps (TNS -10,662.6 ps, most of it at scan-enable
+pins, which the flow's own mode times), hold +16.9 / -15.5 ps, 45 slew
+misses.
+
+The detailed route ran to the router's own end, 65 iterations in 36
+minutes at twelve threads:
+
+::
+
+   19,255  4,255  3,397  513  347  320  318 ... 314 ... 328 ... 322 (the last)
+
+All 322 are M6 end-of-line keep-outs again, now at the other end of the
+lanes' blockages: at x = 245.16, 361.80, 478.44 and 595.08 um (74, 66,
+72 and 58 of them; each lane's origin plus 106.92 um, the east end of
+its blockages over the core) and at 139.32, 255.96, 372.60 and 489.24
+um (20, 4, 18 and 14; the west end). Each marker is a point at a
+blockage's end, on an edge of a top wire that runs on the open track
+beside it: the blockage's own end counts as a line end one wire wide,
+and the wire beside it lies inside its keep-out (0.03225 um to the
+side, against 0.032 um of spacing between tracks). The lane's own wires
+have no such ends beside a reserved track, since the lane's router saw
+the reserved tracks as obstructions and kept its line ends clear of
+them. No antenna violation.
+
+With the routed database the flow's final stage (fill, extraction) read
+setup -79.3 ps (TNS -53,874.7 ps in the flow's mode, scan enable
+included), hold -7.6 / -24.0 ps and 88 electrical violations; full-1 had
+-811.9 ps and -292.5 / -328.3 ps. The GDS was merged with the lane's
+route-4 and STA's route-5 layouts.
+
+.. image:: ifw_top_route6b_final.png
+
+Trial drt1 routed the same global route again in detail with the lanes'
+blockages written as one rectangle for each pair of neighbouring blocked
+tracks (two tracks and the space between, 0.096 um, wider than the
+rule's 0.05 um line end; ``flow/abstract_obs.py``), 931 rectangles a
+lane instead of 1,620.
