@@ -107,3 +107,43 @@ blockages written as one rectangle for each pair of neighbouring blocked
 tracks (two tracks and the space between, 0.096 um, wider than the
 rule's 0.05 um line end; ``flow/abstract_obs.py``), 931 rectangles a
 lane instead of 1,620.
+Its detailed route counted 20,103, 4,598, 3,834, 816, 621, 519, 491 and
+481 violations in eight iterations, against route-6b's 19,255, 4,255,
+3,397, 513, 347, 320, 318 and 318, and was stopped: 448 of the 481 were
+M6 spacing and 31 shorts, since a blockage wider than 0.033 um needs
+0.072 um to a wire beside it (the layer's spacing table), where the open
+track leaves 0.032. The merge was not kept. The blockages' ends stay as
+they are; whether the flat layout breaks the rule beside a top wire on a
+reserved track, where the lane's own wires end, is for a rule check of
+the flat layout around one of the markers, not yet run.
+
+Sign-off on route-6b, in part
+-----------------------------
+
+``signoff run signoff/ifw_top.toml --only
+slack,clocks,electrical,ir,parasitics,lvs -j 3`` on route-6b's final
+database and GDS (the lane's route-4 and STA's route-5 layouts inside;
+its own ``--out``; a partial run is no sign-off):
+
+- parasitics: pass.
+- slack: setup -79.3 ps at SS in the functional mode (17 of 21,316
+  endpoints, 0.517 ns in all; worst ``u_sta_spine.rdb_valid_reg`` to a
+  clock gate's enable in ``u_table``), an output setup miss of 1.1 ps at a
+  ``scan_out`` port, hold -12.5 ps at SS (3 endpoints, ``scan_in`` to
+  scan inputs) and -24.0 ps at FF (191 endpoints, ``u_bus2``'s steering
+  to band registers). Full-1: -811.9 ps, and -292.5 / -328.3 ps on 2,572
+  endpoints at FF.
+- electrical: 88 pins over the 0.32 ns slew limit at SS (worst
+  ``u_lane2/now[17]`` at 1.096 ns and ``u_lane1/now[17]`` at 0.81 ns, the
+  time that the east region broadcasts into every lane), 32 at TT, 31 at
+  FF; full-1 had 2,039.
+- ir: within the top's share: VDD 0.90% and VSS 0.98% at the 300 and 285
+  bump points (full-1: 11.0% and 13.4% with a VDD to VSS short); the
+  pending row was removed.
+- lvs: 23 shorts between top nets (for example ``in_data[476]`` to
+  ``in_data[507]`` to ``in_len[22]``), not yet located, against full-1's
+  1,143; the router reported none of them.
+- clocks: had not reported when this record was written.
+
+DRC, the routing rule check, flat timing and the other checks were not
+run on route-6b.
