@@ -28,9 +28,11 @@ database (29 checks, runs/sta_stats_route5.rst); `flt_lane` and `ifw_top`
 are open. The table's figures name their run: route-5 (the flow of
 d05c4df to its route, commits up to b240ee1 after it) for STA, route-4
 (the partitions' flow of 2280889 to a3d29ce, sign-off configurations of
-d1e8e2e) for the lane, and for the top full-1 (9f0768f) and route-5
-(ff7f0b1, to detailed route, runs/ifw_top_route5.rst), with the
-trials tap-2 and gr-top-2 (runs/ifw_top_clock.rst) where named.
+d1e8e2e) for the lane, and for the top full-1 (9f0768f), route-5
+(ff7f0b1, to detailed route, runs/ifw_top_route5.rst) and route-6b (the
+flow of fbb5e6b to GDS with a partial sign-off run,
+runs/ifw_top_route6.rst), with the trials tap-2 and gr-top-2
+(runs/ifw_top_clock.rst) where named.
 
 Closure is under way. What has changed since full-1, and what each change
 has shown so far (the latest first):
@@ -56,7 +58,9 @@ has shown so far (the latest first):
   obstruction next to the pin. The views now add such shapes to the pin
   (runs/ifw_top_route6.rst). Moving repair buffers from over a lane to
   the channel beside it (route-6a) made global routing overflow over
-  lane 0, and was taken back; the top was rebuilt as route-6b.
+  lane 0, and was taken back; the top was rebuilt as route-6b, which
+  reached GDS and a partial sign-off run (setup -79.3 ps on 17 endpoints,
+  hold -24.0 ps, IR drop within share; full-1: -811.9 and -328.3 ps).
 
 - The partitions were rebuilt on the RTL of 4faf9c8 with the closure flow
   (route-4, runs/partitions_route4.rst): scan enable buffered by region,
@@ -130,16 +134,16 @@ only.
 | channels between partitions | at most 12 um | 8.64 um | full-1 |
 | SLVT share | at most 25% | 0% (LVT only) | full-1 |
 | scan chains | one domain each, at most 600 flops, every chain shifts | lane 8 x 330, STA 16 x 479, top 20 x 474 and 1 x 89; all shift | full-1, on each level's final database |
-| setup at SS, routed and extracted | met | STA +34.8 ps; lane -12.8 ps (3 endpoints); top -811.9 ps (859 endpoints), -41.0 ps (one endpoint) at global route in route-5 | route-5 sign-off (STA), route-4 sign-off (lane), full-1 and route-5 at global route (top) |
-| hold at SS and FF | met | STA +6.1 ps; lane +3.1 ps; top -292.5 ps at SS, -328.6 ps at FF (flow's extracted timing), +15.9 / -2.1 ps (one endpoint) at global route in route-5 | route-5 sign-off (STA), route-4 sign-off (lane), full-1 and route-5 at global route (top) |
-| global route overflow | none | STA 0; lane 343 (1,292 with M6 cut to its open share, gr-C2); top 0 (4,410 in full-1) | route-5 |
-| detailed route | no violation | STA 0 after 8 iterations; lane 38 after 20 (route-5 still routing, 337 after 26); top 205 at the router's end, 204 of them M6 end-of-line misses at the lanes' blockages (full-1 18,675 after one iteration) | route-5 (STA, top), route-4 (lane) |
-| IR drop | partition share at most 0.5%, sum at most 2% | STA 0.310% (route-5), lane 0.473%; top 11.0% (VDD) and 13.4% (VSS) in full-1, 0.889% and 0.842% with the new grid on a copy of full-1's layout (sum with the lane 1.363%) | full-1 sign-off, grid-1 |
+| setup at SS, routed and extracted | met | STA +34.8 ps; lane -12.8 ps (3 endpoints); top -79.3 ps (17 endpoints; full-1 -811.9 ps on 859) | route-5 sign-off (STA), route-4 sign-off (lane), route-6b partial sign-off (top) |
+| hold at SS and FF | met | STA +6.1 ps; lane +3.1 ps; top -12.5 ps at SS (3 endpoints), -24.0 ps at FF (191; full-1 -328.3 ps on 2,572) | route-5 sign-off (STA), route-4 sign-off (lane), route-6b partial sign-off (top) |
+| global route overflow | none | STA 0; lane 105 (365 with M6 cut to its open share; route-5 343 and 1,292); top 123 (route-5 0, full-1 4,410) | route-5 (STA), route-6 (lane), route-6b (top) |
+| detailed route | no violation | STA 0 after 8 iterations; lane 38 after 20 (route-5 stopped at 337 after 26, route-6 routing); top 322 at the router's end, all M6 end-of-line misses at the ends of the lanes' blockages (route-5 205, full-1 18,675 after one iteration) | route-5 (STA), route-4 (lane), route-6b (top) |
+| IR drop | partition share at most 0.5%, sum at most 2% | STA 0.310% (route-5), lane 0.473%; top 0.90% (VDD) and 0.98% (VSS) (full-1 11.0% and 13.4%) | full-1 sign-off (lane), route-5 (STA), route-6b partial sign-off (top) |
 | no control output unknown after reset | Icarus, four-state | passes at every level on RTL and final netlists | full-1 |
 | flat timing | met | FAIL: setup -1,348.5 ps and hold -292.5 ps at SS (func), -946.4 and -328.3 ps at FF, with every level's final netlist and SPEF | full-1 |
 | STA sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (recorded in runs/signoff.csv) | route-5 |
 | lane sign-off | SIGNOFF PASS | FAIL: drc (2 hits); open: routing, lvs, slack, clocks (port skew 78.9 ps, clock-pin slew 77 ps), electrical, record; 22 checks pass | route-4 |
-| top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass | full-1 |
+| top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass. Route-6b in part: parasitics and IR pass; slack, electrical (88 slew pins) and LVS (23 shorts) open; the rest not run | full-1, route-6b (partial) |
 
 ## What is closed and what is open
 
@@ -195,19 +199,20 @@ Open, with what was seen:
   at a level's pinned thread count or on the lane or the top, and stays
   off by default; the ECO revisions therefore still have no layout.
 - The top's route-6b (the views with joined pin landings, route-5's
-  legalisation) was in repair at global route when this README was
-  written: global routing left 123 overflowing gcells (route-5: none),
-  most over lane 0's west edge and channel 0, 98 of them at a capacity
-  of one M6 track where a lane leaves about three open; repair
-  at global route reroutes incrementally and is slow with overflow
-  (route-6a's did not finish in 50 minutes). After the repair of slew
-  (753 violations, 1,032 buffers) setup read -45.9 ps (33 endpoints, a
-  clock gate's enable in u_port3 the worst). Its detailed route, fill,
-  extraction, DRC, LVS, IR drop, flat timing and sign-off are open; the
-  top's extracted figures stand at full-1's: setup -811.9 ps, hold
-  -292.5 ps at SS, 1,143 shorts, 423 DRC hits, and no row in
-  runs/signoff.csv. STA's `evt_data` inputs, reached over lane 0 through
-  the band, had 28 slew misses at route-5's global route.
+  legalisation, the lane's route-4 layout) reached GDS: global routing
+  left 123 overflowing gcells (route-5: none), most over lane 0's west
+  edge and channel 0, 98 of them at a capacity of one M6 track where a
+  lane leaves about three open, and repair at global route, which
+  reroutes incrementally, took 75 minutes with that overflow (route-6a's
+  did not finish). The detailed route ended at the router's end with 322
+  M6 end-of-line keep-outs at the ends of the lanes' blockages, beside
+  top wires on the open tracks; whether the flat layout breaks the rule
+  there is not checked. A partial sign-off run: setup -79.3 ps on 17
+  endpoints, hold -24.0 ps at FF on 191, 88 slew misses (the time
+  broadcast into the lanes the worst, 1.1 ns), 23 LVS shorts not yet
+  located, IR drop 0.90% / 0.98% within the top's share. DRC, the
+  routing rule check, clocks, flat timing and a whole sign-off run are
+  open (runs/ifw_top_route6.rst).
 - The new grid's drop (0.889% and 0.842%) was measured on a copy of
   full-1's layout with full-1's power; the 40 um bump pitch behind it is
   an assumption for the chip to confirm (doc/integration.rst).
