@@ -119,3 +119,29 @@ stages' stamps copied), had 105 overflowing gcells by that count, setup
 detailed route counted 27,721 and 14,254 in its first two iterations; it
 was stopped too, so that the committed flow, at the lane's pinned eight
 threads, could route it. The lane keeps 5% (``flow/levels/flt_lane.mk``).
+
+Route-6's detailed route
+------------------------
+
+The committed flow then routed the same tree database with 5% (global
+route: 105 overflowing gcells, setup +12.5 ps and hold +19.5 / +12.0 ps
+after repair, 68 slew misses; the common script had changed, so the
+floorplan to the tree ran again and gave the same databases). Its
+detailed route, at eight threads beside the top's runs:
+
+::
+
+   27,721  14,254  13,789  6,726  5,139  4,222  3,534  2,884  2,431  1,942
+    1,361     877     775    695    581    549    501  2,684  1,091
+
+Route-5 had counted 23,094 ... 560, 1,715, 827 to the same iteration.
+In the router's report after the tenth iteration, 986 of the 1,361
+violations lie in the crossbar region between the profile SRAMs (x = 34
+to 74 um, y below 48 um), 372 in the band and 3 in the hash and tag
+column; none over the SRAMs. Most are end-of-line keep-outs, shorts and
+spacing on M2 to M4. The column split moved the crossing traffic away,
+and what is left is the crossbar's own wiring (the 64-to-16 byte select
+and the 512-bit profile read that converge on the mask compare). The
+route was still running when this record was written, in its 20th
+iteration, so route-6 has no routed database, views or sign-off run
+yet, and route-4's lane figures stand.

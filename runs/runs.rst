@@ -461,6 +461,36 @@ area in um2, with the macros' area after the slash.
      - 0
      - --
      - eco.rst
+   * - route-6b
+     - ``ifw_top``, the flow of fbb5e6b, views with joined pin landings, the lane's route-4 and STA's route-5
+     - GDS; partial sign-off run (slack, clocks, electrical, IR, parasitics, LVS)
+     - -79.3 (sign-off, 17 endpoints)
+     - -517 (sign-off)
+     - -12.5 / -24.0 (sign-off)
+     - 123
+     - 322 at the router's end
+     - --
+     - ifw_top_route6.rst
+   * - drt1 (trial)
+     - ``ifw_top``, route-6b's global route in detail with pairs of lane blockages merged
+     - stopped after eight router iterations
+     - --
+     - --
+     - --
+     - 123
+     - 481 after the eighth iteration
+     - --
+     - ifw_top_route6.rst
+   * - route-6
+     - ``flt_lane``, the flow of 760f43e (inner SRAM pair 4.54 um west), own build folder
+     - detailed route, still routing at this writing
+     - +12.5 (global route)
+     - 0
+     - +19.5 / +12.0 (global route)
+     - 105
+     - 1,091 after the 19th iteration
+     - --
+     - flt_lane_route6.rst
 
 The hold misses at FF of the placement runs are before any clock tree and
 are not repaired at placement. From cts-1 on, timing has propagated
