@@ -110,11 +110,11 @@ has shown so far (the latest first):
   Their layouts and sign-off wait for the closed base and for an ECO
   route that converges.
 
-CI rehearsals (`make check` on a fresh clone with an empty HOME): check-15
-on ecd0ffc, check-17 on ff7f0b1, check-18 on 21d2d7e and check-19 on
-046ecb4, each 15 passed, 0 failed, in about nine minutes beside a
-detailed route; the commits after check-19 change the README, records and pending rows
-only.
+CI rehearsals (`make check` on a fresh clone with an empty HOME): check-17
+on ff7f0b1, check-19 on 046ecb4, check-20 on 70b375a and check-21 on
+50ab828, each 15 passed, 0 failed, in about nine to twelve minutes beside
+detailed routes; the commits after check-21 change the README, records
+and pending rows only.
 
 | target | specification | measured | run |
 |---|---|---|---|
