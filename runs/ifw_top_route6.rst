@@ -143,7 +143,13 @@ its own ``--out``; a partial run is no sign-off):
 - lvs: 23 shorts between top nets (for example ``in_data[476]`` to
   ``in_data[507]`` to ``in_len[22]``), not yet located, against full-1's
   1,143; the router reported none of them.
-- clocks: had not reported when this record was written.
+- clocks: 11 of 16 items pass; ``core_clk``'s port registers spread up
+  to 104.7 ps from their mean at SS (196 of 1,589 over the 58.8 ps bar,
+  ``u_bus1.steer_side[43]`` the latest at 830 ps against a mean of 726),
+  90.4 ps at TT and 81.7 ps at FF (4 over each), and 9 register clock
+  pins reach 115.8 ps of slew at TT against 60 (``u_spine3.lane_now``).
+  Route-5's placement estimate had been 9.1 ps; full-1 read 231 ps and
+  955 ps.
 
 DRC, the routing rule check, flat timing and the other checks were not
 run on route-6b.

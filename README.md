@@ -127,7 +127,7 @@ and pending rows only.
 | `sta_stats` cells (the same) | plan 38,000, at most 57,000 | 34,456 (38,960 placed) | full-1 |
 | `ifw_top` hold buffers after the tree | an order of magnitude fewer than full-1 | 410 (full-1 5,488) | route-5 (top) |
 | `ifw_top` own registers from the partitions' mean arrival | 30 ps | -8.9 to +15.6 ps (full-1 270 to 841 ps absolute) | route-5 (top), placement parasitics |
-| `ifw_top` port registers from their mean | 58.8 ps | `core_clk` 9.1 ps at SS and 11.0 ps at FF, `hclk` 1.5 and 1.2 ps (full-1 231 ps) | route-5 (top), placement parasitics |
+| `ifw_top` port registers from their mean | 58.8 ps | routed: `core_clk` 104.7 ps at SS (196 of 1,589 over), 90.4 at TT, 81.7 at FF; at placement in route-5 9.1 ps (full-1 231 ps) | route-6b partial sign-off, route-5 |
 | start utilization | lane 46%, STA 52% | 45.9%, 52.0% | full-1 |
 | partition outlines | about 130 x 136 and 112 x 136 um | lane 108.0 x 144.72, STA 128.304 x 144.72 um (frozen) | full-1 |
 | die | about 760 x 205 um | 632.88 x 206.28 um (frozen) | full-1 |
@@ -143,7 +143,7 @@ and pending rows only.
 | flat timing | met | FAIL: setup -1,348.5 ps and hold -292.5 ps at SS (func), -946.4 and -328.3 ps at FF, with every level's final netlist and SPEF | full-1 |
 | STA sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (recorded in runs/signoff.csv) | route-5 |
 | lane sign-off | SIGNOFF PASS | FAIL: drc (2 hits); open: routing, lvs, slack, clocks (port skew 78.9 ps, clock-pin slew 77 ps), electrical, record; 22 checks pass | route-4 |
-| top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass. Route-6b in part: parasitics and IR pass; slack, electrical (88 slew pins) and LVS (23 shorts) open; the rest not run | full-1, route-6b (partial) |
+| top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass. Route-6b in part: parasitics and IR pass; slack, clocks (port skew 104.7 ps, clock-pin slew 115.8 ps), electrical (88 slew pins) and LVS (23 shorts) open; the rest not run | full-1, route-6b (partial) |
 
 ## What is closed and what is open
 
@@ -210,9 +210,10 @@ Open, with what was seen:
   there is not checked. A partial sign-off run: setup -79.3 ps on 17
   endpoints, hold -24.0 ps at FF on 191, 88 slew misses (the time
   broadcast into the lanes the worst, 1.1 ns), 23 LVS shorts not yet
-  located, IR drop 0.90% / 0.98% within the top's share. DRC, the
-  routing rule check, clocks, flat timing and a whole sign-off run are
-  open (runs/ifw_top_route6.rst).
+  located, IR drop 0.90% / 0.98% within the top's share, port registers
+  up to 104.7 ps from their mean at SS (196 of 1,589 over 58.8) and 9
+  clock pins at 115.8 ps of slew at TT. DRC, the routing rule check,
+  flat timing and a whole sign-off run are open (runs/ifw_top_route6.rst).
 - The new grid's drop (0.889% and 0.842%) was measured on a copy of
   full-1's layout with full-1's power; the 40 um bump pitch behind it is
   an assumption for the chip to confirm (doc/integration.rst).
