@@ -115,7 +115,7 @@ M6 spacing and 31 shorts, since a blockage wider than 0.033 um needs
 track leaves 0.032. The merge was not kept. The blockages' ends stay as
 they are; whether the flat layout breaks the rule beside a top wire on a
 reserved track, where the lane's own wires end, is for a rule check of
-the flat layout around one of the markers, not yet run.
+the flat layout around one of the markers (run below: none).
 
 Sign-off on route-6b, in part
 -----------------------------
@@ -151,5 +151,14 @@ its own ``--out``; a partial run is no sign-off):
   Route-5's placement estimate had been 9.1 ps; full-1 read 231 ps and
   955 ps.
 
-DRC, the routing rule check, flat timing and the other checks were not
-run on route-6b.
+A second partial run, ``--only routing`` with its own ``--out`` (403 s
+at four threads), checked the flat layout: 0 of 47,054 signal nets open,
+0 rule violations, 0 shorts, no net above M7 (1,311,930 um of wire,
+643,616 vias). The 322 end-of-line markers of the top's router are thus
+not in the flat layout: they come from the blockages standing for the
+lanes' wires, as reasoned above. The pending row for the top's routing
+was removed, since sign-off reported that nothing fails under it. The 23
+shorts of the LVS check are not among the routing check's shorts; where
+they come from is open.
+
+DRC, flat timing and the other checks were not run on route-6b.

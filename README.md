@@ -137,13 +137,13 @@ and pending rows only.
 | setup at SS, routed and extracted | met | STA +34.8 ps; lane -12.8 ps (3 endpoints); top -79.3 ps (17 endpoints; full-1 -811.9 ps on 859) | route-5 sign-off (STA), route-4 sign-off (lane), route-6b partial sign-off (top) |
 | hold at SS and FF | met | STA +6.1 ps; lane +3.1 ps; top -12.5 ps at SS (3 endpoints), -24.0 ps at FF (191; full-1 -328.3 ps on 2,572) | route-5 sign-off (STA), route-4 sign-off (lane), route-6b partial sign-off (top) |
 | global route overflow | none | STA 0; lane 105 (365 with M6 cut to its open share; route-5 343 and 1,292); top 123 (route-5 0, full-1 4,410) | route-5 (STA), route-6 (lane), route-6b (top) |
-| detailed route | no violation | STA 0 after 8 iterations; lane 38 after 20 (route-5 stopped at 337 after 26, route-6 routing); top 322 at the router's end, all M6 end-of-line misses at the ends of the lanes' blockages (route-5 205, full-1 18,675 after one iteration) | route-5 (STA), route-4 (lane), route-6b (top) |
+| detailed route | no violation | STA 0 after 8 iterations; lane 38 after 20 (route-5 stopped at 337 after 26, route-6 routing); top 322 at the router's end, all M6 end-of-line misses at the ends of the lanes' blockages, and sign-off's rule check of the flat layout 0 violations, 0 shorts, 0 opens (route-5 205, full-1 18,675 after one iteration) | route-5 (STA), route-4 (lane), route-6b with a partial sign-off run (top) |
 | IR drop | partition share at most 0.5%, sum at most 2% | STA 0.310% (route-5), lane 0.473%; top 0.90% (VDD) and 0.98% (VSS) (full-1 11.0% and 13.4%) | full-1 sign-off (lane), route-5 (STA), route-6b partial sign-off (top) |
 | no control output unknown after reset | Icarus, four-state | passes at every level on RTL and final netlists | full-1 |
 | flat timing | met | FAIL: setup -1,348.5 ps and hold -292.5 ps at SS (func), -946.4 and -328.3 ps at FF, with every level's final netlist and SPEF | full-1 |
 | STA sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (recorded in runs/signoff.csv) | route-5 |
 | lane sign-off | SIGNOFF PASS | FAIL: drc (2 hits); open: routing, lvs, slack, clocks (port skew 78.9 ps, clock-pin slew 77 ps), electrical, record; 22 checks pass | route-4 |
-| top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass. Route-6b in part: parasitics and IR pass; slack, clocks (port skew 104.7 ps, clock-pin slew 115.8 ps), electrical (88 slew pins) and LVS (23 shorts) open; the rest not run | full-1, route-6b (partial) |
+| top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass. Route-6b in part: parasitics, IR and routing (the flat rule check) pass; slack, clocks (port skew 104.7 ps, clock-pin slew 115.8 ps), electrical (88 slew pins) and LVS (23 shorts) open; the rest not run | full-1, route-6b (partial) |
 
 ## What is closed and what is open
 
@@ -206,14 +206,15 @@ Open, with what was seen:
   reroutes incrementally, took 75 minutes with that overflow (route-6a's
   did not finish). The detailed route ended at the router's end with 322
   M6 end-of-line keep-outs at the ends of the lanes' blockages, beside
-  top wires on the open tracks; whether the flat layout breaks the rule
-  there is not checked. A partial sign-off run: setup -79.3 ps on 17
+  top wires on the open tracks; sign-off's rule check of the flat layout
+  found no violation, short or open, so they stand only in the
+  abstraction. A partial sign-off run: setup -79.3 ps on 17
   endpoints, hold -24.0 ps at FF on 191, 88 slew misses (the time
   broadcast into the lanes the worst, 1.1 ns), 23 LVS shorts not yet
   located, IR drop 0.90% / 0.98% within the top's share, port registers
   up to 104.7 ps from their mean at SS (196 of 1,589 over 58.8) and 9
-  clock pins at 115.8 ps of slew at TT. DRC, the routing rule check,
-  flat timing and a whole sign-off run are open (runs/ifw_top_route6.rst).
+  clock pins at 115.8 ps of slew at TT. DRC, flat timing and a whole
+  sign-off run are open (runs/ifw_top_route6.rst).
 - The new grid's drop (0.889% and 0.842%) was measured on a copy of
   full-1's layout with full-1's power; the 40 um bump pitch behind it is
   an assumption for the chip to confirm (doc/integration.rst).
