@@ -110,11 +110,11 @@ has shown so far (the latest first):
   Their layouts and sign-off wait for the closed base and for an ECO
   route that converges.
 
-CI rehearsals (`make check` on a fresh clone with an empty HOME): check-17
-on ff7f0b1, check-19 on 046ecb4, check-20 on 70b375a and check-21 on
-50ab828, each 15 passed, 0 failed, in about nine to twelve minutes beside
-detailed routes; the commits after check-21 change the README, records
-and pending rows only.
+CI rehearsals (`make check` on a fresh clone with an empty HOME): check-19
+on 046ecb4, check-20 on 70b375a, check-21 on 50ab828 and check-22 on
+fcd7448, each 15 passed, 0 failed, in about nine to twelve minutes beside
+other runs; the commits after check-22 change the README, records and
+pending rows only.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -191,8 +191,8 @@ Open, with what was seen:
   is wider; routing with the cut made the detailed route worse, so the
   lane still routes with overflow, against the rule of routing only
   without it. Route-6's detailed route was running when this README was
-  written (695 violations after 14 iterations, all in the crossbar region
-  between the profile SRAMs and in the band; route-5 had 625 at that
+  written (347 violations after 23 iterations, in the crossbar region
+  between the profile SRAMs and in the band; route-5 had 390 at that
   point and stalled near 340).
 - The ECO stage converges with every wire destroyed and routed again on
   the guides (trial eco-t8 on STA, SIGNOFF PASS), but it has not yet run
