@@ -161,4 +161,15 @@ was removed, since sign-off reported that nothing fails under it. The 23
 shorts of the LVS check are not among the routing check's shorts; where
 they come from is open.
 
-DRC, flat timing and the other checks were not run on route-6b.
+A third partial run, ``--only drc`` (six threads, 54 minutes), ran the
+deck on 269 of the die's 1,344 windows: the GDS holds every wire, via,
+pin and cell of the database, and one rule fails, M4.S.2 with 10
+markers, all inside lanes 2 and 3 at 72.67 to 72.71 um of the lane, on
+the east edge of the bucket pair's west SRAM, where its pins are
+(route-4's lane layout; the lane's own sign-off had 2 hits of M4.S.1
+beside its unfinished route). Full-1 had 423 hits in 12 rules, among
+them 19 V6 spacing hits in the grid's via arrays, none of which stand
+now. 297,587 markers in 20 rules that the kit's own blocks break too
+were not judged, as sign-off does.
+
+Flat timing and the checks not named above were not run on route-6b.

@@ -143,7 +143,7 @@ pending rows only.
 | flat timing | met | FAIL: setup -1,348.5 ps and hold -292.5 ps at SS (func), -946.4 and -328.3 ps at FF, with every level's final netlist and SPEF | full-1 |
 | STA sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (recorded in runs/signoff.csv) | route-5 |
 | lane sign-off | SIGNOFF PASS | FAIL: drc (2 hits); open: routing, lvs, slack, clocks (port skew 78.9 ps, clock-pin slew 77 ps), electrical, record; 22 checks pass | route-4 |
-| top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass. Route-6b in part: parasitics, IR and routing (the flat rule check) pass; slack, clocks (port skew 104.7 ps, clock-pin slew 115.8 ps), electrical (88 slew pins) and LVS (23 shorts) open; the rest not run | full-1, route-6b (partial) |
+| top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass. Route-6b in part: parasitics, IR and routing (the flat rule check) pass; slack, clocks (port skew 104.7 ps, clock-pin slew 115.8 ps), electrical (88 slew pins), LVS (23 shorts) and DRC (10 hits inside lanes 2 and 3, route-4's lane layout) open; the rest not run | full-1, route-6b (partial) |
 
 ## What is closed and what is open
 
@@ -213,8 +213,10 @@ Open, with what was seen:
   broadcast into the lanes the worst, 1.1 ns), 23 LVS shorts not yet
   located, IR drop 0.90% / 0.98% within the top's share, port registers
   up to 104.7 ps from their mean at SS (196 of 1,589 over 58.8) and 9
-  clock pins at 115.8 ps of slew at TT. DRC, flat timing and a whole
-  sign-off run are open (runs/ifw_top_route6.rst).
+  clock pins at 115.8 ps of slew at TT, and DRC 10 hits of M4.S.2 in
+  269 of 1,344 windows, all inside lanes 2 and 3 at the bucket SRAM's
+  pins in the lane's route-4 layout (full-1: 423 hits in 12 rules). Flat
+  timing and a whole sign-off run are open (runs/ifw_top_route6.rst).
 - The new grid's drop (0.889% and 0.842%) was measured on a copy of
   full-1's layout with full-1's power; the 40 um bump pitch behind it is
   an assumption for the chip to confirm (doc/integration.rst).
