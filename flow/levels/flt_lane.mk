@@ -10,7 +10,14 @@ CORE_UTILIZATION = 0.46
 DIE_HEIGHT = 144.72
 DIE_WIDTH = 108.0
 CORE_MARGIN = 1.08
-MACRO_HALO = 2.0
+# Rows stop 1 um from each SRAM. With 2 um, the halos took about 1,500 um2
+# of the 6,358 um2 beside the SRAMs, global placement raised its density
+# target from 0.65 to 0.75 (GPL-0302), and the crossbar between the
+# profile SRAMs was placed at 85 to 97% in 6 um bins, where route-6's
+# detailed route kept its last violations. With 1 um the target stays at
+# 0.65 (63.6% of the free area taken) and those bins hold 45 to 83%
+# (trial h1, runs/flt_lane_route7.rst).
+MACRO_HALO = 1.0
 TOP_ROUTING_LAYER = M6
 RESERVED_M6_EVERY = 3
 GRID_SCRIPT = partition_grid.tcl
@@ -68,5 +75,6 @@ ROUTE_ALLOW_CONGESTION = 1
 ROUTE_END_ITERATION =
 
 # The detailed router repeats its result exactly only at a fixed thread
-# count, and the routing stamp holds it, so the level pins its own.
-FLOW_THREADS = 8
+# count, and the routing stamp holds it, so the level pins its own: seven,
+# so that two of the lane's routes fit the machine side by side.
+FLOW_THREADS = 7
