@@ -47,15 +47,34 @@ proc lane_m6_blockages {} {
 # it, since each takes its neighbours with it. So global routing sees the
 # lanes without them, with their M6 capacity cut to the share of tracks
 # that they leave open.
+#
+# The cut is taken from what global routing already leaves over a lane,
+# not from the whole gcell. With no cut and no signal net, global routing
+# counted 4 of a gcell's 9 M6 tracks free over every lane (3 in a row with
+# one of the lane's supply straps) and all 9 over the band, and 9 over
+# lane 0 once that lane was deleted (probes e0 and kill on route-6b's tree
+# database, runs/ifw_top_route7.rst). The cut of 1 - 742/2174 = 0.649 that
+# route-5 and route-6b took on top of that left 1 track in each gcell
+# (probe e1), where a lane leaves 3 open to the spine. The share that
+# global routing leaves over a lane is set here (free tracks of a gcell's
+# nominal ones), and the cut brings it to the open share.
+set ::route_lane_m6_left {4 9}
 proc route_capacity {} {
+  lassign $::route_lane_m6_left left nominal
   foreach {inst share boxes} [lane_m6_blockages] {
     lassign $share open total
-    # a little under the open share, so that rounding down leaves all of it
-    set adjustment [format %.3f [expr {1.0 - double($open) / $total - 0.01}]]
+    # the open tracks of a nominal gcell, a little under so that rounding
+    # down leaves all of them
+    set wanted [expr {double($nominal) * $open / $total - 0.05}]
+    set adjustment [expr {1.0 - $wanted / $left}]
+    if {$adjustment < 0.0} {
+      error "route: global routing leaves $left of $nominal M6 tracks over [$inst getName], fewer than the $open of $total open"
+    }
+    set adjustment [format %.3f $adjustment]
     set box [$inst getBBox]
     set_global_routing_region_adjustment [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
       [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] -layer M6 -adjustment $adjustment
-    puts "route capacity: [$inst getName] M6 cut by $adjustment, $open of $total signal tracks open"
+    puts "route capacity: [$inst getName] M6 cut by $adjustment of the $left of $nominal tracks that global routing leaves, $open of $total signal tracks open"
   }
 }
 
