@@ -244,14 +244,15 @@ $(LEVEL_DIR)/5_2_route.odb: $(STAMPS)/route
 
 # 5.3 ECO on the routed database: repair with extracted parasitics, then
 # legalisation of the new and resized cells with every other cell locked,
-# and an incremental route of the nets that changed (eco.tcl). Extraction
-# runs in a session of its own (eco_extract.tcl), since it rewrites the
-# wires of the database that it reads. ECO_REPAIR=0 passes the routed
-# database on unchanged, and is the default again: on STA's route-5 the
-# repair placed 80 cells and changed 149 nets, and the incremental route
-# then counted 2,347 violations after its first iteration (20 minutes),
-# as it did on the lane in trial eco-t6 (366 after 14), so the stage is
-# not yet fit to run unattended (runs/eco.rst).
+# and a detailed route of the whole block again on its guides, every
+# signal wire destroyed (eco.tcl). Extraction runs in a session of its own
+# (eco_extract.tcl), since it rewrites the wires of the database that it
+# reads. ECO_REPAIR=0 passes the routed database on unchanged and is the
+# default: routing only the changed nets did not converge (STA's route-5:
+# 2,347 violations after the first iteration; the lane in trial eco-t6:
+# 366 after 14), and the full route again (trial eco-t8 on STA's route-5,
+# four threads: 0 violations after seven iterations, SIGNOFF PASS) has not
+# yet run at a level's pinned thread count (runs/eco.rst).
 ECO_REPAIR ?= 0
 ECO_SETTINGS := $(REPAIR_SETTINGS) FLOW_THREADS ROUTE_END_ITERATION ECO_REPAIR ROUTE_SCRIPT ROUTE_ADJUSTMENT \
   ROUTE_LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION
