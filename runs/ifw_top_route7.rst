@@ -66,3 +66,69 @@ gcell over a lane and 2 in a row with a supply strap.
 Trial gr7 ran the committed global route script with that cut on the
 same tree database, at one thread in its own folder, beside the lane's
 routes. Its result follows when it is in.
+
+The clock after routing
+-----------------------
+
+Route-6b's port registers of ``core_clk`` spread up to 104.7 ps from
+their mean at SS in sign-off, where the placement estimate of route-5 had
+been 9.1 ps. A probe timed two register clock paths on route-6b's tree
+database with placement parasitics and on its final database with the
+flow's extracted parasitics (``6_final.spef``), at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (driver)
+     - load at the tree (fF)
+     - load routed (fF)
+     - delay at the tree (ps)
+     - delay routed (ps)
+   * - ``clkbuf_trunk_centre``
+     - 27.0
+     - 49.7
+     - 37.7
+     - 34.2
+   * - ``clkbuf_trunk_west_0``
+     - 30.8
+     - 48.6
+     - 54.5
+     - 110.8
+   * - ``clkbuf_trunk_west_1``
+     - 19.3
+     - 29.5
+     - 52.8
+     - 81.0
+   * - ``clkbuf_0_clkbuf_gates_band_1_net``
+     - 14.5
+     - 27.3
+     - 31.1
+     - 34.7
+   * - ``clkbuf_1_1_0_clkbuf_gates_band_1_net``
+     - 13.3
+     - 28.0
+     - 38.5
+     - 52.2
+   * - ``clkbuf_1_1__f_u_bus1.steer_data_clk``
+     - 24.9
+     - 38.6
+     - 39.6
+     - 56.9
+   * - ``clkbuf_branch_5``
+     - 15.9
+     - 35.6
+     - 38.5
+     - 63.0
+
+The routed wires of the tree's long nets are 1.5 to 2 times the length
+that the placement estimate assumed (``clkbuf_trunk_west_0``: 222 um of
+wire, mostly M5 to M7; ``clkbuf_branch_5``: 162 um on M5 and M6), at about
+0.2 fF/um with their pins, so every stage that drives one is slower,
+while the delay chains that balance the groups (a dozen short stages of
+about 24 ps each) keep their delay. Groups balanced by delay chains at
+the tree therefore arrive early against groups reached over long nets:
+``u_bus1.steer_data[67]`` at 786 ps routed against 626 ps at the tree,
+``u_bus1.steer_side[43]`` at 780 against 555. The register clock wires
+of the whole tree are 23.5 mm, 13 mm of it on M2 and M3 (from the final
+DEF). Not yet changed: a balance of the tree with the global route's
+parasitics, and a routing rule that keeps the tree's long nets straight.
