@@ -63,9 +63,52 @@ over a lane (4 of 9, set in the script from probe e0) to the open share:
 1 - (9 x 742 / 2,174 - 0.05) / 4 = 0.245, which leaves 3 tracks in a
 gcell over a lane and 2 in a row with a supply strap.
 
-Trial gr7 ran the committed global route script with that cut on the
-same tree database, at one thread in its own folder, beside the lane's
-routes. Its result follows when it is in.
+Trial gr7 ran the committed global route script (``flow/global_route.tcl``
+with this cut, repair at global route on) on the same tree database, at
+one thread in its own folder (``build/ifw_top_gr7``), beside the lane's
+routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-6b (cut 0.649, 12 threads)
+     - gr7 (cut 0.245, 1 thread)
+   * - M6 resource after the cuts
+     - 1,550,708
+     - 1,888,242
+   * - overflowing gcells, first global route
+     - 123 (102 on M6)
+     - 0
+   * - wire length of the first global route
+     - 1,429,282 um
+     - 1,403,861 um
+   * - global route with repair, wall time
+     - about 90 minutes (repair about 75)
+     - 52 minutes
+   * - repair: slew misses found, buffers
+     - 753, 1,032
+     - 709, 940
+   * - repair: hold endpoints, hold buffers
+     - 1,049, 1,026
+     - 985, 957
+   * - after repair: setup WNS, TNS (ps)
+     - -34.1, -10,662.6
+     - -49.2, -4,293.4
+   * - after repair: hold SS / FF (ps)
+     - +16.9 / -15.5
+     - +21.3 / +5.8
+   * - slew misses after repair
+     - 45
+     - 14 (11 at STA's ``evt_data`` and ``cfg_data`` pins, worst 532 ps)
+
+Global routing now has no overflow over the lanes and repair at global
+route ends in under an hour at one thread. The slew misses that remain
+are at STA's pins, on nets whose repair buffers the legaliser lowered from
+over lane 0 to the band (route-5's 713 ps there had the same cause).
+Route-6a moved such buffers to the channel beside the partition instead,
+and failed on the capacity fixed here; that move is the next thing to
+try. gr7 is a trial: its database is not used further.
 
 The clock after routing
 -----------------------
