@@ -20,15 +20,19 @@ lassign [find_macros fakeram_256x128 *rule* 2] rule_west rule_east
 lassign [find_macros fakeram_256x128 *bucket* 2] bucket_west bucket_east
 lassign [macro_size $rule_west] column_width column_height
 set column_south [expr {$north - $column_height}]
-# The inner pair stands 4.54 um west of the middle: the hash and tag column
-# is 12.9 um wide and the bucket column 22 um. With equal columns (17.5 um)
-# the bucket logic (about 1,110 um2 of cells with its registers, against
-# 170 for the hash and tag column, in route-5's placement) filled its column
-# at the placement density and spilled across the SRAMs into the other, and
-# its nets took the M6 over them: with M6 cut to the share of tracks that
-# the lane may use, global routing overflowed in 1,292 gcells (trial gr-C2);
-# with this split, in 365 (trial t3, runs/flt_lane_route6.rst).
-set middle [expr {($west + $east) / 2 - 4.54}]
+# The inner pair stands 7.54 um west of the middle: between the SRAMs'
+# 1 um halos the hash and tag column has 8.9 um of rows and the bucket
+# column 24 um. With equal columns (17.5 um) the bucket logic (about 1,110
+# um2 of cells with its registers, against 170 for the hash and tag
+# column, in route-5's placement) filled its column at the placement
+# density and spilled across the SRAMs into the other, and its nets took
+# the M6 over them: with M6 cut to the share of tracks that the lane may
+# use, global routing overflowed in 1,292 gcells (trial gr-C2); 4.54 um
+# west with 2 um halos, in 365 (trial t3, runs/flt_lane_route6.rst). With
+# 1 um halos the pair moved 3 um further, so that the hash and tag column
+# keeps that width and the freed rows go to the bucket column (trial w75,
+# runs/flt_lane_route7.rst).
+set middle [expr {($west + $east) / 2 - 7.54}]
 place_sram $rule_west $west $column_south MY
 place_sram $rule_east [expr {$middle - $halo - $column_width}] $column_south R0
 place_sram $bucket_west [expr {$middle + $halo}] $column_south MY
