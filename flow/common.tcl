@@ -75,6 +75,78 @@ proc legalize {} {
     # on the fence's top edge, stayed out and could not be legalised
     # (DPL-0036). Another stood on the core's north edge.
     set top_row [expr {[[$block getCoreArea] yMax] - 1}]
+
+    # A repair buffer over a partition has no row there. It goes to the
+    # channel fence beside the partition, at its own height, where that is
+    # nearer than the band below; the legaliser alone, which may not enter
+    # the fences, put it in the band (route-5): a buffer of the spine's event
+    # data, repaired onto lane 0 at 40 um above the band, went down to the
+    # band, and the net ran 80 um further, unbuffered over the lane, to 713
+    # ps of slew at STA's pin. Where the band is nearer, a cell beyond the
+    # legaliser's reach (the core's north edge is 145 um above the band) is
+    # lowered to it first. Lowering every cell over a partition, in reach or
+    # not (864 after the top's placement repair), crowded the band's top
+    # row, and two of them found no place. (Route-6a moved them so, and
+    # global routing overflowed over lane 0, where it counted one M6 track
+    # in each gcell instead of three; that count is fixed in
+    # levels/ifw_top_route.tcl, runs/ifw_top_route7.rst.)
+    set row_south [ord::microns_to_dbu $::env(ROW_SOUTH)]
+    set reach [lindex $::env(PLACE_MAX_DISPLACEMENT) end]
+    set reach [expr {$reach eq "" ? 0 : [ord::microns_to_dbu [expr {0.9 * $reach}]]}]
+    # The halo beside a partition counts as over it: two buffers on the top
+    # row, between a lane and the channel's fence, could go nowhere else.
+    set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+    set partitions [lmap inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      list [expr {[$box xMin] - $halo}] [$box yMin] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+    }]
+    set lowered 0
+    set sideways 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set y [expr {min($y, $top_row)}]
+      set width [[$inst getMaster] getWidth]
+      foreach box $partitions {
+        lassign $box x_min y_min x_max y_max
+        if {!($x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max)} {
+          continue
+        }
+        # the nearest fence beside the partition that spans this height
+        set best {}
+        foreach fence $fences {
+          lassign $fence group f_x_min f_y_min f_x_max f_y_max
+          if {$y < $f_y_min || $y >= $f_y_max || $f_x_max - $f_x_min < $width} {
+            continue
+          }
+          if {$f_x_max <= $x_min + $halo} {
+            set distance [expr {$x - ($f_x_max - $width)}]
+            set to [expr {$f_x_max - $width}]
+          } elseif {$f_x_min >= $x_max - $halo} {
+            set distance [expr {$f_x_min - $x}]
+            set to $f_x_min
+          } else {
+            continue
+          }
+          if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $to]
+          }
+        }
+        if {[llength $best] && [lindex $best 0] < $y - $row_south} {
+          $inst setLocation [lindex $best 1] $y
+          incr sideways
+        } elseif {$y - $row_south > $reach} {
+          $inst setLocation $x [expr {$row_south - [[$inst getMaster] getHeight]}]
+          incr lowered
+        }
+        break
+      }
+    }
+    puts "legalize: cells over partitions: $sideways moved to the channel beside, $lowered lowered to the band"
+
     set joined 0
     foreach inst [$block getInsts] {
       if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
@@ -92,47 +164,6 @@ proc legalize {} {
       }
     }
     puts "legalize: $joined cells joined the fence they stand in"
-
-    # A repair buffer over a partition has no row there, and the core's
-    # north edge is 145 um above the band, beyond the legaliser's reach:
-    # cells out of its reach go down to the band first. Lowering every
-    # cell over a partition (864 after the top's placement repair) crowded
-    # the band's top row, and two of them found no place. (Moving them to
-    # the channel beside the partition instead, route-6a, sent the spine's
-    # nets across the lanes at their own height. Global routing then
-    # overflowed in 152 gcells, 139 of them on M6, most over lane 0. It
-    # gave most of the overflowing gcells (0.57 um) a capacity of one track
-    # although a lane leaves about three open in that height; and repair
-    # at global route, rerouting incrementally for each buffer, had not
-    # finished after 50 minutes: runs/ifw_top_route6.rst.)
-    set row_south [ord::microns_to_dbu $::env(ROW_SOUTH)]
-    set reach [lindex $::env(PLACE_MAX_DISPLACEMENT) end]
-    set reach [expr {$reach eq "" ? 0 : [ord::microns_to_dbu [expr {0.9 * $reach}]]}]
-    # The halo beside a partition counts as over it: two buffers on the top
-    # row, between a lane and the channel's fence, could go nowhere else.
-    set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
-    set partitions [lmap inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock]} continue
-      set box [$inst getBBox]
-      list [expr {[$box xMin] - $halo}] [$box yMin] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
-    }]
-    set lowered 0
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      set y [expr {min($y, $top_row)}]
-      foreach box $partitions {
-        lassign $box x_min y_min x_max y_max
-        if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max && $y - $row_south > $reach} {
-          $inst setLocation $x [expr {$row_south - [[$inst getMaster] getHeight]}]
-          incr lowered
-          break
-        }
-      }
-    }
-    puts "legalize: $lowered cells over partitions lowered to the band"
   }
   set displacement {}
   if {$::env(PLACE_MAX_DISPLACEMENT) ne ""} {
