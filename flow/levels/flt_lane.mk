@@ -74,6 +74,14 @@ ROUTE_ALLOW_CONGESTION = 1
 # route-4 had 38 left after 20, so the router now runs to its own end.
 ROUTE_END_ITERATION =
 
+# ECO stage on the routed database (flow/eco.tcl): repair with the
+# extracted parasitics, then the whole block routed again on its guides.
+# Route-7's global route left hold at FF at -19.4 ps, which repair at
+# global route could not mend within its margin (RSZ-0064), and its
+# detailed route ended with 2 violations that the router's last 40
+# iterations did not remove (runs/flt_lane_route7.rst).
+ECO_REPAIR = 1
+
 # The detailed router repeats its result exactly only at a fixed thread
 # count, and the routing stamp holds it, so the level pins its own: seven,
 # so that two of the lane's routes fit the machine side by side.
