@@ -84,4 +84,26 @@ The detailed route decides. h1 (timing clean after repair) and w75 were
 routed in detail side by side at seven threads each, in their own build
 folders, with the committed flow (``MACRO_HALO = 1.0`` and
 ``FLOW_THREADS = 7`` in ``flow/levels/flt_lane.mk``; w75 with its own
-floorplan script). The results follow below when they are in.
+floorplan script). Violations after each iteration:
+
+::
+
+   route-6  27,721 14,254 13,789 6,726 5,139 4,222 3,534 2,884 2,431 1,942
+             1,361    877    775   695   581   549   501 2,684 1,091   681
+               577    508    347   (stopped in the 24th, 3 h at 8 threads)
+   h1       25,197 11,573 10,382 4,053 2,466 1,813 1,434 1,092   857   733
+               343    212    124   104    79    44    25    32    16    16
+                16    (stopped: w75 was ahead)
+   w75      21,460  9,223  8,013 3,228 2,494 1,915 1,318 1,026   843   606
+               366    187    108    86    39    22    15    15    14    14
+                14      2      2 ... 2 (the same 2 through the 43rd)
+
+w75 reached 2 violations in 52 minutes. The two are one M3 wire of
+``table_word[125]`` beside a VSS via stack of the grid at (67.16, 54.02)
+um and one M2 wire of a repair net beside the mask SRAM's west edge at
+(73.64, 34.13) um. The router's later iterations (its "stubborn tiles"
+passes) took a minute or more each and did not remove them, so the lane
+ends its route at the 22nd iteration (``ROUTE_END_ITERATION = 22``) and
+the ECO stage, now on for the lane (``ECO_REPAIR = 1``), repairs timing and
+routes the block again on its guides. The committed floorplan is w75's
+(``flow/levels/flt_lane_macros.tcl``).

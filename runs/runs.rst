@@ -491,6 +491,46 @@ area in um2, with the macros' area after the slash.
      - 1,091 after the 19th iteration
      - --
      - flt_lane_route6.rst
+   * - h1, h06, w75, w65 (trials)
+     - ``flt_lane``, SRAM halos of 1.0 and 0.6 um, inner pair 4.54, 7.54 or 6.04 um west, floorplan to global route, four threads
+     - global route with repair
+     - +22.3, -24.3, +15.4, -30.7
+     - 0, -47.0, 0, -90.3
+     - +21.0 / +7.8, +18.3 / -2.3, +0.7 / -19.4, -27.3 / -96.6
+     - 642, 671, 373, 594
+     - --
+     - --
+     - flt_lane_route7.rst
+   * - route-7 (w75, h1)
+     - ``flt_lane``, w75's and h1's global routes in detail, seven threads each
+     - detailed route; h1 stopped after 21 iterations
+     - --
+     - --
+     - --
+     - 373 (w75)
+     - w75: 2 from the 22nd iteration on; h1: 16 after the 21st
+     - --
+     - flt_lane_route7.rst
+   * - e0, e1, kill, m5, dropobs, droppins (probes)
+     - ``ifw_top``, route-6b's tree database, signal nets deleted, M6 capacity read from the gcell grid
+     - first global route
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ifw_top_route7.rst
+   * - gr7 (trial)
+     - ``ifw_top``, route-6b's tree database, the lanes' M6 cut taken from what global routing leaves, one thread
+     - global route with repair
+     - -49.2
+     - -4,293.4
+     - +21.3 / +5.8
+     - 0
+     - --
+     - --
+     - ifw_top_route7.rst
 
 The hold misses at FF of the placement runs are before any clock tree and
 are not repaired at placement. From cts-1 on, timing has propagated

@@ -37,6 +37,30 @@ runs/ifw_top_route6.rst), with the trials tap-2 and gr-top-2
 Closure is under way. What has changed since full-1, and what each change
 has shown so far (the latest first):
 
+- The lane's SRAM halos are 1 um instead of 2: with 2 um, global
+  placement found its density target of 0.65 too low for the free area
+  and raised it to 0.75, and the crossbar between the profile SRAMs was
+  placed at 85 to 97% in 6 um bins, where route-6's detailed route kept
+  its last violations. The inner SRAM pair moved 3 um further west so
+  that the freed rows go to the bucket column. Route-7 (trial w75) then
+  reached 2 router violations in its 22nd iteration (route-6: 347 after
+  23), and kept them through 20 more; the lane's route now ends at the
+  22nd iteration and the ECO stage, now on for the lane, repairs timing
+  and routes again (runs/flt_lane_route7.rst).
+- The top's global routing counted 1 M6 track in each gcell over every
+  lane where 3 are open: it already leaves only 4 of 9 over a lane, and
+  the cut to the open share was taken from those 4 (probes on route-6b's
+  tree database). With the cut taken from what global routing leaves
+  (trial gr7 on the same database), the first global route has no
+  overflow (route-6b: 123), repair at global route takes 52 minutes at
+  one thread (route-6b: about 75 at twelve), and hold after it is +21.3 /
+  +5.8 ps. The legaliser again moves repair buffers over a partition to
+  the channel beside it (route-6a's move, which had failed on that
+  count). The top's tree was also read after routing: its long nets
+  route 1.5 to 2 times the length that the placement estimate assumed,
+  so groups balanced by delay chains arrive early (not yet changed;
+  runs/ifw_top_route7.rst).
+
 - The ECO stage now routes the whole block again on its guides after the
   edits, every signal wire destroyed: on STA's route-5 with the stage's
   repair (80 cells placed, 149 nets changed) the router reached 0
