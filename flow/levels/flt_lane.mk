@@ -71,8 +71,12 @@ ROUTE_ALLOW_CONGESTION = 1
 # detailed routing
 # The lane leaves global routing with overflow. Route-2 stopped after 11
 # iterations with 146 violations, full-1 reached 0 at its twentieth and
-# route-4 had 38 left after 20, so the router now runs to its own end.
-ROUTE_END_ITERATION =
+# route-4 had 38 left after 20. Route-7 reached 2 in its 22nd iteration
+# and kept the same 2 through the next 20 and more (one M3 wire beside a
+# supply via stack, one M2 wire beside the mask SRAM's edge), with the
+# later iterations a minute or more each, so the route ends there and the
+# ECO stage's route takes them up (runs/flt_lane_route7.rst).
+ROUTE_END_ITERATION = 22
 
 # ECO stage on the routed database (flow/eco.tcl): repair with the
 # extracted parasitics, then the whole block routed again on its guides.
