@@ -107,3 +107,22 @@ ends its route at the 22nd iteration (``ROUTE_END_ITERATION = 22``) and
 the ECO stage, now on for the lane (``ECO_REPAIR = 1``), repairs timing and
 routes the block again on its guides. The committed floorplan is w75's
 (``flow/levels/flt_lane_macros.tcl``).
+
+Route-7 in the committed flow
+-----------------------------
+
+The committed flow (the floorplan of w75, ``ROUTE_END_ITERATION = 22``,
+seven threads) routed w75's global route again in a folder of its own and
+reached the same counts, iteration for iteration, ending with the same 2
+violations after its 22nd iteration (5_2_route.odb at 05:13, 69 minutes
+beside other runs). That folder then became the lane's build folder
+(``build/flt_lane``; the stage stamps were written again for the folder's
+name and for the changed comments of the floorplan script and the
+legaliser's change, which does not act at a level without fences).
+
+Routed and extracted, before the ECO stage (the stage's own report): setup
++38.5 ps, hold -2.0 ps at SS and -10.7 ps at FF (TNS -22.4 ps), 17 pins
+over the slew limit (worst 400.9 ps at ``place6626/A``). The ECO stage's
+repair resized 11 cells, added 61 buffers in 64 nets and 48 hold buffers
+on 46 endpoints (120 cells placed, 248 nets changed), and then routes the
+block again on its guides.
