@@ -28,7 +28,9 @@ database (29 checks, runs/sta_stats_route5.rst); `flt_lane` and `ifw_top`
 are open. The table's figures name their run: route-5 (the flow of
 d05c4df to its route, commits up to b240ee1 after it) for STA, route-4
 (the partitions' flow of 2280889 to a3d29ce, sign-off configurations of
-d1e8e2e) for the lane, and for the top full-1 (9f0768f), route-5
+d1e8e2e) and route-7 (the flow of a5776ae to its route) for the lane,
+and for the top full-1 (9f0768f), trial gr7 (the global route script of
+96e7b2a on route-6b's tree database), route-5
 (ff7f0b1, to detailed route, runs/ifw_top_route5.rst) and route-6b (the
 flow of fbb5e6b to GDS with a partial sign-off run,
 runs/ifw_top_route6.rst), with the trials tap-2 and gr-top-2
@@ -160,8 +162,8 @@ pending rows only.
 | scan chains | one domain each, at most 600 flops, every chain shifts | lane 8 x 330, STA 16 x 479, top 20 x 474 and 1 x 89; all shift | full-1, on each level's final database |
 | setup at SS, routed and extracted | met | STA +34.8 ps; lane -12.8 ps (3 endpoints); top -79.3 ps (17 endpoints; full-1 -811.9 ps on 859) | route-5 sign-off (STA), route-4 sign-off (lane), route-6b partial sign-off (top) |
 | hold at SS and FF | met | STA +6.1 ps; lane +3.1 ps; top -12.5 ps at SS (3 endpoints), -24.0 ps at FF (191; full-1 -328.3 ps on 2,572) | route-5 sign-off (STA), route-4 sign-off (lane), route-6b partial sign-off (top) |
-| global route overflow | none | STA 0; lane 105 (365 with M6 cut to its open share; route-5 343 and 1,292); top 123 (route-5 0, full-1 4,410) | route-5 (STA), route-6 (lane), route-6b (top) |
-| detailed route | no violation | STA 0 after 8 iterations; lane 38 after 20 (route-5 stopped at 337 after 26, route-6 routing); top 322 at the router's end, all M6 end-of-line misses at the ends of the lanes' blockages, and sign-off's rule check of the flat layout 0 violations, 0 shorts, 0 opens (route-5 205, full-1 18,675 after one iteration) | route-5 (STA), route-4 (lane), route-6b with a partial sign-off run (top) |
+| global route overflow | none | STA 0; lane 373 (route-6 105, but with the crossbar at 85 to 97% density; 365 with M6 cut to its open share); top 0 on route-6b's tree database with the corrected M6 count (route-6b itself 123, route-5 0, full-1 4,410) | route-5 (STA), route-7 (lane), trial gr7 and route-6b (top) |
+| detailed route | no violation | STA 0 after 8 iterations; lane 2 after 22 (route-7; route-6 stopped at 347 after 23, route-4 38 after 20); top 322 at the router's end, all M6 end-of-line misses at the ends of the lanes' blockages, and sign-off's rule check of the flat layout 0 violations, 0 shorts, 0 opens (route-5 205, full-1 18,675 after one iteration) | route-5 (STA), route-7 (lane), route-6b with a partial sign-off run (top) |
 | IR drop | partition share at most 0.5%, sum at most 2% | STA 0.310% (route-5), lane 0.473%; top 0.90% (VDD) and 0.98% (VSS) (full-1 11.0% and 13.4%) | full-1 sign-off (lane), route-5 (STA), route-6b partial sign-off (top) |
 | no control output unknown after reset | Icarus, four-state | passes at every level on RTL and final netlists | full-1 |
 | flat timing | met | FAIL: setup -1,348.5 ps and hold -292.5 ps at SS (func), -946.4 and -328.3 ps at FF, with every level's final netlist and SPEF | full-1 |
@@ -209,38 +211,45 @@ Open, with what was seen:
   signoff/pending. Its route-5 stopped at 337 router violations;
   route-6 is described below.
 - The lane's global routing does not count its reserved M6 tracks, so
-  it sees a third more M6 than the detailed router may use. With M6 cut
-  to the open share, 1,292 gcells overflowed on route-5's floorplan
-  (trial gr-C2) and 365 on route-6's (trial t3), where the bucket column
-  is wider; routing with the cut made the detailed route worse, so the
-  lane still routes with overflow, against the rule of routing only
-  without it. Route-6's detailed route was running when this README was
-  written (347 violations after 23 iterations, in the crossbar region
-  between the profile SRAMs and in the band; route-5 had 390 at that
-  point and stalled near 340).
+  it sees a third more M6 than the detailed router may use; routing with
+  M6 cut to the open share made the detailed route worse (route-6, trial
+  r6-cut), so the lane still routes with overflow (route-7: 373 in the
+  first global route, over the rule pair's east SRAM and in the band),
+  against the rule of routing only without it. Route-7's detailed route
+  ends after its 22nd iteration with 2 violations (an M3 wire beside a
+  supply via stack, an M2 wire beside the mask SRAM's edge), which 20 and
+  more further iterations did not remove; routed and extracted, setup
+  +38.5 ps and hold -10.7 ps at FF before the ECO stage. The ECO stage
+  (repair, then the whole block routed again) was routing when this
+  README was written, so route-7 has no final database, views or
+  sign-off run yet, and the lane's sign-off figures are still route-4's.
 - The ECO stage converges with every wire destroyed and routed again on
-  the guides (trial eco-t8 on STA, SIGNOFF PASS), but it has not yet run
-  at a level's pinned thread count or on the lane or the top, and stays
-  off by default; the ECO revisions therefore still have no layout.
+  the guides (trial eco-t8 on STA, SIGNOFF PASS) and is on for the lane
+  since route-7; it has not yet run on the top, and STA keeps it off.
+  The ECO revisions therefore still have no layout.
 - The top's route-6b (the views with joined pin landings, route-5's
   legalisation, the lane's route-4 layout) reached GDS: global routing
-  left 123 overflowing gcells (route-5: none), most over lane 0's west
-  edge and channel 0, 98 of them at a capacity of one M6 track where a
-  lane leaves about three open, and repair at global route, which
-  reroutes incrementally, took 75 minutes with that overflow (route-6a's
-  did not finish). The detailed route ended at the router's end with 322
-  M6 end-of-line keep-outs at the ends of the lanes' blockages, beside
-  top wires on the open tracks; sign-off's rule check of the flat layout
-  found no violation, short or open, so they stand only in the
-  abstraction. A partial sign-off run: setup -79.3 ps on 17
-  endpoints, hold -24.0 ps at FF on 191, 88 slew misses (the time
-  broadcast into the lanes the worst, 1.1 ns), 23 LVS shorts not yet
-  located, IR drop 0.90% / 0.98% within the top's share, port registers
-  up to 104.7 ps from their mean at SS (196 of 1,589 over 58.8) and 9
-  clock pins at 115.8 ps of slew at TT, and DRC 10 hits of M4.S.2 in
-  269 of 1,344 windows, all inside lanes 2 and 3 at the bucket SRAM's
-  pins in the lane's route-4 layout (full-1: 423 hits in 12 rules). Flat
-  timing and a whole sign-off run are open (runs/ifw_top_route6.rst).
+  left 123 overflowing gcells, since it counted 1 M6 track per gcell
+  over every lane where 3 are open (found with probes and fixed since;
+  trial gr7 on route-6b's tree database: no overflow), and repair at
+  global route took 75 minutes. The detailed route ended at the router's
+  end with 322 M6 end-of-line keep-outs at the ends of the lanes'
+  blockages; sign-off's rule check of the flat layout found no
+  violation, short or open, so they stand only in the abstraction. A
+  partial sign-off run: setup -79.3 ps on 17 endpoints, hold -24.0 ps at
+  FF on 191, 88 slew misses (the time broadcast into the lanes the
+  worst, 1.1 ns), 23 LVS shorts not yet located (the lane's route-4
+  layout has 3 shorts of its own, which the top's check, tracing only to
+  the lanes' pins, would see as shorts between top nets in each of the
+  four copies; not shown), IR drop 0.90% / 0.98% within the top's share,
+  port registers up to 104.7 ps from their mean at SS (196 of 1,589 over
+  58.8) and 9 clock pins at 115.8 ps of slew at TT, and DRC 10 hits of
+  M4.S.2 in 269 of 1,344 windows, all inside lanes 2 and 3 in the lane's
+  route-4 layout. The clock's spread comes from the tree's long nets,
+  which route 1.5 to 2 times the estimated length, against delay chains
+  that keep their delay (runs/ifw_top_route7.rst); it is not yet
+  changed. Flat timing and a whole sign-off run of the top are open, and
+  the top waits for the lane's route-7 views (runs/ifw_top_route6.rst).
 - The new grid's drop (0.889% and 0.842%) was measured on a copy of
   full-1's layout with full-1's power; the 40 um bump pitch behind it is
   an assumption for the chip to confirm (doc/integration.rst).
