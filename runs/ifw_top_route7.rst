@@ -175,3 +175,61 @@ the tree therefore arrive early against groups reached over long nets:
 of the whole tree are 23.5 mm, 13 mm of it on M2 and M3 (from the final
 DEF). Not yet changed: a balance of the tree with the global route's
 parasitics, and a routing rule that keeps the tree's long nets straight.
+
+The same register arrivals were read for every group of the top's own
+registers (probe ``top_arrivals`` on route-6b's tree and final databases,
+and on gr7's global route database with placement parasitics and with
+global-route parasitics after a global route in the probe's session;
+mean per group, ps at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - route-6b tree
+     - route-6b routed
+     - gr7, global-route parasitics
+   * - ``u_merge``
+     - 1,241
+     - 633.2
+     - 695.6
+     - 688.5
+   * - ``u_port0``
+     - 962
+     - 633.9
+     - 786.5
+     - 735.7
+   * - ``u_bus0``
+     - 705
+     - 634.4
+     - 782.9
+     - 739.4
+   * - ``u_bus1``
+     - 705
+     - 633.4
+     - 849.5
+     - 779.7
+   * - ``u_table``
+     - 389
+     - 633.3
+     - 725.2
+     - 674.2
+   * - ``u_spine1``
+     - 158
+     - 633.1
+     - 686.9
+     - 667.0
+   * - ``u_sta_spine``
+     - 71
+     - 630.5
+     - 755.6
+     - 714.6
+
+Every group was balanced to within 3 ps of 633 ps at the tree. Routed,
+they spread from 687 to 850 ps. The global route's parasitics show the
+same order and about two thirds of each shift (``u_merge`` +55 against
++62 routed, ``u_port0`` +102 against +153, ``u_bus1`` +146 against +216),
+so a second balance of the delay chains after global routing, on its
+parasitics, would take most of the spread out before the detailed route.
+That is the next change to the top's clock; it is not made yet.
