@@ -136,10 +136,10 @@ has shown so far (the latest first):
   Their layouts and sign-off wait for the closed base and for an ECO
   route that converges.
 
-CI rehearsals (`make check` on a fresh clone with an empty HOME): check-19
-on 046ecb4, check-20 on 70b375a, check-21 on 50ab828 and check-22 on
-fcd7448, each 15 passed, 0 failed, in about nine to twelve minutes beside
-other runs; the commits after check-22 change the README, records and
+CI rehearsals (`make check` on a fresh clone with an empty HOME): check-21
+on 50ab828, check-22 on fcd7448, check-23 on 9183c22 and check-24 on
+f01dda6, each 15 passed, 0 failed, in about nine to fifteen minutes beside
+other runs; the commits after check-24 change the README, records and
 pending rows only.
 
 | target | specification | measured | run |
