@@ -126,3 +126,30 @@ over the slew limit (worst 400.9 ps at ``place6626/A``). The ECO stage's
 repair resized 11 cells, added 61 buffers in 64 nets and 48 hold buffers
 on 46 endpoints (120 cells placed, 248 nets changed), and then routes the
 block again on its guides.
+
+The ECO stage's route counted, after each iteration:
+
+::
+
+   22,425 8,489 7,627 2,660 1,716 1,295 1,152 967 772 579 286 148
+       92    70    58    35    33    46    26  26  26  11 (8 at its end)
+
+It ended at the 22nd iteration with 8 violations (74 minutes at seven
+threads), 6 of them M3 spacing and 2 shorts: 6 beside the grid's supply
+via stacks at x = 67.16 to 67.36 um, y = 53.7 to 58.3 um (where the band
+meets the bucket column) and at (24.06, 74.50), and one M2 wire 0.01 um
+from the mask SRAM's west edge at (73.64, 46.21). The same two places
+held the base route's 2, so they are where the router fails, whatever
+the route: the supply via stacks of the M5 strap at x = 67.2 um and the
+mask SRAM's edge. After the stage, final, with the flow's extraction:
+setup +30.8 ps, hold +12.7 ps at SS and +5.1 ps at FF, and 25 pins over
+the slew limit (worst 704 ps at ``wire8974/A``, a repair buffer's net;
+before the stage 17, worst 401 ps). Final database, GDS and views were
+written in ``build/flt_lane``. The layout picture:
+
+.. image:: flt_lane_route7_final.png
+
+Not run: sign-off on route-7 (the session's time ran out after the GDS),
+flat timing, and the top on the new views. Open: the router's failures
+beside the supply via stacks and the mask SRAM's edge, and the slew
+misses that the ECO route's longer wires left.
