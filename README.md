@@ -48,7 +48,9 @@ has shown so far (the latest first):
   reached 2 router violations in its 22nd iteration (route-6: 347 after
   23), and kept them through 20 more; the lane's route now ends at the
   22nd iteration and the ECO stage, now on for the lane, repairs timing
-  and routes again (runs/flt_lane_route7.rst).
+  and routes again: timing closed by the flow's extraction, 8 router
+  violations at the same two places (the supply via stacks of one M5
+  strap, the mask SRAM's edge), 25 slew pins (runs/flt_lane_route7.rst).
 - The top's global routing counted 1 M6 track in each gcell over every
   lane where 3 are open: it already leaves only 4 of 9 over a lane, and
   the cut to the open share was taken from those 4 (probes on route-6b's
@@ -220,9 +222,13 @@ Open, with what was seen:
   supply via stack, an M2 wire beside the mask SRAM's edge), which 20 and
   more further iterations did not remove; routed and extracted, setup
   +38.5 ps and hold -10.7 ps at FF before the ECO stage. The ECO stage
-  (repair, then the whole block routed again) was routing when this
-  README was written, so route-7 has no final database, views or
-  sign-off run yet, and the lane's sign-off figures are still route-4's.
+  (repair, then the whole block routed again) closed timing by the flow's
+  extraction (setup +30.8 ps, hold +12.7 / +5.1 ps) but its route ended
+  with 8 violations at the same two places, and 25 pins over the slew
+  limit (worst 704 ps). Route-7's final database, GDS and views are
+  built; its sign-off run is described in runs/flt_lane_route7.rst where
+  it finished, and the lane's sign-off figures in the table are still
+  route-4's.
 - The ECO stage converges with every wire destroyed and routed again on
   the guides (trial eco-t8 on STA, SIGNOFF PASS) and is on for the lane
   since route-7; it has not yet run on the top, and STA keeps it off.
