@@ -149,7 +149,32 @@ written in ``build/flt_lane``. The layout picture:
 
 .. image:: flt_lane_route7_final.png
 
-Not run: sign-off on route-7 (the session's time ran out after the GDS),
-flat timing, and the top on the new views. Open: the router's failures
-beside the supply via stacks and the mask SRAM's edge, and the slew
-misses that the ECO route's longer wires left.
+Sign-off
+--------
+
+``signoff run signoff/flt_lane.toml -j 14 --out build/signoff/flt_lane_r7``
+on route-7's final database and GDS (11 minutes): SIGNOFF FAIL, 21 checks
+passed. Setup and hold pass at every corner and mode (setup +38.4 ps;
+route-4 -12.8 ps), DRC passes (route-4: 2 hits), and so do bench,
+coverage, mutants, gatesim, equiv, rtl, crossings, power, parasitics and
+the rest listed as passed. Open or failed:
+
+- routing: the 8 rule violations above, 2 of them shorts (VDD to
+  ``net6231`` and VSS to ``rule_high_data[27]`` on M3), which lvs counts
+  as its 2 shorts;
+- clocks: port registers up to 130.1 ps from their mean at SS (118 of
+  826 over 58.8, ``evt_data[59]`` the latest), 113.5 ps at TT and 104.1 ps
+  at FF; 10 clock pins at 85.2 ps of slew at TT (``now_q[8]``); route-4
+  had 78.9 ps and 77 ps;
+- electrical: 23 pins over the slew limit at SS (worst 0.70 ns) and 2
+  over the capacitance limit;
+- ir: VSS 0.505% against the lane's 0.5% share (3.54 mV at the rule
+  pair's west SRAM clock buffer on the north edge); not yet examined;
+- pending rows for slack and drc that nothing fails under any more
+  (removed), and the record check (figures differ from runs/signoff.csv).
+
+Not run: flat timing, and the top on the new views. Open: the router's
+failures beside the supply via stacks and the mask SRAM's edge, the
+lane's clock balance after routing (the same effect as the top's: the
+balance is made with placement parasitics), the slew misses that the ECO
+route's longer wires left, and the VSS drop.

@@ -170,7 +170,7 @@ pending rows only.
 | no control output unknown after reset | Icarus, four-state | passes at every level on RTL and final netlists | full-1 |
 | flat timing | met | FAIL: setup -1,348.5 ps and hold -292.5 ps at SS (func), -946.4 and -328.3 ps at FF, with every level's final netlist and SPEF | full-1 |
 | STA sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (recorded in runs/signoff.csv) | route-5 |
-| lane sign-off | SIGNOFF PASS | FAIL: drc (2 hits); open: routing, lvs, slack, clocks (port skew 78.9 ps, clock-pin slew 77 ps), electrical, record; 22 checks pass | route-4 |
+| lane sign-off | SIGNOFF PASS | FAIL: IR (VSS 0.505% against 0.5%); open: routing (8 violations, 2 shorts), lvs (the same 2 shorts), clocks (port skew 130.1 ps, clock-pin slew 85.2 ps), electrical (23 slew pins), record; setup (+38.4 ps), hold and DRC pass; 21 checks pass (route-4: setup -12.8 ps, 2 DRC hits, port skew 78.9 ps) | route-7 (route-4) |
 | top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass. Route-6b in part: parasitics, IR and routing (the flat rule check) pass; slack, clocks (port skew 104.7 ps, clock-pin slew 115.8 ps), electrical (88 slew pins), LVS (23 shorts) and DRC (10 hits inside lanes 2 and 3, route-4's lane layout) open; the rest not run | full-1, route-6b (partial) |
 
 ## What is closed and what is open
@@ -226,9 +226,10 @@ Open, with what was seen:
   extraction (setup +30.8 ps, hold +12.7 / +5.1 ps) but its route ended
   with 8 violations at the same two places, and 25 pins over the slew
   limit (worst 704 ps). Route-7's final database, GDS and views are
-  built; its sign-off run is described in runs/flt_lane_route7.rst where
-  it finished, and the lane's sign-off figures in the table are still
-  route-4's.
+  built, and its sign-off run (SIGNOFF FAIL) passes setup, hold and DRC
+  and misses routing, LVS (2 shorts), clocks (port registers up to 130.1
+  ps from their mean), slew and IR (VSS 0.505% against 0.5%); each is in
+  signoff/pending and runs/flt_lane_route7.rst.
 - The ECO stage converges with every wire destroyed and routed again on
   the guides (trial eco-t8 on STA, SIGNOFF PASS) and is on for the lane
   since route-7; it has not yet run on the top, and STA keeps it off.
