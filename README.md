@@ -162,8 +162,8 @@ pending rows only.
 | channels between partitions | at most 12 um | 8.64 um | full-1 |
 | SLVT share | at most 25% | 0% (LVT only) | full-1 |
 | scan chains | one domain each, at most 600 flops, every chain shifts | lane 8 x 330, STA 16 x 479, top 20 x 474 and 1 x 89; all shift | full-1, on each level's final database |
-| setup at SS, routed and extracted | met | STA +34.8 ps; lane -12.8 ps (3 endpoints); top -79.3 ps (17 endpoints; full-1 -811.9 ps on 859) | route-5 sign-off (STA), route-4 sign-off (lane), route-6b partial sign-off (top) |
-| hold at SS and FF | met | STA +6.1 ps; lane +3.1 ps; top -12.5 ps at SS (3 endpoints), -24.0 ps at FF (191; full-1 -328.3 ps on 2,572) | route-5 sign-off (STA), route-4 sign-off (lane), route-6b partial sign-off (top) |
+| setup at SS, routed and extracted | met | STA +34.8 ps; lane +38.4 ps (route-4 -12.8 ps); top -79.3 ps (17 endpoints; full-1 -811.9 ps on 859) | route-5 sign-off (STA), route-7 sign-off (lane), route-6b partial sign-off (top) |
+| hold at SS and FF | met | STA +6.1 ps; lane +5.1 ps (route-4 +3.1 ps); top -12.5 ps at SS (3 endpoints), -24.0 ps at FF (191; full-1 -328.3 ps on 2,572) | route-5 sign-off (STA), route-7 sign-off (lane), route-6b partial sign-off (top) |
 | global route overflow | none | STA 0; lane 373 (route-6 105, but with the crossbar at 85 to 97% density; 365 with M6 cut to its open share); top 0 on route-6b's tree database with the corrected M6 count (route-6b itself 123, route-5 0, full-1 4,410) | route-5 (STA), route-7 (lane), trial gr7 and route-6b (top) |
 | detailed route | no violation | STA 0 after 8 iterations; lane 2 after 22 (route-7; route-6 stopped at 347 after 23, route-4 38 after 20); top 322 at the router's end, all M6 end-of-line misses at the ends of the lanes' blockages, and sign-off's rule check of the flat layout 0 violations, 0 shorts, 0 opens (route-5 205, full-1 18,675 after one iteration) | route-5 (STA), route-7 (lane), route-6b with a partial sign-off run (top) |
 | IR drop | partition share at most 0.5%, sum at most 2% | STA 0.310% (route-5), lane 0.473%; top 0.90% (VDD) and 0.98% (VSS) (full-1 11.0% and 13.4%) | full-1 sign-off (lane), route-5 (STA), route-6b partial sign-off (top) |
