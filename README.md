@@ -205,13 +205,12 @@ Open, with what was seen:
 
 - Not signed off as a whole. STA's route-5 database has SIGNOFF PASS
   from a single sign-off run on its build, not yet from `make signoff` on
-  a clean checkout; its figures are in runs/signoff.csv. The lane in route-4 misses setup by 12.8 ps on the
-  bucket entry's bypass (`s3_near_match` to `s5_entry`), its verdict port
-  registers sit up to 78.9 ps from the mean against 58.8, 16 clock pins
-  see 77 ps of slew, 96 pins are over the slew limit, and its route ends
-  with 38 violations, 3 LVS shorts and 2 DRC hits. Each is in
-  signoff/pending. Its route-5 stopped at 337 router violations;
-  route-6 is described below.
+  a clean checkout; its figures are in runs/signoff.csv. The lane's route-7 sign-off run passes setup
+  (+38.4 ps), hold (+5.1 ps) and DRC, and misses routing (8 violations, 2
+  of them shorts, which LVS counts too), port-register skew (up to 130.1
+  ps from the mean against 58.8), clock-pin slew (85.2 ps at TT), 23 slew
+  pins and the IR share (VSS 0.505% against 0.5%); each is in
+  signoff/pending.
 - The lane's global routing does not count its reserved M6 tracks, so
   it sees a third more M6 than the detailed router may use; routing with
   M6 cut to the open share made the detailed route worse (route-6, trial
