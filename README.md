@@ -28,7 +28,8 @@ database (29 checks, runs/sta_stats_route5.rst); `flt_lane` and `ifw_top`
 are open. The table's figures name their run: route-5 (the flow of
 d05c4df to its route, commits up to b240ee1 after it) for STA, route-4
 (the partitions' flow of 2280889 to a3d29ce, sign-off configurations of
-d1e8e2e) and route-7 (the flow of a5776ae to its route) for the lane,
+d1e8e2e) and route-7 (the flow of a5776ae with its ECO stage, and a
+sign-off run on it) for the lane,
 and for the top full-1 (9f0768f), trial gr7 (the global route script of
 96e7b2a on route-6b's tree database), route-5
 (ff7f0b1, to detailed route, runs/ifw_top_route5.rst) and route-6b (the
