@@ -32,6 +32,11 @@ pin_access
 global_route -congestion_iterations 30 -congestion_report_file $out/reports/congestion.rpt -verbose {*}$congestion
 
 estimate_parasitics -global_routing
+# a level's clock balance on the global route's parasitics (ROUTE_SCRIPT)
+if {[llength [info procs route_clock_balance]]} {
+  write_timing_report $out/reports/global_route_before_balance.txt "global route, before the clock balance"
+  route_clock_balance $congestion
+}
 write_timing_report $out/reports/global_route_before_repair.txt "global route, before repair"
 # A level whose repair at global route does not finish in a working
 # session skips it, with the reason in its settings; its timing after the

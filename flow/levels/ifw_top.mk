@@ -41,6 +41,9 @@ PLACE_MAX_DISPLACEMENT = 80 140
 
 # clock trunk and tree
 CLOCK_TRUNK_SCRIPT = levels/ifw_top_clock.tcl
+# the groups' balance, at the tree and again after global routing
+# (levels/ifw_top_route.tcl)
+CLOCK_PROCS_SCRIPT = levels/ifw_top_clock_procs.tcl
 CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 CLOCK_TAP_BUFFER = BUFx12_ASAP7_75t_L
 CLOCK_TRUNK_SPACING = 60

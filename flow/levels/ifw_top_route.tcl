@@ -90,3 +90,122 @@ proc route_blockages {} {
   puts "route blockages: [llength $made] M6 obstructions over the lanes"
   return $made
 }
+
+# A second balance of the core clock's register groups, on the global
+# route's parasitics. At the tree every group was balanced to 633 +-3 ps
+# at SS with placement parasitics (route-6b); routed, the groups spread
+# from 687 to 850 ps, since the tree's long nets (trunk steps with their
+# taps, branches across a band) route 1.5 to 2 times the estimated length
+# while the delay chains keep their delay. The global route's parasitics
+# show about two thirds of each group's shift, in the same order (trial
+# gr7, runs/ifw_top_route7.rst). So after the first global route each
+# group's chain is set again, by the same rules as at the tree, onto the
+# partitions' mean register arrival, or onto the latest arrival that every
+# group reaches by shortening its chain, if that is later.
+source $::env(FLOW_DIR)/$::env(CLOCK_PROCS_SCRIPT)
+
+# the tree stage's partition clock pins and own taps, found by name
+proc route_clock_state {} {
+  set block [ord::get_db_block]
+  set ::partition_pins {}
+  set ::own_taps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set iterm [$inst findITerm core_clk]
+      if {$iterm ne "NULL"} {
+        lappend ::partition_pins $iterm
+      }
+    } elseif {[regexp {^clkbuf_(own|gates)_} [$inst getName]] && ![regexp {_delay_\d+$} [$inst getName]]} {
+      lappend ::own_taps [$inst getName]
+    }
+  }
+  if {[llength $::partition_pins] != 5 || ![llength $::own_taps]} {
+    error "clock balance: [llength $::partition_pins] partition clock pins and [llength $::own_taps] own taps found"
+  }
+}
+
+# an incremental global route around a set of chain edits
+proc route_clock_settle {congestion edits} {
+  global_route -start_incremental
+  uplevel 1 $edits
+  legalize
+  global_route -end_incremental {*}$congestion
+  estimate_parasitics -global_routing
+}
+
+proc route_clock_balance {congestion} {
+  global leaf_tolerance
+  route_clock_state
+  set report [open $::env(LEVEL_DIR)/reports/clock_route_balance.txt w]
+  set insides [partition_insides]
+  set groups [register_groups]
+  set latencies [group_latencies $groups $insides]
+
+  # what each group can reach: its mean less its own chain
+  set before {}
+  set partition_sum 0.0
+  set floor 0.0
+  foreach group $groups {
+    lassign $group name pin leaves
+    set figures [group_figures $leaves $latencies]
+    dict set before $name $figures
+    if {[string match clkbuf_tap_* $name]} {
+      set partition_sum [expr {$partition_sum + [lindex $figures 0]}]
+    }
+    set reach [expr {[lindex $figures 0] - [chain_delay [chain_of $name]]}]
+    if {$reach > $floor} {
+      set floor $reach
+      set floor_group $name
+    }
+  }
+  set partition_mean [expr {$partition_sum / [llength $::partition_pins]}]
+  set target [expr {max($partition_mean, $floor)}]
+  puts $report "partition_mean_ps [format %.1f $partition_mean] floor_ps [format %.1f $floor] ($floor_group) target_ps [format %.1f $target]"
+
+  # each group onto the target, twice
+  for {set pass 0} {$pass < 2} {incr pass} {
+    route_clock_settle $congestion {
+      foreach group $groups {
+        lassign $group name pin leaves
+        set shift [group_shift $leaves $latencies $target]
+        set masters [chain_of $name]
+        set_delay_chain $name $pin [chain_masters [expr {[chain_delay $masters] + $shift}]]
+      }
+    }
+    set latencies [group_latencies $groups $insides]
+  }
+
+  # early leaves onto the target, and leaves with a chain of their own
+  # moved either way
+  route_clock_settle $congestion {
+    foreach group $groups {
+      dict for {name pins} [lindex $group 2] {
+        if {[is_clock_gate [[ord::get_db_block] findInst $name]] || [regexp {^clkbuf_(own|tap)_} $name]} {
+          continue
+        }
+        set shift [expr {$target - [lindex [group_figures [dict create $name $pins] $latencies] 0]}]
+        set masters [chain_of $name]
+        if {![llength $masters] && $shift < $leaf_tolerance} {
+          continue
+        }
+        set_delay_chain $name A [chain_masters [expr {[chain_delay $masters] + $shift}]]
+      }
+    }
+  }
+  set latencies [group_latencies $groups $insides]
+
+  set partition_sum 0.0
+  foreach group $groups {
+    lassign $group name pin leaves
+    lassign [dict get $before $name] mean_before min_before max_before count
+    lassign [group_figures $leaves $latencies] mean_after min_after max_after
+    set kind [expr {[string match clkbuf_tap_* $name] ? "partition" : ([string match clkbuf_own_* $name] ? "free" : "gate")}]
+    if {$kind eq "partition"} {
+      set partition_sum [expr {$partition_sum + $mean_after}]
+    }
+    puts $report [format "%s %s registers %d before_ps %.1f %.1f %.1f after_ps %.1f %.1f %.1f delay_buffers %d" \
+      $kind $name $count $mean_before $min_before $max_before $mean_after $min_after $max_after [llength [chain_of $name]]]
+  }
+  puts $report "partition_mean_after_ps [format %.1f [expr {$partition_sum / [llength $::partition_pins]}]]"
+  close $report
+}
