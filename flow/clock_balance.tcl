@@ -36,6 +36,16 @@ proc cb_is_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
 
+# a net that clocks an SRAM, which no unit joins
+proc cb_drives_block {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc cb_output_net {inst} {
   set output [$inst getFirstOutput]
   if {$output eq "NULL"} {
@@ -44,7 +54,12 @@ proc cb_output_net {inst} {
   return [$output getNet]
 }
 
-# Clock pins of registers below a net, through buffers and clock gates
+# Clock pins of registers below a net, through buffers and clock gates.
+# SRAM clock pins are not registers here: their buffers are clocked ahead
+# of the registers on purpose (cts.tcl), and run after them, the balance
+# moved three of the lane's six back onto the registers' mean, one of
+# them onto another SRAM's clock net (route-8's first tree: hold -326 ps
+# at SS before repair).
 proc cb_registers_below {net} {
   set found {}
   set pending [list $net]
@@ -61,7 +76,7 @@ proc cb_registers_below {net} {
         if {$below ne "NULL"} {
           lappend pending $below
         }
-      } elseif {[[$inst getMaster] isSequential]} {
+      } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
         lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
       }
     }
@@ -131,7 +146,7 @@ proc cb_balance_units {units tree_nets target tolerance report} {
     set best ""
     set best_cost 1e18
     foreach net $tree_nets {
-      if {$net in $below_nets} {
+      if {$net in $below_nets || [cb_drives_block $net]} {
         continue
       }
       set driver [cb_driver_of $net]

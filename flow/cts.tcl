@@ -42,11 +42,6 @@ if {[info exists clock_tree_nets]} {
   lappend tree_options -clk_nets [join $clock_tree_nets " "]
 }
 clock_tree_synthesis {*}$tree_options
-if {[llength [info procs balance_clock_trunk]]} {
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  balance_clock_trunk
-}
 
 # Wide leaves. The builder can hang registers far apart on one leaf when a
 # gated group is small: in the lane, one BUFx12 of the s4_clk group reached
@@ -143,7 +138,8 @@ puts "clock tree: $split_count wide leaves split"
 # corner, which also gives its read data that time. The buffer's input is
 # the net of the tree, from the root down through buffers, whose driver
 # arrives nearest to that target less the buffer's own stage, with a
-# penalty of 1 ps for every 2 um from the SRAM's clock pin.
+# penalty for every um from the SRAM's clock pin: CTS_SRAM_PS_PER_UM, or
+# 1 ps for every 2 um.
 proc tree_nets_of {root_name} {
   set found {}
   set pending [list [[ord::get_db_block] findNet $root_name]]
@@ -173,6 +169,10 @@ if {[llength $sram_clocks]} {
   puts $report "register_mean_ps [format %.1f $mean] driver_target_ps [format %.1f $target]"
 }
 set leaf_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
+set sram_ps_per_um 0.5
+if {[info exists ::env(CTS_SRAM_PS_PER_UM)] && $::env(CTS_SRAM_PS_PER_UM) ne ""} {
+  set sram_ps_per_um $::env(CTS_SRAM_PS_PER_UM)
+}
 foreach entry $sram_clocks {
   lassign $entry inst root_name
   set pin [$inst findITerm clk]
@@ -188,7 +188,7 @@ foreach entry $sram_clocks {
     lassign [$driver_inst getLocation] x y
     set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
     set arrival [get_property [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-    set cost [expr {abs($arrival - $target) + $distance / 2.0}]
+    set cost [expr {abs($arrival - $target) + $distance * $sram_ps_per_um}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best [list $net $arrival $distance]
@@ -210,6 +210,20 @@ foreach entry $sram_clocks {
   puts $report "[$inst getName] [$parent_net getName] driver_arrival_ps [format %.1f $arrival] distance_um [format %.1f $distance]"
 }
 close $report
+
+# A level's balance of its register groups comes last, on the tree that
+# is routed: the wide leaves split and the SRAM buffers on their nets. Run
+# before them, in the lane's route-7, it left the registers from 315 to
+# 363 ps (SS, placement parasitics), and then four SRAM buffers on one net
+# (55 to 81 um away) and the split leaves took the s6 and s3 groups to
+# 399 and 381 ps and s2 to 395 ps against a mean of 347 ps; routed, s6
+# arrived 103 ps after the mean, and sign-off read the lane's port
+# registers up to 130.1 ps from theirs (runs/flt_lane_route7.rst).
+if {[llength [info procs balance_clock_trunk]]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  balance_clock_trunk
+}
 
 set_placement_padding -global -left 0 -right 0
 legalize

@@ -28,7 +28,19 @@ GRID_SCRIPT = partition_grid.tcl
 STRAP_PITCH = 5.376
 M5_STRAP_WIDTH = 0.12
 M5_STRAP_SPACING = 0.072
-M5_STRAP_OFFSET = 1.524
+# The offset puts two strap pairs into the hash and tag column between the
+# rule SRAMs (18.8 to 27.7 um) and four into the bucket column (65.2 to
+# 89.2 um), none nearer than 1.6 um to a column's edge. At 1.524 um the
+# hash and tag column had one pair (24.1 um) and its rails ran 5.3 um
+# west of it, where sign-off read the lane's worst VSS drop (0.505%, at
+# 19.3 um on the top row), and the bucket column had pairs 1.9 and 0.3 um
+# from its edges. The router's last violations in route-7 stood beside
+# the via stacks of the pairs at 24.1 and 67.1 um, and at the mask SRAM's
+# west edge (73.6 um), 0.8 um from the pair at 72.5 um
+# (runs/flt_lane_route7.rst). With four pairs instead of five, the
+# bucket column's rails run up to 4 um to a strap (1.9 before at its
+# west edge).
+M5_STRAP_OFFSET = 3.216
 M6_STRAP_WIDTH = 0.032
 M6_STRAP_SPACING = 0.032
 M6_STRAP_OFFSET = 0.152
@@ -46,6 +58,12 @@ CTS_EXTRA_OPTIONS = -apply_ndr none
 CLOCK_TRUNK_SCRIPT = clock_balance.tcl
 CTS_BALANCE_ROOT = core_clk
 CTS_BALANCE_TOLERANCE_PS = 15
+# At the flow's 1 ps for every 2 um, route-7 hung four SRAM clock buffers
+# 55 to 81 um away on one net of the tree, whose registers (the s3 and s6
+# groups) then arrived 34 and 52 ps after the mean at the tree and 103 ps
+# (s6) routed. The balance counts 1 ps for every um, and so do the SRAM
+# buffers here (runs/flt_lane_route8.rst).
+CTS_SRAM_PS_PER_UM = 1.0
 
 # repair
 # Hold inside a partition can read 4 to 6 ps worse in flat timing than in

@@ -1,0 +1,99 @@
+Lane route-8: the tree balanced last, the M5 straps moved
+=========================================================
+
+Route-7's sign-off run (runs/flt_lane_route7.rst) left the lane's port
+registers up to 130.1 ps from their mean at SS, its VSS drop at 0.505%
+against 0.5%, and the router's last violations beside two supply via
+stacks and the mask SRAM's edge. Route-8 changes the tree stage and the
+M5 strap offset for these causes. The probe scripts named here are not
+part of the flow.
+
+Causes
+------
+
+Clock. Register clock arrivals grouped by the clock gate above each
+register (probe ``clk_groups``, the flow's libraries, the first corner of
+the session, ps), on route-7's tree database with placement parasitics
+and on its final database with the flow's SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - tree (4_1_cts)
+     - routed (6_final)
+   * - all registers
+     - 2,639
+     - 347.3
+     - 461.9
+   * - ``u_gate_s6``
+     - 103
+     - 399.3
+     - 565.4
+   * - ``u_gate_s2``
+     - 131
+     - 394.7
+     - 527.1
+   * - ``u_gate_s3``
+     - 12
+     - 381.4
+     - 484.7
+   * - ``u_gate_s5``
+     - 141
+     - 326.6
+     - 429.6
+   * - ``u_gate_s3_profile``
+     - 276
+     - 324.2
+     - 439.1
+
+The tree stage's own balance report (``cts_balance.txt`` of route-7)
+read the registers from 315.1 to 363.1 ps after the balance, so the late
+groups were made after it: the stage split the wide leaves and hung each
+SRAM's clock buffer on the tree after balancing. Four of the six SRAM
+buffers (both rule and both bucket SRAMs) took one net,
+``delaynet_2_core_clk``, 55 to 81 um away (``cts_sram_clocks.txt``),
+since the choice counted 1 ps for every 2 um; the s6 and s3 gates hang
+from that net (probe ``lane_gate_up``), and three of the 17 leaf splits
+are in s2's tree (probe ``lane_reg_up``). Routed, these groups went
+further out (s6 +103.5 ps from the mean). The port registers of STA's
+event words (``evt_data[28]``, ``evt_data[59]``, the latter sign-off's
+worst at 130.1 ps) are s6's, below ``delaynet_2_core_clk``.
+
+Supply and router. The M5 strap pairs (5.376 um pitch, offset 1.524 um)
+put one pair (x = 24.1 um) into the 8.9 um hash and tag column between
+the rule SRAMs, whose rails then ran 5.3 um to the column's west end;
+sign-off's worst VSS drop, 3.54 mV (0.505%), is there, at (19.28, 143.10)
+on the top row, falling to 2.66 mV at x = 21.2 um (its voltage map). In
+the bucket column (65.2 to 89.2 um) two pairs stood 1.9 and 0.3 um from
+the column's edges. Route-7's base route kept its last 2 violations, and
+its ECO route its last 8, beside the via stacks of the pairs at x = 67.1
+um (y = 53.7 to 58.3 um) and 24.1 um, and at the mask SRAM's west edge
+(73.6 um, 0.8 um from the pair at 72.5 um).
+
+Changes
+-------
+
+- flow/cts.tcl: a level's balance of its register groups runs last in
+  the tree stage, after the wide leaves are split and the SRAM buffers
+  hung, so that it balances the tree that is routed. The top's balance
+  splits its own leaves before balancing, so for it the order changes
+  only what the flow's later split and the SRAM step (none at the top)
+  do.
+- ``CTS_SRAM_PS_PER_UM = 1.0`` for the lane: the SRAM buffer's net is
+  chosen with 1 ps of cost for every um, as the balance counts distance.
+  The flow's default stays at 1 ps for every 2 um, so that STA, whose
+  route-5 passes sign-off, builds as before.
+- ``M5_STRAP_OFFSET = 3.216`` for the lane: two pairs in the hash and tag
+  column (20.4 and 25.8 um, 1.6 um from its edges), four in the bucket
+  column (68.8 to 84.9 um, 3.6 and 4.0 um from its edges), and none on
+  the mask SRAM's halo edge. The bucket column loses one of its five
+  pairs, so its rails run up to 4 um to a strap.
+
+Run
+---
+
+Route-8 runs the committed flow from the floorplan in a build folder of
+its own (``build/flt_lane_r8``, seven threads), beside the top's route-8,
+which uses route-7's views. Its results follow below as they come.
