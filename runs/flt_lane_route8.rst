@@ -91,6 +91,27 @@ Changes
   the mask SRAM's halo edge. The bucket column loses one of its five
   pairs, so its rails run up to 4 um to a strap.
 
+A balance after global routing, tried by probe
+----------------------------------------------
+
+The top's groups are balanced again after global routing (route-8 of the
+top, runs/ifw_top_route8.rst). For the lane, probe
+``lane_route_balance`` ran the lane's own balance (moves of gates and
+leaf buffers onto other nets of the tree within 25 um) once more on
+route-8's tree database after a global route, on its parasitics, each
+refresh after an incremental route (two threads). It moved 4 gates and 51
+leaves, and did not help: register arrivals at SS with the global
+route's parasitics went from 301.6 to 471.8 ps (mean 372.6) to 311.4 to
+458.8 ps (mean 376.7); the late groups stayed late (``u_gate_s2`` 441.7
+to 414.1 ps, ``u_gate_s4`` 434.4 to 441.1, ``u_gate_s6`` 401.1 to
+405.5), the table words' groups spread from within 5 ps to within 33 ps
+of their means, and hold at SS went from -64.5 to -92.6 ps before
+repair. Moves within 25 um cannot bring a gated group 60 to 90 ps
+earlier: the gates already hang from the free tree's leaf nets, below
+which a gate and its own subtree add their delay. So it is not in the
+flow. A lane tree with a tap per gate near the root and delay chains to
+one target, as the top has, is the next change to try.
+
 Run
 ---
 
