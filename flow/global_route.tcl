@@ -1,7 +1,25 @@
 # Global route, then repair with its parasitics
 source $::env(FLOW_DIR)/common.tcl
 
-read_db $out/4_cts.odb
+# A level that balances its clock again after global routing
+# (ROUTE_CLOCK_BALANCE) does it in a session of its own, the balance
+# phase, which routes, balances and writes 5_0_clock_balance.odb; the
+# route phase then routes that database again and repairs it. In one
+# session, the repair after the balance's edits stopped with EST-0104
+# (inconsistent parasitics state, top route-8).
+set phase route
+if {[info exists ::env(GLOBAL_ROUTE_PHASE)] && $::env(GLOBAL_ROUTE_PHASE) ne ""} {
+  set phase $::env(GLOBAL_ROUTE_PHASE)
+}
+set clock_balance [expr {[info exists ::env(ROUTE_CLOCK_BALANCE)] && $::env(ROUTE_CLOCK_BALANCE) eq "1"}]
+if {$phase eq "balance" && !$clock_balance} {
+  error "global route: a balance phase for a level without ROUTE_CLOCK_BALANCE"
+}
+if {$phase eq "route" && $clock_balance} {
+  read_db $out/5_0_clock_balance.odb
+} else {
+  read_db $out/4_cts.odb
+}
 read_timing
 set_kit_rules
 set_parasitics
@@ -32,10 +50,13 @@ pin_access
 global_route -congestion_iterations 30 -congestion_report_file $out/reports/congestion.rpt -verbose {*}$congestion
 
 estimate_parasitics -global_routing
-# a level's clock balance on the global route's parasitics (ROUTE_SCRIPT)
-if {[llength [info procs route_clock_balance]]} {
+# the level's clock balance on the global route's parasitics (ROUTE_SCRIPT)
+if {$phase eq "balance"} {
   write_timing_report $out/reports/global_route_before_balance.txt "global route, before the clock balance"
   route_clock_balance $congestion
+  write_timing_report $out/reports/global_route_after_balance.txt "global route, after the clock balance"
+  write_db $out/5_0_clock_balance.odb
+  exit
 }
 write_timing_report $out/reports/global_route_before_repair.txt "global route, before repair"
 # A level whose repair at global route does not finish in a working

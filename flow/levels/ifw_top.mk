@@ -59,6 +59,9 @@ CTS_EXTRA_OPTIONS = -apply_ndr none
 # gets them as a cut of the lanes' M6 capacity and the detailed router as
 # obstructions (levels/ifw_top_route.tcl, runs/ifw_top_capacity.rst).
 ROUTE_SCRIPT = levels/ifw_top_route.tcl
+# The core clock's groups are balanced again after a first global route,
+# on its parasitics (route_clock_balance, runs/ifw_top_route8.rst).
+ROUTE_CLOCK_BALANCE = 1
 # M6 carries no cell pins here: over the lanes it is the spine's alone, and
 # in the band it takes the long nets along the band. The flow's 25% cut
 # left two of the three open tracks in a gcell over a lane.
