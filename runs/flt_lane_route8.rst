@@ -112,9 +112,50 @@ which a gate and its own subtree add their delay. So it is not in the
 flow. A lane tree with a tap per gate near the root and delay chains to
 one target, as the top has, is the next change to try.
 
-Run
----
+Trial r8: both changes
+----------------------
 
-Route-8 runs the committed flow from the floorplan in a build folder of
-its own (``build/flt_lane_r8``, seven threads), beside the top's route-8,
-which uses route-7's views. Its results follow below as they come.
+Trial r8 ran the flow of e7abd0a and 4681855 (the tree stage and the strap
+offset above) from the floorplan in a build folder of its own
+(``build/flt_lane_r8``, seven threads), beside the top's route-8, which
+uses route-7's views. A first start balanced the SRAM buffers back onto
+the registers' mean (the balance counted SRAM clock pins as registers:
+hold -326.2 ps at SS before repair, three SRAM buffers moved, one onto
+another SRAM's clock net); it was stopped at global routing, and the
+balance now leaves SRAM pins and nets out.
+
+The tree, before repair, placement parasitics: the balance's report read
+the registers from 296.0 to 367.8 ps (mean 338.7), and probe
+``clk_groups`` on the tree database read ``u_gate_s6`` at 340.1 ps
+(route-7 399.3) against a mean of 332.6 ps, ``u_gate_s2`` at 363.7 (route-7
+394.7), ``u_gate_s3`` at 361.3 (381.4) and ``u_gate_s5`` at 312.1 (326.6):
+all registers from 283.7 to 372.8 ps (route-7 313.6 to 424.3). The SRAM
+buffers still took nets 48 to 59 um away for three of the SRAMs, since no
+nearer net arrives near their target, and the bucket pair's east SRAM took
+the west one's clock net (26 um). After the tree's repair: setup +38.5 ps,
+hold +15.4 / +14.0 ps.
+
+Global routing: 489 overflow in the first route (route-7 373), more of it
+in the band between the crossbar and the bucket column and at the hash
+and tag column's foot; after repair at global route setup +2.9 ps and
+hold +11.5 / +2.0 ps (route-7 +15.4 ps and +0.7 / -19.4 ps).
+
+The detailed route converged far worse than route-7's, violations after
+each iteration (route-7's in brackets):
+
+::
+
+   24,445 (21,460)  11,550 (9,223)  9,954 (8,013)  5,191 (3,228)
+    3,952 (2,494)    3,409 (1,915)  2,997 (1,318)  2,837 (1,026)
+    2,412 (843)      2,111 (606)
+
+The tenth iteration's report put 1,300 of its 1,540 listed violations in
+x = 54 to 78 um, y = 36 to 66 um, the corridor between the mask SRAM's
+top (47.9 um) and the bucket pair's west SRAM (from 59.6 um, east edge
+64.2 um), where route-7 kept its last violations too, and 173 in the hash
+and tag column's foot (x = 18 to 30 um, y = 72 to 84 um); 715 of them
+end-of-line keep-outs and 348 shorts, on M2 to M5. The trial was stopped
+after the tenth iteration, since it would not have reached route-7's
+result. Which of the two changes made the difference was not separated
+by it: the straps are back at 1.524 um, and trial r8b runs the tree stage
+alone from the floorplan (``build/flt_lane_r8b``, seven threads).

@@ -28,19 +28,16 @@ GRID_SCRIPT = partition_grid.tcl
 STRAP_PITCH = 5.376
 M5_STRAP_WIDTH = 0.12
 M5_STRAP_SPACING = 0.072
-# The offset puts two strap pairs into the hash and tag column between the
-# rule SRAMs (18.8 to 27.7 um) and four into the bucket column (65.2 to
-# 89.2 um), none nearer than 1.6 um to a column's edge. At 1.524 um the
-# hash and tag column had one pair (24.1 um) and its rails ran 5.3 um
-# west of it, where sign-off read the lane's worst VSS drop (0.505%, at
-# 19.3 um on the top row), and the bucket column had pairs 1.9 and 0.3 um
-# from its edges. The router's last violations in route-7 stood beside
-# the via stacks of the pairs at 24.1 and 67.1 um, and at the mask SRAM's
-# west edge (73.6 um), 0.8 um from the pair at 72.5 um
-# (runs/flt_lane_route7.rst). With four pairs instead of five, the
-# bucket column's rails run up to 4 um to a strap (1.9 before at its
-# west edge).
-M5_STRAP_OFFSET = 3.216
+# Trial r8 moved the straps to 3.216 um, for two pairs in the hash and tag
+# column between the rule SRAMs (one at 1.524 um, at 24.1 um, whose rails
+# run 5.3 um west to where sign-off read the lane's worst VSS drop, 0.505%)
+# and none at the bucket column's edges, where route-7's router left its
+# last violations. Its detailed route converged far worse (2,111
+# violations after the tenth iteration against route-7's 606, most in
+# the corridor between the mask SRAM and the bucket pair's west SRAM; the
+# trial also had route-8's tree stage), so the straps are back at 1.524
+# um, and trial r8b runs the tree stage alone (runs/flt_lane_route8.rst).
+M5_STRAP_OFFSET = 1.524
 M6_STRAP_WIDTH = 0.032
 M6_STRAP_SPACING = 0.032
 M6_STRAP_OFFSET = 0.152
