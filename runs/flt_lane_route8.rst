@@ -149,7 +149,7 @@ each iteration (route-7's in brackets):
     3,952 (2,494)    3,409 (1,915)  2,997 (1,318)  2,837 (1,026)
     2,412 (843)      2,111 (606)
 
-The tenth iteration's report put 1,300 of its 1,540 listed violations in
+The tenth iteration's report put 1,359 of its 1,540 listed violations in
 x = 54 to 78 um, y = 36 to 66 um, the corridor between the mask SRAM's
 top (47.9 um) and the bucket pair's west SRAM (from 59.6 um, east edge
 64.2 um), where route-7 kept its last violations too, and 173 in the hash
