@@ -531,6 +531,36 @@ area in um2, with the macros' area after the slash.
      - --
      - --
      - ifw_top_route7.rst
+   * - route_balance, route_balance2 (probes)
+     - ``ifw_top``, the balance after global routing on route-6b's and route-8's tree databases; route_balance2 with the gate taps' shared chains shortened too
+     - first global route and the balance, no repair
+     - -134.8, -150.1
+     - -89,194.7, -11,531.6
+     - -15.3 / -30.4, +0.9 / -25.2
+     - --
+     - --
+     - --
+     - ifw_top_route8.rst
+   * - r8 (trial)
+     - ``flt_lane``, tree balanced last, SRAM buffers at 1 ps per um, M5 straps at 3.216 um, seven threads
+     - detailed route, stopped after its tenth iteration
+     - +2.9 (global route)
+     - 0
+     - +11.5 / +2.0 (global route)
+     - 489
+     - 2,111 after the tenth iteration (route-7 606)
+     - --
+     - flt_lane_route8.rst
+   * - lane_route_balance (probe)
+     - ``flt_lane``, r8's tree database, the lane's balance run again after global routing
+     - first global route and the balance, no repair
+     - +14.4
+     - 0
+     - -92.6 / -84.5
+     - --
+     - --
+     - --
+     - flt_lane_route8.rst
 
 The hold misses at FF of the placement runs are before any clock tree and
 are not repaired at placement. From cts-1 on, timing has propagated

@@ -40,6 +40,31 @@ runs/ifw_top_route6.rst), with the trials tap-2 and gr-top-2
 Closure is under way. What has changed since full-1, and what each change
 has shown so far (the latest first):
 
+- The top's clock is balanced a second time after a first global route,
+  on its parasitics, in a session of its own (`ROUTE_CLOCK_BALANCE`;
+  in one session with the repair, the repair stopped with EST-0104). On
+  route-8's tree (the lanes' route-7 views) the groups' means went from
+  661.9 to 787.9 ps to 749.7 to 788.1 ps at SS, and hold before repair
+  from -52.4 / -58.2 ps to -16.1 / -22.3 ps, at the cost of 80 ps more
+  insertion (target 766.3 ps against the partitions' mean of 687.0),
+  since one gate group had no chain of its own to shorten. A probe with
+  the gate taps' shared chains shortened too (not yet in the flow) read
+  a target of 713.2 ps and groups from 707.9 to 735.4 ps on the same
+  database (runs/ifw_top_route8.rst). Route-8 of the top was repairing at
+  global route at this README's writing.
+- The lane's tree stage balances its register groups last, after the
+  wide leaves are split and the SRAM clock buffers hung, and leaves SRAM
+  pins out of the balance: route-7 had balanced first, and four SRAM
+  buffers on one net then took the s6 group (the event word port
+  registers) 52 ps late at the tree and 103 ps routed. On trial r8's tree
+  s6 stands at 340.1 ps against a mean of 332.6 ps (route-7 399.3 against
+  347.3), all registers from 283.7 to 372.8 ps (route-7 313.6 to 424.3).
+  Trial r8 also moved the M5 straps for the lane's VSS drop and its
+  router's last violations, and its detailed route converged far worse
+  (2,111 violations after ten iterations against route-7's 606), so the
+  straps are back and trial r8b runs the tree stage alone
+  (runs/flt_lane_route8.rst). A second balance of the lane after global
+  routing, by moves within 25 um, did not help in a probe.
 - The lane's SRAM halos are 1 um instead of 2: with 2 um, global
   placement found its density target of 0.65 too low for the free area
   and raised it to 0.75, and the crossbar between the profile SRAMs was
