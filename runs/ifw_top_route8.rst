@@ -62,6 +62,68 @@ parasitics, before any repair:
 The insertion rises by about 23 ps (the partitions' mean from 687.9 to
 712.0 ps), the cost of bringing the late groups' neighbours up to them.
 
+Route-8's balance
+-----------------
+
+Route-8's global route stage first ran the balance in one session with
+the repair; ``repair_design`` then stopped with EST-0104 (inconsistent
+parasitics state) straight after the balance's chain edits. The stage now
+runs the balance in a session of its own (``ROUTE_CLOCK_BALANCE = 1``:
+route, balance, write ``5_0_clock_balance.odb``), and the route phase
+routes that database again and repairs it. The balance itself repeated
+exactly in the second start.
+
+On route-8's tree (the lanes' route-7 views, whose own insertion is 342.2
+ps at SS against route-4's 278.1) the first global route had no overflow.
+The partitions' mean stood at 687.0 ps and the floor at 766.3 ps
+(``u_port1.u_first_gate``), so the target was 766.3 ps: 79 ps of added
+insertion. The groups' means went from 661.9 to 787.9 ps to 749.7 to
+788.1 ps, registers from 661.9 to 822.0 ps to 745.2 to 822.1 ps;
+``u_port1.u_first_gate`` itself ended at 788.1 ps, later than its floor
+(782.2 ps with one chain buffer, 788.1 without it), since removing its
+chain put the gate's pin on the shared net of its tap. Before and after
+the balance, global route parasitics: setup -120.3 / -151.9 ps (TNS
+-10,457 / -6,605 ps), hold at SS -52.4 / -16.1 ps, at FF -58.2 / -22.3 ps
+(TNS -5,705 / -1,384 ps).
+
+The floor was a gate whose own chain was used up while the chain ahead
+of its tap, shared with the region's other 30 gates
+(``clkbuf_gates_band_1``, three buffers), was not counted. Probe ``route_balance2`` ran a version of the
+balance on route-8's tree database that counts the shared chain in each
+gate's floor, first shortens each gate tap's shared chain by what its
+latest gate needs beyond its own chain, and raises the target after the
+first pass to any group left late with no chain at all (four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - route-8 (flow)
+     - route_balance2 (probe)
+   * - target (ps)
+     - 766.3
+     - 713.2
+   * - partitions' mean after (ps)
+     - 768.6
+     - 713.6
+   * - groups' means after (ps)
+     - 749.7 to 788.1
+     - 707.9 to 735.4
+   * - registers after (ps)
+     - 745.2 to 822.1
+     - 689.6 to 773.4
+   * - setup WNS / TNS (ps)
+     - -151.9 / -6,604.8
+     - -150.1 / -11,531.6
+   * - hold WNS at SS / FF (ps)
+     - -16.1 / -22.3
+     - +0.9 / -25.2
+
+The probe cut ``clkbuf_gates_band_1``'s shared chain by 74.3 ps, which
+removed its three buffers, and the insertion came out 55 ps lower. This version goes into the flow after
+route-8 (whose stages it would otherwise change under the running
+build); route-8 itself runs with the first version.
+
 Run
 ---
 
