@@ -124,9 +124,37 @@ removed its three buffers, and the insertion came out 55 ps lower. This version 
 route-8 (whose stages it would otherwise change under the running
 build); route-8 itself runs with the first version.
 
+Global route and repair
+-----------------------
+
+The route phase's global route of the balanced database had no overflow
+either, and neither had the incremental routes after repair. Repair at
+global route (1,159 buffers in 803 nets for slew, 10 buffers and 104
+resized for setup, 205 hold buffers; the route phase took 112 minutes,
+08:46 to 10:38, at twelve threads beside the lane's runs, most of it in
+the hold repair) left, with
+global route parasitics: setup -53.6 ps (TNS -148.5 ps), hold +17.8 ps
+at SS and -4.8 ps at FF (TNS -5.8 ps); trial gr7 on route-6b's tree had
+-49.2 ps (TNS -4,293 ps) and +21.3 / +5.8 ps.
+
+35 pins stay over the slew limit, 8 of them partition pins (worst
+``wire35447/A`` at 1.50 ns, ``u_sta/upd_counter[18]`` at 1.16 ns).
+Probe ``slew_where`` on the stage's database read where the other 27
+pins stand and what drives them: 26 are the far ends of segments of 44
+to 213 um (Manhattan, driver to load), 23 of them between two repair
+buffers in different channels or in the band, across a lane (for example
+``wire35448`` in the channel at x = 247.4 um driving ``wire35447`` in the
+channel at x = 136.5 um, 152 um away; ``place23777`` driving
+``place23776`` 148 um along the band's top row); one is an output pin. Repair buffered these
+nets for their placement over the lanes; the legaliser then moved the
+buffers off the lanes, and no repair ran on the segments that it made.
+Not changed in route-8: a second ``repair_design`` after the legaliser's
+move, which would size up the drivers of such segments, is the next
+change.
+
 Run
 ---
 
 Route-8 runs from the floorplan in ``build/ifw_top`` at the level's
-twelve threads, beside the lane's route-8. Its results follow below as
-they come.
+twelve threads, beside the lane's trials. Its detailed route started at
+10:38.
