@@ -142,7 +142,8 @@ at SS and -4.8 ps at FF (TNS -5.8 ps); trial gr7 on route-6b's tree had
 Probe ``slew_where`` on the stage's database read where the other 27
 pins stand and what drives them: 26 are the far ends of segments of 44
 to 213 um (Manhattan, driver to load), 23 of them between two repair
-buffers in different channels or in the band, across a lane (for example
+buffers, most of these in two different channels or in the band, that
+is across a lane (for example
 ``wire35448`` in the channel at x = 247.4 um driving ``wire35447`` in the
 channel at x = 136.5 um, 152 um away; ``place23777`` driving
 ``place23776`` 148 um along the band's top row); one is an output pin. Repair buffered these
