@@ -101,7 +101,8 @@ proc route_blockages {} {
 # gr7, runs/ifw_top_route7.rst). So after the first global route each
 # group's chain is set again, by the same rules as at the tree, onto the
 # partitions' mean register arrival, or onto the latest arrival that every
-# group reaches by shortening its chain, if that is later.
+# group reaches by shortening its chain, if that is later; a gate's group
+# counts the chain ahead of its tap too (runs/ifw_top_route8.rst).
 source $::env(FLOW_DIR)/$::env(CLOCK_PROCS_SCRIPT)
 
 # the tree stage's partition clock pins and own taps, found by name
@@ -141,18 +142,25 @@ proc route_clock_balance {congestion} {
   set groups [register_groups]
   set latencies [group_latencies $groups $insides]
 
-  # what each group can reach: its mean less its own chain
+  # What each group can reach: its mean less its own chain, and a gate's
+  # group also less the chain that its tap shares with the region's other
+  # gates. In route-8 the floor without the shared chains was a gate that
+  # had one chain buffer left (u_port1.u_first_gate), and it took the
+  # target 79 ps above the partitions' mean.
   set before {}
   set partition_sum 0.0
   set floor 0.0
   foreach group $groups {
-    lassign $group name pin leaves
+    lassign $group name pin leaves tap
     set figures [group_figures $leaves $latencies]
     dict set before $name $figures
     if {[string match clkbuf_tap_* $name]} {
       set partition_sum [expr {$partition_sum + [lindex $figures 0]}]
     }
     set reach [expr {[lindex $figures 0] - [chain_delay [chain_of $name]]}]
+    if {$tap ne ""} {
+      set reach [expr {$reach - [chain_delay [chain_of $tap]]}]
+    }
     if {$reach > $floor} {
       set floor $reach
       set floor_group $name
@@ -162,7 +170,33 @@ proc route_clock_balance {congestion} {
   set target [expr {max($partition_mean, $floor)}]
   puts $report "partition_mean_ps [format %.1f $partition_mean] floor_ps [format %.1f $floor] ($floor_group) target_ps [format %.1f $target]"
 
-  # each group onto the target, twice
+  # A gate tap's shared chain is shortened by what its latest gate needs
+  # beyond its own chain; that gate's neighbours then take it back in
+  # their own chains.
+  set cuts {}
+  foreach group $groups {
+    lassign $group name pin leaves tap
+    if {$tap eq ""} {
+      continue
+    }
+    set need [expr {-[group_shift $leaves $latencies $target] - [chain_delay [chain_of $name]]}]
+    if {![dict exists $cuts $tap] || $need > [dict get $cuts $tap]} {
+      dict set cuts $tap $need
+    }
+  }
+  route_clock_settle $congestion {
+    dict for {tap need} $cuts {
+      if {$need > 0.0} {
+        set masters [chain_of $tap]
+        set_delay_chain $tap A [chain_masters [expr {max(0.0, [chain_delay $masters] - $need)}]]
+        puts $report "shared $tap cut_ps [format %.1f $need] delay_buffers [llength [chain_of $tap]]"
+      }
+    }
+  }
+  set latencies [group_latencies $groups $insides]
+
+  # each group onto the target, twice; after the first pass the target
+  # rises to any group left late with no chain to shorten
   for {set pass 0} {$pass < 2} {incr pass} {
     route_clock_settle $congestion {
       foreach group $groups {
@@ -173,6 +207,19 @@ proc route_clock_balance {congestion} {
       }
     }
     set latencies [group_latencies $groups $insides]
+    if {$pass == 0} {
+      foreach group $groups {
+        lassign $group name pin leaves tap
+        if {[llength [chain_of $name]] || ($tap ne "" && [llength [chain_of $tap]])} {
+          continue
+        }
+        set mean [lindex [group_figures $leaves $latencies] 0]
+        if {$mean > $target} {
+          puts $report "target_raised_ps [format %.1f $mean] ($name)"
+          set target $mean
+        }
+      }
+    }
   }
 
   # early leaves onto the target, and leaves with a chain of their own
