@@ -156,6 +156,24 @@ change.
 Run
 ---
 
-Route-8 runs from the floorplan in ``build/ifw_top`` at the level's
-twelve threads, beside the lane's trials. Its detailed route started at
-10:38.
+Route-8 ran from the floorplan in ``build/ifw_top`` at the level's twelve
+threads, beside the lane's trials, on the flow of 4681855 (the shared
+chains' change of 5a5b0ab came after it). Stage databases written:
+floorplan 07:26, placement 07:39, the tree with its repair 07:44, the
+balance phase 08:42, the route phase's global route and repair 10:35,
+detailed route 11:34, final and GDS 11:37.
+
+The detailed route ran the router's 64 iterations (about 56 minutes):
+20,905, 4,245, 3,629 and 405 violations after the first four, then 310
+to 328 to the end, 320 at the end, all of them M6 end-of-line keep-outs
+(route-6b: 322, at the ends of the lanes' blockages, where sign-off's
+rule check of the flat layout found none).
+
+After final, with the flow's extraction (route-6b in brackets): setup
+-59.4 ps, TNS -159.6 ps (-79.3, -53,874.7), hold -31.7 ps at SS and
+-31.4 ps at FF, TNS -37.0 and -328.1 ps (-7.6 / -24.0, -18.0 and
+-762.1), 77 pins over the slew limit (worst ``wire35447/A`` 1.31 ns,
+``u_sta/upd_counter[18]`` 1.29 ns). The layout picture (the partitions
+as abstracts):
+
+.. image:: ifw_top_route8_final.png
