@@ -50,8 +50,17 @@ has shown so far (the latest first):
   since one gate group had no chain of its own to shorten. A probe with
   the gate taps' shared chains shortened too (not yet in the flow) read
   a target of 713.2 ps and groups from 707.9 to 735.4 ps on the same
-  database (runs/ifw_top_route8.rst). Route-8 of the top was repairing at
-  global route at this README's writing.
+  database; it is in the flow since 5a5b0ab, after route-8. Route-8
+  (the lanes' route-7 views) had no overflow in any global route, and
+  reached GDS: after repair at global route setup -53.6 ps and hold +17.8
+  / -4.8 ps; routed, 320 router violations left, all M6 end-of-line
+  keep-outs at the lanes' blockages as in route-6b; after final with the
+  flow's extraction setup -59.4 ps (TNS -159.6 ps; route-6b -79.3 and
+  -53,875 ps) and hold -31.7 / -31.4 ps, with 77 slew misses. Of the 35
+  slew misses after global routing, 26 are the far ends of segments of
+  44 to 213 um, most between repair buffers that the legaliser moved off
+  the lanes into different channels; a second repair after that move is
+  the next change (runs/ifw_top_route8.rst).
 - The lane's tree stage balances its register groups last, after the
   wide leaves are split and the SRAM clock buffers hung, and leaves SRAM
   pins out of the balance: route-7 had balanced first, and four SRAM
