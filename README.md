@@ -34,8 +34,10 @@ and for the top full-1 (9f0768f), trial gr7 (the global route script of
 96e7b2a on route-6b's tree database), route-5
 (ff7f0b1, to detailed route, runs/ifw_top_route5.rst) and route-6b (the
 flow of fbb5e6b to GDS with a partial sign-off run,
-runs/ifw_top_route6.rst), with the trials tap-2 and gr-top-2
-(runs/ifw_top_clock.rst) where named.
+runs/ifw_top_route6.rst) and route-8 (the flow of 4681855 to GDS on the
+lanes' route-7 views, runs/ifw_top_route8.rst), with the trials tap-2
+and gr-top-2 (runs/ifw_top_clock.rst) where named; the lane's trials r8
+and r8b are in runs/flt_lane_route8.rst.
 
 Closure is under way. What has changed since full-1, and what each change
 has shown so far (the latest first):
