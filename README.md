@@ -192,23 +192,23 @@ pending rows only.
 | `sta_stats` cells (the same) | plan 38,000, at most 57,000 | 34,456 (38,960 placed) | full-1 |
 | `ifw_top` hold buffers after the tree | an order of magnitude fewer than full-1 | 410 (full-1 5,488) | route-5 (top) |
 | `ifw_top` own registers from the partitions' mean arrival | 30 ps | -8.9 to +15.6 ps (full-1 270 to 841 ps absolute) | route-5 (top), placement parasitics |
-| `ifw_top` port registers from their mean | 58.8 ps | routed: `core_clk` 104.7 ps at SS (196 of 1,589 over), 90.4 at TT, 81.7 at FF; at placement in route-5 9.1 ps (full-1 231 ps) | route-6b partial sign-off, route-5 |
+| `ifw_top` port registers from their mean | 58.8 ps | routed: `core_clk` 50.3 ps at SS, 46.7 at TT, 49.0 at FF (0 of 1,591 over; route-6b 104.7 ps at SS, full-1 231 ps), `hclk` 82.5 ps against its 166.7 | route-8 partial sign-off (route-6b) |
 | start utilization | lane 46%, STA 52% | 45.9%, 52.0% | full-1 |
 | partition outlines | about 130 x 136 and 112 x 136 um | lane 108.0 x 144.72, STA 128.304 x 144.72 um (frozen) | full-1 |
 | die | about 760 x 205 um | 632.88 x 206.28 um (frozen) | full-1 |
 | channels between partitions | at most 12 um | 8.64 um | full-1 |
 | SLVT share | at most 25% | 0% (LVT only) | full-1 |
 | scan chains | one domain each, at most 600 flops, every chain shifts | lane 8 x 330, STA 16 x 479, top 20 x 474 and 1 x 89; all shift | full-1, on each level's final database |
-| setup at SS, routed and extracted | met | STA +34.8 ps; lane +38.4 ps (route-4 -12.8 ps); top -79.3 ps (17 endpoints; full-1 -811.9 ps on 859) | route-5 sign-off (STA), route-7 sign-off (lane), route-6b partial sign-off (top) |
-| hold at SS and FF | met | STA +6.1 ps; lane +5.1 ps (route-4 +3.1 ps); top -12.5 ps at SS (3 endpoints), -24.0 ps at FF (191; full-1 -328.3 ps on 2,572) | route-5 sign-off (STA), route-7 sign-off (lane), route-6b partial sign-off (top) |
-| global route overflow | none | STA 0; lane 373 (route-6 105, but with the crossbar at 85 to 97% density; 365 with M6 cut to its open share); top 0 on route-6b's tree database with the corrected M6 count (route-6b itself 123, route-5 0, full-1 4,410) | route-5 (STA), route-7 (lane), trial gr7 and route-6b (top) |
-| detailed route | no violation | STA 0 after 8 iterations; lane 2 after 22 (route-7; route-6 stopped at 347 after 23, route-4 38 after 20); top 322 at the router's end, all M6 end-of-line misses at the ends of the lanes' blockages, and sign-off's rule check of the flat layout 0 violations, 0 shorts, 0 opens (route-5 205, full-1 18,675 after one iteration) | route-5 (STA), route-7 (lane), route-6b with a partial sign-off run (top) |
-| IR drop | partition share at most 0.5%, sum at most 2% | STA 0.310% (route-5), lane 0.473%; top 0.90% (VDD) and 0.98% (VSS) (full-1 11.0% and 13.4%) | full-1 sign-off (lane), route-5 (STA), route-6b partial sign-off (top) |
+| setup at SS, routed and extracted | met | STA +34.8 ps; lane +38.4 ps (route-4 -12.8 ps); top -50.0 ps (5 endpoints; route-6b -79.3 ps on 17, full-1 -811.9 ps on 859) | route-5 sign-off (STA), route-7 sign-off (lane), route-8 partial sign-off (top) |
+| hold at SS and FF | met | STA +6.1 ps; lane +5.1 ps (route-4 +3.1 ps); top -40.2 ps at SS (2 endpoints), -47.2 ps at FF (251, the worst from input ports; route-6b -24.0 ps on 191, full-1 -328.3 ps on 2,572) | route-5 sign-off (STA), route-7 sign-off (lane), route-8 partial sign-off (top) |
+| global route overflow | none | STA 0; lane 373 (route-6 105, but with the crossbar at 85 to 97% density; 365 with M6 cut to its open share); top 0 in route-8's first global route and after its repair (route-6b 123, route-5 0, full-1 4,410) | route-5 (STA), route-7 (lane), route-8 (top) |
+| detailed route | no violation | STA 0 after 8 iterations; lane 2 after 22 (route-7; route-6 stopped at 347 after 23, route-4 38 after 20); top 320 at the router's end (route-8), all M6 end-of-line keep-outs at the ends of the lanes' blockages, as route-6b's 322, where sign-off's rule check of the flat layout found 0 violations, 0 shorts, 0 opens (route-5 205, full-1 18,675 after one iteration) | route-5 (STA), route-7 (lane), route-8 and route-6b with a partial sign-off run (top) |
+| IR drop | partition share at most 0.5%, sum at most 2% | STA 0.310% (route-5), lane 0.505% on VSS, over its share (route-7; full-1 0.473%); top 0.909% (VDD) and 0.872% (VSS) (route-6b 0.90% and 0.98%, full-1 11.0% and 13.4%) | route-7 sign-off (lane), route-5 (STA), route-8 partial sign-off (top) |
 | no control output unknown after reset | Icarus, four-state | passes at every level on RTL and final netlists | full-1 |
 | flat timing | met | FAIL: setup -1,348.5 ps and hold -292.5 ps at SS (func), -946.4 and -328.3 ps at FF, with every level's final netlist and SPEF | full-1 |
 | STA sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (recorded in runs/signoff.csv) | route-5 |
 | lane sign-off | SIGNOFF PASS | FAIL: IR (VSS 0.505% against 0.5%); open: routing (8 violations, 2 shorts), lvs (the same 2 shorts), clocks (port skew 130.1 ps, clock-pin slew 85.2 ps), electrical (23 slew pins), record; setup (+38.4 ps), hold and DRC pass; 21 checks pass (route-4: setup -12.8 ps, 2 DRC hits, port skew 78.9 ps) | route-7 (route-4) |
-| top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass. Route-6b in part: parasitics, IR and routing (the flat rule check) pass; slack, clocks (port skew 104.7 ps, clock-pin slew 115.8 ps), electrical (88 slew pins), LVS (23 shorts) and DRC (10 hits inside lanes 2 and 3, route-4's lane layout) open; the rest not run | full-1, route-6b (partial) |
+| top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass. Route-8 in part (slack, clocks, electrical, IR, parasitics, LVS): parasitics and IR pass; clocks open only on one clock pin's slew (97.2 ps at TT), port registers within the bar; slack (setup -50.0 ps, hold -47.2 ps at FF), electrical (77 slew pins) and LVS (24 shorts) open; the rest not run (route-6b's partial run also passed the flat rule check and had 10 DRC hits inside route-4's lane layout) | full-1, route-8 (partial) |
 
 ## What is closed and what is open
 
