@@ -177,3 +177,39 @@ After final, with the flow's extraction (route-6b in brackets): setup
 as abstracts):
 
 .. image:: ifw_top_route8_final.png
+
+Sign-off on route-8, in part
+----------------------------
+
+``signoff run signoff/ifw_top.toml --only
+slack,clocks,electrical,ir,parasitics,lvs -j 8 --out
+build/signoff/ifw_top_r8`` on route-8's final database and GDS (the
+lanes' route-7 and STA's route-5 layouts inside; 18 minutes; a partial
+run is no sign-off): SIGNOFF PARTIAL, parasitics and IR pass, the rest
+open.
+
+- clocks: the port registers are within the bar at every corner:
+  ``core_clk`` 50.3 ps from their mean at SS (0 of 1,591 over 58.8 ps;
+  route-6b 104.7 ps with 196 over), 46.7 ps at TT, 49.0 ps at FF;
+  ``hclk`` 82.5 ps against its 166.7 ps. One register clock pin reads
+  97.2 ps of slew at TT against 60 (``u_port1.first_user[62]_reg``;
+  route-6b 9 pins at 115.8 ps).
+- slack: setup -50.0 ps at SS in the functional mode on 5 of 21,316
+  endpoints (worst ``scan_in[8]`` to ``u_lane1/scan_in[0]``), output
+  setup -10.4 ps on 6 ``scan_out`` ports, hold -40.2 ps at SS (2
+  endpoints), -41.9 ps at TT (10) and -47.2 ps at FF (251); the worst
+  hold paths start at input ports (``scan_in[62]`` to
+  ``u_bus1.band_side[41]``, ``vrd_tready`` to ``u_merge.slot_valid``),
+  whose capturing registers the balance's higher target made later.
+  Route-6b: -79.3 ps on 17 and -24.0 ps at FF on 191.
+- electrical: 77 pins over the slew limit at SS (worst ``wire35447/A``
+  1.308 ns, ``u_sta/upd_counter[18]`` 1.292 ns), 38 at TT, 32 at FF
+  (route-6b 88, 32, 31).
+- IR drop: 0.909% on VDD and 0.872% on VSS, within the top's 1.5% share
+  (route-6b 0.90% and 0.98%).
+- LVS: 24 shorts between top nets (for example ``in_data[482]`` to
+  ``in_len[16]``, ``clkbuf_tap_u_lane1_net`` to ``in_data[497]``), not
+  located; no opens; route-6b had 23.
+
+Not run on route-8: DRC, the routing rule check and every check of the
+function and the design; the figures above are not a sign-off.
