@@ -270,29 +270,23 @@ Open, with what was seen:
   the guides (trial eco-t8 on STA, SIGNOFF PASS) and is on for the lane
   since route-7; it has not yet run on the top, and STA keeps it off.
   The ECO revisions therefore still have no layout.
-- The top's route-6b (the views with joined pin landings, route-5's
-  legalisation, the lane's route-4 layout) reached GDS: global routing
-  left 123 overflowing gcells, since it counted 1 M6 track per gcell
-  over every lane where 3 are open (found with probes and fixed since;
-  trial gr7 on route-6b's tree database: no overflow), and repair at
-  global route took 75 minutes. The detailed route ended at the router's
-  end with 322 M6 end-of-line keep-outs at the ends of the lanes'
-  blockages; sign-off's rule check of the flat layout found no
-  violation, short or open, so they stand only in the abstraction. A
-  partial sign-off run: setup -79.3 ps on 17 endpoints, hold -24.0 ps at
-  FF on 191, 88 slew misses (the time broadcast into the lanes the
-  worst, 1.1 ns), 23 LVS shorts not yet located (the lane's route-4
-  layout has 3 shorts of its own, which the top's check, tracing only to
-  the lanes' pins, would see as shorts between top nets in each of the
-  four copies; not shown), IR drop 0.90% / 0.98% within the top's share,
-  port registers up to 104.7 ps from their mean at SS (196 of 1,589 over
-  58.8) and 9 clock pins at 115.8 ps of slew at TT, and DRC 10 hits of
-  M4.S.2 in 269 of 1,344 windows, all inside lanes 2 and 3 in the lane's
-  route-4 layout. The clock's spread comes from the tree's long nets,
-  which route 1.5 to 2 times the estimated length, against delay chains
-  that keep their delay (runs/ifw_top_route7.rst); it is not yet
-  changed. Flat timing and a whole sign-off run of the top are open, and
-  the top waits for the lane's route-7 views (runs/ifw_top_route6.rst).
+- The top's route-8 (the committed flow of 4681855 on the lanes' route-7
+  views, with the clock balanced again after global routing) reached
+  GDS with no overflow in any global route and 320 router violations,
+  all M6 end-of-line keep-outs at the ends of the lanes' blockages (as in
+  route-6b, where sign-off's flat rule check found none). A partial
+  sign-off run: the port registers are within the bar at every corner
+  (`core_clk` 50.3 ps at SS; route-6b 104.7 ps), IR drop 0.909% /
+  0.872%; open are setup -50.0 ps (5 endpoints) and hold -47.2 ps at FF
+  (251 endpoints, the worst from input ports, whose capturing registers
+  the balance's 79 ps of added insertion made later; the shared-chain
+  version in the flow since 5a5b0ab read 55 ps less in a probe), 77 slew
+  pins (most on segments across a lane between repair buffers that the
+  legaliser moved off the lanes; a second repair after that move is not
+  yet written), one clock pin at 97.2 ps of slew, and 24 LVS shorts
+  between top nets, not located (runs/ifw_top_route8.rst). DRC, the
+  routing rule check and flat timing were not run on it. The top waits
+  for the lane's next database, since route-8 used route-7's views.
 - The new grid's drop (0.889% and 0.842%) was measured on a copy of
   full-1's layout with full-1's power; the 40 um bump pitch behind it is
   an assumption for the chip to confirm (doc/integration.rst).
