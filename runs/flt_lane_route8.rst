@@ -159,3 +159,38 @@ after the tenth iteration, since it would not have reached route-7's
 result. Which of the two changes made the difference was not separated
 by it: the straps are back at 1.524 um, and trial r8b runs the tree stage
 alone from the floorplan (``build/flt_lane_r8b``, seven threads).
+
+Trial r8b: the tree stage alone
+-------------------------------
+
+Trial r8b runs the flow of f5680ec (route-8's tree stage, the straps back
+at 1.524 um) from the floorplan in ``build/flt_lane_r8b`` (seven threads).
+
+- The tree: the balance read the registers from 311.8 to 379.5 ps
+  before and 312.6 to 370.0 ps after it (mean 337.0 ps; it moved the s3
+  gate onto an earlier net); after the tree's repair setup +42.9 ps and
+  hold +15.6 / +14.0 ps.
+- Global routing: 382 overflow in the first route (route-7 373, r8 489);
+  after repair at global route setup -64.2 ps (one endpoint), hold +1.9
+  / -2.8 ps, 23 slew pins.
+- Detailed route, violations after each iteration: 22,244, 8,569, 7,843,
+  2,940, 1,725, 1,317, 916, 781, 731, 628, 499, 304, 156, 134, 107, 99,
+  47, 47, 39, 31, 29, 28 and 28 at the 22nd (route-7: 2). The 28 stand
+  where route-7's 2 and 8 stood: beside the supply via stacks of the
+  strap pairs at x = 67.2 um (y = 53.4 to 57.2 um) and 72.5 um (y = 47.5
+  to 57.2 um), at 24.1 um in the hash and tag column, and at the bucket
+  pair's west SRAM's east edge (x = 63.4 to 64.4 um, y = 54.6 to 60.6
+  um), with 6 shorts on M3 and M4.
+- Routed and extracted, before the ECO stage: setup -31.5 ps (one
+  endpoint, the input ``in_id[27]`` into ``s0_id[27]``), hold +5.4 /
+  -6.7 ps, 40 slew pins (route-7: +38.5 ps, -2.0 / -10.7 ps, 17).
+- The ECO stage repaired (48 buffers in 55 nets, 51 hold buffers; 106
+  cells placed, 211 nets changed) and routes the block again; it was
+  routing at this record's writing.
+
+So the tree stage's change leaves the router's failure places where they
+were, and they are the strap pairs' via stacks in the narrow columns and
+the corridor beside the SRAMs: the straps' positions there are the lever,
+but the offset of r8 moved a pair into the corridor and made it worse. A
+local change (no strap pair within a set distance of an SRAM's halo edge
+or in the corridor) is not written.
