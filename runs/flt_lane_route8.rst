@@ -191,6 +191,7 @@ at 1.524 um) from the floorplan in ``build/flt_lane_r8b`` (seven threads).
 So the tree stage's change leaves the router's failure places where they
 were, and they are the strap pairs' via stacks in the narrow columns and
 the corridor beside the SRAMs: the straps' positions there are the lever,
-but the offset of r8 moved a pair into the corridor and made it worse. A
-local change (no strap pair within a set distance of an SRAM's halo edge
-or in the corridor) is not written.
+but r8's offset (pairs at 63.4 and 68.8 um in that corridor instead of
+67.1 and 72.5 um) made the corridor worse, for a reason not found. A
+local change (no strap pair within a set distance of an SRAM's halo edge)
+is not written.
