@@ -178,11 +178,11 @@ has shown so far (the latest first):
   Their layouts and sign-off wait for the closed base and for an ECO
   route that converges.
 
-CI rehearsals (`make check` on a fresh clone with an empty HOME): check-21
-on 50ab828, check-22 on fcd7448, check-23 on 9183c22 and check-24 on
-f01dda6, each 15 passed, 0 failed, in about nine to fifteen minutes beside
-other runs; the commits after check-24 change the README, records and
-pending rows only.
+CI rehearsals (`make check` on a fresh clone with an empty HOME): check-23
+on 9183c22, check-24 on f01dda6, check-25 on 990bdb2, check-26 on dc95636
+and check-27 on 6c2e728, each 15 passed, 0 failed, in about ten to
+seventeen minutes beside other runs; the commits after check-27 change
+the README, records and pending rows only.
 
 | target | specification | measured | run |
 |---|---|---|---|
