@@ -185,8 +185,12 @@ at 1.524 um) from the floorplan in ``build/flt_lane_r8b`` (seven threads).
   endpoint, the input ``in_id[27]`` into ``s0_id[27]``), hold +5.4 /
   -6.7 ps, 40 slew pins (route-7: +38.5 ps, -2.0 / -10.7 ps, 17).
 - The ECO stage repaired (48 buffers in 55 nets, 51 hold buffers; 106
-  cells placed, 211 nets changed) and routes the block again; it was
-  routing at this record's writing.
+  cells placed, 211 nets changed) and routed the block again: 22,932,
+  8,389, 7,606, 2,402, 1,705, 1,412, 1,041, 845, 743, 588, 313, 169, 169,
+  144 and 139 violations after its first 15 iterations (route-7's ECO
+  route: 58 after its 15th), the later iterations six minutes and more
+  each; the session's end stopped it there, so r8b has no final database
+  and no sign-off run.
 
 So the tree stage's change leaves the router's failure places where they
 were, and they are the strap pairs' via stacks in the narrow columns and
