@@ -187,10 +187,17 @@ at 1.524 um) from the floorplan in ``build/flt_lane_r8b`` (seven threads).
 - The ECO stage repaired (48 buffers in 55 nets, 51 hold buffers; 106
   cells placed, 211 nets changed) and routed the block again: 22,932,
   8,389, 7,606, 2,402, 1,705, 1,412, 1,041, 845, 743, 588, 313, 169, 169,
-  144 and 139 violations after its first 15 iterations (route-7's ECO
-  route: 58 after its 15th), the later iterations six minutes and more
-  each; the session's end stopped it there, so r8b has no final database
-  and no sign-off run.
+  144, 139, 133, 85, 80, 39, 22, 21 and 4 at its 22nd (route-7's ECO
+  route: 8), 100 minutes. The 4: M2 spacing at (17.80, 78.83) beside the
+  rule pair's west SRAM, M3 spacing at (60.59, 59.60) at the bucket
+  pair's west SRAM, and an M3 spacing and an M3 short beside the strap
+  via stack at x = 67.2 um.
+- After final, with the flow's extraction: setup -217.9 ps (TNS -381.7
+  ps; ``scan_in[2]`` into ``s2_len[10]``'s scan input, whose pin reads
+  817 ps of slew), hold +13.4 / +13.0 ps, 48 pins over the slew limit
+  (route-7 after its ECO stage: +30.8 ps, 25 pins). Not examined further
+  and not signed off in this session; the layout stays in
+  ``build/flt_lane_r8b``.
 
 So the tree stage's change leaves the router's failure places where they
 were, and they are the strap pairs' via stacks in the narrow columns and

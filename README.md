@@ -75,10 +75,10 @@ has shown so far (the latest first):
   (2,111 violations after ten iterations against route-7's 606), so the
   straps are back. Trial r8b, the tree stage alone, ended its detailed
   route with 28 violations (route-7: 2), at the same strap via stacks and
-  SRAM edges as route-7's, and setup -31.5 ps before its ECO stage,
-  whose route had 139 violations after 15 iterations (route-7's: 58)
-  when the session ended (runs/flt_lane_route8.rst). The lane's database
-  stays route-7's. A second balance of the lane after
+  SRAM edges as route-7's; its ECO stage's route ended with 4 (route-7's:
+  8), but final setup read -217.9 ps on a scan input with 817 ps of slew
+  and 48 slew pins, not yet examined (runs/flt_lane_route8.rst). The
+  lane's database stays route-7's. A second balance of the lane after
   global routing, by moves within 25 um, did not help in a probe.
 - The lane's SRAM halos are 1 um instead of 2: with 2 um, global
   placement found its density target of 0.65 too low for the free area
