@@ -561,6 +561,26 @@ area in um2, with the macros' area after the slash.
      - --
      - --
      - flt_lane_route8.rst
+   * - r8b (trial)
+     - ``flt_lane``, the flow of f5680ec (route-8's tree stage, straps at 1.524 um), seven threads
+     - final (ECO stage on)
+     - -217.9 (final)
+     - -381.7
+     - +13.4 / +13.0 (final)
+     - 382
+     - 28 at the 22nd iteration, 4 after the ECO stage's route
+     - --
+     - flt_lane_route8.rst
+   * - route-8
+     - ``ifw_top``, the flow of 4681855 on the lanes' route-7 views, twelve threads
+     - GDS, partial sign-off run
+     - -50.0 (sign-off)
+     - --
+     - -40.2 / -47.2 (sign-off)
+     - 0
+     - 320 at the router's end (M6 end-of-line keep-outs)
+     - --
+     - ifw_top_route8.rst
 
 The hold misses at FF of the placement runs are before any clock tree and
 are not repaired at placement. From cts-1 on, timing has propagated
