@@ -196,7 +196,7 @@ at 1.524 um) from the floorplan in ``build/flt_lane_r8b`` (seven threads).
   ps; ``scan_in[2]`` into ``s2_len[10]``'s scan input, whose pin reads
   817 ps of slew), hold +13.4 / +13.0 ps, 48 pins over the slew limit
   (route-7 after its ECO stage: +30.8 ps, 25 pins). Not examined further
-  and not signed off in this session; the layout stays in
+  and not signed off; the layout stays in
   ``build/flt_lane_r8b``.
 
 So the tree stage's change leaves the router's failure places where they

@@ -212,7 +212,7 @@ open.
   located; no opens; route-6b had 23.
 
 A DRC run (``--only drc -j 6``, its own ``--out``) was started after it
-and stopped at the session's end after about an hour, near window 248 of
+and stopped after about an hour, near window 248 of
 1,344, without a result. Not run on route-8: DRC to its end, the routing
 rule check and every check of the function and the design; the figures
 above are not a sign-off.
