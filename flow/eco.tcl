@@ -18,6 +18,14 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
 set block [ord::get_db_block]
 
+# Placement estimates first, then the extracted parasitics over them: the
+# nets that the edits make or change are estimated again from their pins,
+# the others keep the extraction. With the extraction alone, a new net had
+# no wire capacitance and a split one kept its whole old wire (probe
+# eco_paras on lane trial r8b: a buffer put 48 um from its load read 0 fF
+# of wire, against 8.3 fF estimated), so hold repair put weak delay cells
+# on long wires; r8b's final timing read 817 ps of slew at a scan input.
+estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }

@@ -59,21 +59,58 @@ if {$phase eq "balance"} {
   exit
 }
 write_timing_report $out/reports/global_route_before_repair.txt "global route, before repair"
+# A level whose legalisation moves repair buffers far (the top's, off the
+# lanes into the channels beside them) repairs the segments that the move
+# made, up to ROUTE_REPAIR_DESIGN_PASSES passes in all, while pins stay
+# over the limits: in the top's route-8, 26 of the 35 slew misses left
+# after repair were the far ends of segments of 44 to 213 um, 23 of them
+# between two repair buffers that the move put in different channels.
+proc route_repair_design {congestion tag} {
+  global out
+  set passes 1
+  if {[info exists ::env(ROUTE_REPAIR_DESIGN_PASSES)] && $::env(ROUTE_REPAIR_DESIGN_PASSES) ne ""} {
+    set passes $::env(ROUTE_REPAIR_DESIGN_PASSES)
+  }
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    if {$pass > 1} {
+      set slew [sta::max_slew_violation_count]
+      set cap [sta::max_capacitance_violation_count]
+      puts "global route: $tag, before repair pass $pass: $slew slew and $cap capacitance misses"
+      if {$slew == 0 && $cap == 0} {
+        break
+      }
+    }
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
+    global_route -start_incremental
+    legalize
+    set report $out/reports/congestion_$tag.rpt
+    if {$pass > 1} {
+      set report $out/reports/congestion_${tag}_$pass.rpt
+    }
+    global_route -end_incremental {*}$congestion -congestion_report_file $report
+    estimate_parasitics -global_routing
+  }
+  puts "global route: $tag, after repair: [sta::max_slew_violation_count] slew and\
+    [sta::max_capacitance_violation_count] capacitance misses"
+}
+
 # A level whose repair at global route does not finish in a working
 # session skips it, with the reason in its settings; its timing after the
 # route is then the sign-off's to judge.
 if {$::env(ROUTE_REPAIR)} {
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
-  global_route -start_incremental
-  legalize
-  global_route -end_incremental {*}$congestion -congestion_report_file $out/reports/congestion_repair_design.rpt
-
-  estimate_parasitics -global_routing
+  route_repair_design $congestion repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 50
   global_route -start_incremental
   legalize
   global_route -end_incremental {*}$congestion -congestion_report_file $out/reports/congestion_repair_timing.rpt
+  # the timing repair's buffers, once legalised
+  if {[info exists ::env(ROUTE_REPAIR_DESIGN_PASSES)] && $::env(ROUTE_REPAIR_DESIGN_PASSES) > 1} {
+    estimate_parasitics -global_routing
+    if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+      route_repair_design $congestion repair_design_after_timing
+    }
+  }
 }
 global_connect
 

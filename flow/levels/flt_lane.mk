@@ -37,7 +37,17 @@ M5_STRAP_SPACING = 0.072
 # the corridor between the mask SRAM and the bucket pair's west SRAM; the
 # trial also had route-8's tree stage), so the straps are back at 1.524
 # um, and trial r8b runs the tree stage alone (runs/flt_lane_route8.rst).
-M5_STRAP_OFFSET = 1.524
+# At 1.524 um the pair at the hash and tag column's west end had its VSS
+# strap (centre 18.732 um) beside the rows, which start at 18.81 um, and
+# its VDD strap (18.924 um) over them: route-7's layout has 18 VSS via
+# stacks there (the band's rows only) against 175 for VDD, so the column's
+# VSS rails were fed from 24.1 um alone, 5.3 um from their west end, where
+# sign-off read the lane's worst VSS drop. 0.192 um further east (one
+# strap and its spacing) both straps of that pair stand over the rows,
+# each pair keeps its place in its column within 0.2 um, and the crossbar
+# loses the VSS stack column at 72.49 um, 1.1 um in front of the mask
+# SRAM's pin edge (trial r9, runs/flt_lane_route9.rst).
+M5_STRAP_OFFSET = 1.716
 M6_STRAP_WIDTH = 0.032
 M6_STRAP_SPACING = 0.032
 M6_STRAP_OFFSET = 0.152

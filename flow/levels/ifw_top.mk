@@ -62,13 +62,18 @@ ROUTE_SCRIPT = levels/ifw_top_route.tcl
 # The core clock's groups are balanced again after a first global route,
 # on its parasitics (route_clock_balance, runs/ifw_top_route8.rst).
 ROUTE_CLOCK_BALANCE = 1
+# The legaliser moves repair buffers off the lanes into the channel beside,
+# which can be across the lane from the buffer before: in route-8, 23 of
+# the 35 slew misses after repair were such segments of up to 213 um
+# (probe slew_where, runs/ifw_top_route8.rst). Repair runs again on them.
+ROUTE_REPAIR_DESIGN_PASSES = 3
 # M6 carries no cell pins here: over the lanes it is the spine's alone, and
 # in the band it takes the long nets along the band. The flow's 25% cut
 # left two of the three open tracks in a gcell over a lane.
 ROUTE_LAYER_ADJUSTMENTS = M6 0
 ROUTE_ALLOW_CONGESTION = 1
 
-# The top runs alone after the partitions, and the detailed router repeats
-# its result exactly only at a fixed thread count, which the routing stamp
-# holds, so the level pins its own.
-FLOW_THREADS = 12
+# The detailed router repeats its result exactly only at a fixed thread
+# count, which the routing stamp holds, so the level pins its own. Route-8
+# ran at twelve; eight leave room for a lane's run beside it.
+FLOW_THREADS = 8
