@@ -11,7 +11,7 @@
 # tracks, M6 leaves the abstract and goes to a list of blockages that the
 # top places as routing obstructions of its own, which global routing takes
 # one by one: a wire-wide rectangle on each of the partition's own tracks
-# across the core, and the shapes in the margin between the die edge and
+# across the core, and the shapes in the margins between the die edge and
 # the core, where the pins are, as they were. A partition without reserved
 # tracks keeps M6 in the abstract, blocked whole but for its margins.
 #
@@ -167,7 +167,12 @@ def main():
                 open_tracks += 1
             else:
                 blockages.append((core[0], position - args.width / 2, core[2], position + args.width / 2))
-        blockages += kept(shapes[args.track_layer], east_west, args.track_layer)
+        # The margins along the north and south edges too: the lane routes
+        # M6 wires there (57 shapes in route-7's south margin), and the
+        # top, which saw none of them, put its wires to the lane's south
+        # pins on M6 across them, where the GDS joined them (sign-off's
+        # LVS on the top's route-8: 24 shorts between nets into lane pins).
+        blockages += kept(shapes[args.track_layer], east_west + north_south, args.track_layer)
     else:
         rows.append((args.track_layer, [(margin, 0.0, width - margin, height)] +
                      kept(shapes[args.track_layer], east_west, args.track_layer)))
