@@ -156,7 +156,46 @@ def main():
     blockages = []
     open_tracks = 0
     core_tracks = 0
+    # A signal pin on the track layer in the east or west margin continues
+    # on its track as the partition's own wire, which the margin's clip cut
+    # at the core's edge, where the track's blockage began: every top wire
+    # that ended on such a pin touched the blockage at the pin's inner end
+    # (the top's route-8 and route-6b kept 320 and 322 end-of-line
+    # keep-outs there to the router's end, at the lanes' pins of event
+    # data and counter updates). The track's blockage now starts two
+    # pitches past the pin's own wire, or at the partition's next shape on
+    # that track if that is nearer, never inside the margin. The pin's wire
+    # beyond the margin is left out of the port and of the blockages: the
+    # top can reach it along the track only from the pin, since the
+    # neighbouring tracks are blocked and M5 is blocked whole inside the
+    # core, or by a via from M7 straight onto it. Joining it to the port
+    # would change the abstract's pins and restart the top from its
+    # floorplan; that is the next abstract change's to carry.
+    track_span = {}
     if args.every:
+        on_track = {}
+        for rect in shapes[args.track_layer]:
+            index = round(((rect[1] + rect[3]) / 2 - args.first_track) / args.pitch)
+            on_track.setdefault(index, []).append(rect)
+        for rect, name in pins.get(args.track_layer, []):
+            west = rect[2] <= margin + 1e-6
+            east = rect[0] >= width - margin - 1e-6
+            if not (west or east):
+                continue
+            index = round(((rect[1] + rect[3]) / 2 - args.first_track) / args.pitch)
+            track = sorted(on_track.get(index, []), key=lambda r: r[0], reverse=east)
+            low, high = rect[0], rect[2]
+            for other in track:
+                if other[0] <= high + 1e-6 and low - 1e-6 <= other[2]:
+                    low, high = min(low, other[0]), max(high, other[2])
+            start, end = track_span.get(index, (core[0], core[2]))
+            if west:
+                following = [other[0] for other in track if other[0] > high + 1e-6]
+                start = max(core[0], min(following + [high + 2 * args.pitch]))
+            else:
+                following = [other[2] for other in track if other[2] < low - 1e-6]
+                end = min(core[2], max(following + [low - 2 * args.pitch]))
+            track_span[index] = (start, end)
         for index in range(args.tracks):
             position = args.first_track + index * args.pitch
             inside = core[1] < position - args.width / 2 and position + args.width / 2 < core[3]
@@ -166,7 +205,9 @@ def main():
             if index % args.every == 0:
                 open_tracks += 1
             else:
-                blockages.append((core[0], position - args.width / 2, core[2], position + args.width / 2))
+                start, end = track_span.get(index, (core[0], core[2]))
+                if start < end:
+                    blockages.append((start, position - args.width / 2, end, position + args.width / 2))
         # The margins along the north and south edges too: the lane routes
         # M6 wires there (57 shapes in route-7's south margin), and the
         # top, which saw none of them, put its wires to the lane's south
