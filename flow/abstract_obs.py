@@ -164,13 +164,12 @@ def main():
     # keep-outs there to the router's end, at the lanes' pins of event
     # data and counter updates). The track's blockage now starts two
     # pitches past the pin's own wire, or at the partition's next shape on
-    # that track if that is nearer, never inside the margin. The pin's wire
-    # beyond the margin is left out of the port and of the blockages: the
-    # top can reach it along the track only from the pin, since the
-    # neighbouring tracks are blocked and M5 is blocked whole inside the
-    # core, or by a via from M7 straight onto it. Joining it to the port
-    # would change the abstract's pins and restart the top from its
-    # floorplan; that is the next abstract change's to carry.
+    # that track if that is nearer, and at most two pitches inside the
+    # core's edge. Where the pin's wire runs on into the core, those two
+    # pitches of it are left out of the port and of the blockages (49
+    # pins of route-7's lane): too short for a via's landing beside the
+    # blockage, and joining them to the port would change the abstract's
+    # pins, which restarts the top from its floorplan.
     track_span = {}
     if args.every:
         on_track = {}
@@ -191,10 +190,10 @@ def main():
             start, end = track_span.get(index, (core[0], core[2]))
             if west:
                 following = [other[0] for other in track if other[0] > high + 1e-6]
-                start = max(core[0], min(following + [high + 2 * args.pitch]))
+                start = max(core[0], min(following + [high + 2 * args.pitch, core[0] + 2 * args.pitch]))
             else:
                 following = [other[2] for other in track if other[2] < low - 1e-6]
-                end = min(core[2], max(following + [low - 2 * args.pitch]))
+                end = min(core[2], max(following + [low - 2 * args.pitch, core[2] - 2 * args.pitch]))
             track_span[index] = (start, end)
         for index in range(args.tracks):
             position = args.first_track + index * args.pitch
