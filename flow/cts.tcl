@@ -219,14 +219,32 @@ close $report
 # 399 and 381 ps and s2 to 395 ps against a mean of 347 ps; routed, s6
 # arrived 103 ps after the mean, and sign-off read the lane's port
 # registers up to 130.1 ps from theirs (runs/flt_lane_route7.rst).
+#
+# A level with CTS_LEGALIZE_FIRST = 1 legalises the tree's cells before the
+# balance, which only moves inputs onto other nets and removes unloaded
+# buffers, so that it balances the placement that is routed. Legalised
+# after it, in the lane's trial r8b, the tree's cells moved far enough to
+# take the s2 group from 344.5 to 394.7 ps, s6 from 361.1 to 397.5 and s4
+# from 333.6 to 358.1 (mean of all registers about 340 ps; SS, placement
+# parasitics, probe cts_legal on r8b's scan database), after a balance
+# that had left every group within 15 ps of the mean; routed, s6 and s2
+# then stood 78 and 54 ps after the mean. The top balances its groups again
+# after global routing and keeps the order.
+set legalize_first [expr {[info exists ::env(CTS_LEGALIZE_FIRST)] && $::env(CTS_LEGALIZE_FIRST) eq "1"}]
+if {$legalize_first} {
+  set_placement_padding -global -left 0 -right 0
+  legalize
+}
 if {[llength [info procs balance_clock_trunk]]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   balance_clock_trunk
 }
 
-set_placement_padding -global -left 0 -right 0
-legalize
+if {!$legalize_first} {
+  set_placement_padding -global -left 0 -right 0
+  legalize
+}
 global_connect
 check_placement -verbose -report_file_name $out/reports/cts_violations.txt
 

@@ -71,6 +71,10 @@ CTS_BALANCE_TOLERANCE_PS = 15
 # (s6) routed. The balance counts 1 ps for every um, and so do the SRAM
 # buffers here (runs/flt_lane_route8.rst).
 CTS_SRAM_PS_PER_UM = 1.0
+# The tree's cells are legalised before the balance: legalised after it,
+# they took the s2 group 50 ps and s6 36 ps later in trial r8b's tree
+# (probe cts_legal, runs/flt_lane_route9.rst).
+CTS_LEGALIZE_FIRST = 1
 
 # repair
 # Hold inside a partition can read 4 to 6 ps worse in flat timing than in
