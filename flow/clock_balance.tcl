@@ -17,6 +17,10 @@
 # the net that brings that mean nearest, with 1 ps of cost for every um
 # between the net's driver and the unit and none further than 25 um: a long
 # clock wire read 2.5 times its placement estimate once routed (route-4).
+# A level may let clock gates reach further (CTS_BALANCE_GATE_REACH_UM):
+# a gate on a leaf of the free tree whose own tree is deep, as the lane's
+# s6 (103 registers from the hash and tag column to the band, about 50 ps
+# after the mean in trials r9 and r10), finds no earlier net within 25 um.
 # Nets below the unit are never candidates. Arrivals are at SS with placement
 # parasitics and the clock wire's layer.
 
@@ -120,7 +124,7 @@ proc cb_refresh {} {
 
 # Moves the units (instances whose input pin is A for a buffer, CLK for a
 # gate) of one tree. Returns the number moved.
-proc cb_balance_units {units tree_nets target tolerance report} {
+proc cb_balance_units {units tree_nets target tolerance report {reach 25.0}} {
   set moved 0
   foreach unit $units {
     set inst [lindex $unit 0]
@@ -156,7 +160,7 @@ proc cb_balance_units {units tree_nets target tolerance report} {
       set driver_inst [$driver getInst]
       lassign [$driver_inst getLocation] x y
       set distance [ord::dbu_to_microns [expr {abs($x - $unit_x) + abs($y - $unit_y)}]]
-      if {$distance > 25.0 && $net ne $current} {
+      if {$distance > $reach && $net ne $current} {
         continue
       }
       set arrival [get_property [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
@@ -231,7 +235,11 @@ proc balance_clock_registers {root_name tolerance report_path} {
       }
     }
   }
-  set moved [cb_balance_units $gates $free_nets $target $tolerance $report]
+  set reach 25.0
+  if {[info exists ::env(CTS_BALANCE_GATE_REACH_UM)] && $::env(CTS_BALANCE_GATE_REACH_UM) ne ""} {
+    set reach $::env(CTS_BALANCE_GATE_REACH_UM)
+  }
+  set moved [cb_balance_units $gates $free_nets $target $tolerance $report $reach]
   puts $report "gates_moved $moved"
   cb_refresh
 
