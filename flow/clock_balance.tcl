@@ -15,12 +15,13 @@
 # gated or free tree). A unit is moved when the mean arrival of the registers
 # below it stands more than the tolerance from the mean of all registers, onto
 # the net that brings that mean nearest, with 1 ps of cost for every um
-# between the net's driver and the unit and none further than 25 um: a long
+# between the net's driver and the unit (the net that it hangs on now
+# counted alike) and none further than 25 um: a long
 # clock wire read 2.5 times its placement estimate once routed (route-4).
 # A level may let clock gates reach further (CTS_BALANCE_GATE_REACH_UM):
-# a gate on a leaf of the free tree whose own tree is deep, as the lane's
-# s6 (103 registers from the hash and tag column to the band, about 50 ps
-# after the mean in trials r9 and r10), finds no earlier net within 25 um.
+# the lane's s6 gate (103 registers from the hash and tag column to the
+# band, about 50 ps after the mean in trials r9 and r10) hangs 48.6 um from
+# its net's driver, and the earlier nets are as far (trial r10's tree).
 # Nets below the unit are never candidates. Arrivals are at SS with placement
 # parasitics and the clock wire's layer.
 
@@ -175,8 +176,17 @@ proc cb_balance_units {units tree_nets target tolerance report {reach 25.0}} {
       continue
     }
     lassign $best net predicted distance
-    # only where the move gains over standing still
-    if {$net eq $current || abs($predicted - $target) + $distance >= abs($mean - $target) - 5.0} {
+    # only where the move gains over standing still, the wire that the
+    # unit hangs on now counted as the new one is: the lane's s6 gate hung
+    # 48.6 um from its net's driver, and every earlier net within reach
+    # lost against it only because its own distance was counted (trial r10)
+    set current_driver [cb_driver_of $current]
+    set current_distance 0.0
+    if {$current_driver ne ""} {
+      lassign [[$current_driver getInst] getLocation] x y
+      set current_distance [ord::dbu_to_microns [expr {abs($x - $unit_x) + abs($y - $unit_y)}]]
+    }
+    if {$net eq $current || abs($predicted - $target) + $distance >= abs($mean - $target) + $current_distance - 5.0} {
       continue
     }
     $input disconnect
