@@ -75,6 +75,11 @@ CTS_SRAM_PS_PER_UM = 1.0
 # they took the s2 group 50 ps and s6 36 ps later in trial r8b's tree
 # (probe cts_legal, runs/flt_lane_route9.rst).
 CTS_LEGALIZE_FIRST = 1
+# Clock gates may move onto nets up to 60 um away: the s6 gate hangs 48.6
+# um from its net's driver, late by about 50 ps, and the earlier nets are
+# as far (trial r10). With it, trial r12's balance put s6 at 342.7 ps
+# against 379.7 (mean about 329 ps, SS, placement parasitics).
+CTS_BALANCE_GATE_REACH_UM = 60
 
 # repair
 # Hold inside a partition can read 4 to 6 ps worse in flat timing than in
