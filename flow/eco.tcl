@@ -65,9 +65,17 @@ global_route -start_incremental
 if {[info exists ::env(ECO_EDIT_SCRIPT)] && $::env(ECO_EDIT_SCRIPT) ne ""} {
   source $::env(ECO_EDIT_SCRIPT)
 }
+# Hold repair puts its cells midway along the net, and a level may keep
+# the weak delay cells out of it (ECO_HOLD_DONT_USE): in lane trial r8b the
+# stage put HB4xp67 cells 44 um from their loads on input ports' nets,
+# whose pins read 572 to 612 ps of slew after the stage's route, although
+# the placement estimates under the extraction read them within the limit.
 if {$::env(ECO_REPAIR)} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+  if {[info exists ::env(ECO_HOLD_DONT_USE)] && $::env(ECO_HOLD_DONT_USE) ne ""} {
+    set_dont_use $::env(ECO_HOLD_DONT_USE)
+  }
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 }
 

@@ -277,8 +277,11 @@ $(LEVEL_DIR)/5_2_route.odb: $(STAMPS)/route
 # four threads: 0 violations after seven iterations, SIGNOFF PASS) has not
 # yet run at a level's pinned thread count (runs/eco.rst).
 ECO_REPAIR ?= 0
+# cells that the ECO's hold repair may not use (eco.tcl)
+ECO_HOLD_DONT_USE ?=
+export ECO_HOLD_DONT_USE
 ECO_SETTINGS := $(REPAIR_SETTINGS) FLOW_THREADS ROUTE_END_ITERATION ECO_REPAIR ROUTE_SCRIPT ROUTE_ADJUSTMENT \
-  ROUTE_LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION
+  ROUTE_LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION $(if $(ECO_HOLD_DONT_USE),ECO_HOLD_DONT_USE)
 .PHONY: eco
 eco: $(LEVEL_DIR)/5_3_eco.odb
 

@@ -119,6 +119,10 @@ ROUTE_END_ITERATION = 22
 # detailed route ended with 2 violations that the router's last 40
 # iterations did not remove (runs/flt_lane_route7.rst).
 ECO_REPAIR = 1
+# The stage's hold repair takes no HB delay cells: it put HB4xp67 cells
+# midway along input ports' nets, 44 um from their loads, at 572 to 612
+# ps of slew after its route (trial r8c, runs/flt_lane_route9.rst).
+ECO_HOLD_DONT_USE = HB*xp67_ASAP7*
 
 # The detailed router repeats its result exactly only at a fixed thread
 # count, and the routing stamp holds it, so the level pins its own: seven,
