@@ -26,6 +26,90 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# Clock gates whose registers spread wider than CTS_GATE_SPLIT_UM are
+# cloned before the build, the registers split in two across their longer
+# side until each clone's stand within it, so that each clone gets a tree
+# of its own next to its registers. In the lane, the s6 gate's 103
+# registers spread from x = 1.2 to 87.6 um and y = 50 to 143 um, and its
+# tree, built across the lane, stood 34 ps after the mean once routed,
+# s2's (x = 1.2 to 87.5 um, y = 14.6 to 143 um) 37 ps, although the
+# balance had left both within 22 ps at the tree (trial r12,
+# runs/flt_lane_route9.rst). A clone takes the gate's inputs (clock,
+# enable and test enable) from the same nets.
+proc sink_halves {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+proc sink_spread {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+if {[info exists ::env(CTS_GATE_SPLIT_UM)] && $::env(CTS_GATE_SPLIT_UM) ne ""} {
+  set gate_limit [ord::microns_to_dbu $::env(CTS_GATE_SPLIT_UM)]
+  set clone_count 0
+  set pending {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend pending $inst
+    }
+  }
+  while {[llength $pending]} {
+    set gate [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    set others 0
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      } else {
+        incr others
+      }
+    }
+    if {$others || [llength $sinks] < 2 || [sink_spread $sinks] <= $gate_limit} {
+      continue
+    }
+    lassign [sink_halves $sinks] near far
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split_$clone_count"]
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set clone_net [odb::dbNet_create $block "[$gated getName]_split_$clone_count"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $clone_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $clone setPlacementStatus PLACED
+    incr clone_count
+    lappend pending $gate $clone
+  }
+  puts "clock tree: $clone_count clock gate clones"
+}
+
 # the top's trunk and partition taps
 if {[info exists ::env(CLOCK_TRUNK_SCRIPT)] && $::env(CLOCK_TRUNK_SCRIPT) ne ""} {
   source $::env(FLOW_DIR)/$::env(CLOCK_TRUNK_SCRIPT)
@@ -49,14 +133,6 @@ clock_tree_synthesis {*}$tree_options
 # slew. A leaf whose registers spread wider than the cluster diameter is
 # split in two across its longer side, the second half on a copy of its
 # buffer next to them.
-proc sink_halves {sinks} {
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-}
 
 set leaf_limit [ord::microns_to_dbu $::env(CTS_CLUSTER_DIAMETER)]
 set split_count 0
