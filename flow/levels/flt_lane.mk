@@ -80,6 +80,15 @@ CTS_LEGALIZE_FIRST = 1
 # as far (trial r10). With it, trial r12's balance put s6 at 342.7 ps
 # against 379.7 (mean about 329 ps, SS, placement parasitics).
 CTS_BALANCE_GATE_REACH_UM = 60
+# Clock gates whose registers spread wider than 70 um are cloned before the
+# tree: in trial r12 the s2, s4 and s6 groups, each spread across the
+# lane, stood 32 to 43 ps after the mean at global routing (its
+# parasitics, SS); cloned at 70 um (31 clones, trial r14) they stood 2 to
+# 25 ps after it, with the mean 32 ps earlier (330.4 ps) and the
+# registers from 288.1 to 397.1 ps (r12: 316.9 to 464.0). Cloned at 40
+# um (90 clones, trial r13) the mean rose to 469.9 ps
+# (runs/flt_lane_route9.rst).
+CTS_GATE_SPLIT_UM = 70
 
 # repair
 # Hold inside a partition can read 4 to 6 ps worse in flat timing than in
