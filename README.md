@@ -34,13 +34,76 @@ and for the top full-1 (9f0768f), trial gr7 (the global route script of
 96e7b2a on route-6b's tree database), route-5
 (ff7f0b1, to detailed route, runs/ifw_top_route5.rst) and route-6b (the
 flow of fbb5e6b to GDS with a partial sign-off run,
-runs/ifw_top_route6.rst) and route-8 (the flow of 4681855 to GDS on the
-lanes' route-7 views, runs/ifw_top_route8.rst), with the trials tap-2
+runs/ifw_top_route6.rst), route-8 (the flow of 4681855 to GDS on the
+lanes' route-7 views, runs/ifw_top_route8.rst) and route-9 (the flow of
+c8364ab from route-8's tree database to GDS on the lanes' route-7 layout
+with its views written again, and a partial sign-off run,
+runs/ifw_top_route9.rst), with the trials tap-2
 and gr-top-2 (runs/ifw_top_clock.rst) where named; the lane's trials r8
-and r8b are in runs/flt_lane_route8.rst.
+and r8b are in runs/flt_lane_route8.rst, r8c and r9 to r14 in
+runs/flt_lane_route9.rst. Flat timing's figures are from route-8 with the
+lanes' route-7 and STA's route-5 sign-off runs.
 
 Closure is under way. What has changed since full-1, and what each change
 has shown so far (the latest first):
+
+- The lanes' abstract now blocks the lane's M6 in its north and south
+  margins too, and on each track of an M6 pin in the east or west margin
+  starts the blockage two pitches past the pin's own wire: route-8's 24
+  LVS shorts were top M6 wires over the 57 M6 wires that the lane routes
+  in its south margin (``in_data[497]`` 0.53 um inside lane 1), and its
+  320 router violations were top wires ending on a pin where the track's
+  blockage began. Global route repair now runs again after the
+  legaliser's move of its buffers (three passes at the top). Top route-9
+  (route-8's tree, these changes and 5a5b0ab's balance, eight threads):
+  balance target 713.2 ps (route-8 766.3); no overflow in the first
+  global route, one gcell in the last incremental one; after repair at
+  global route setup -29.0 ps, hold +12.6 / -5.6 ps and no slew or
+  capacitance miss (route-8: 35); detailed route 0 violations after its
+  eighth iteration, in 25 minutes. Partial sign-off run: LVS clean,
+  sign-off's flat rule check, IR (0.903% / 0.898%) and parasitics pass;
+  open are setup -58.1 ps (a clock gate's enable in the table staging,
+  15 endpoints) and -12.9 ps at one scan output, hold -15.2 ps at FF (24
+  endpoints; SS passes), the core_clk port registers at 66.5 ps from
+  their mean at SS against 58.8 (route-8 50.3), two clock pins at 83.7 ps
+  of slew, and 31 slew pins (route-8 77) (runs/ifw_top_route9.rst).
+- Flat timing on route-8 with the lanes' route-7 and STA's route-5
+  sign-off runs: setup -101.2 ps and hold -42.9 ps at SS, -39.9 ps hold
+  at FF (full-1: -1,348.5 and -292.5 ps). Every listed setup miss runs
+  from a scan input port into a partition's first scan flop in the
+  functional mode, where no flop takes its scan input; the same paths
+  make the top's scan input hold misses and its scan output setup miss.
+  A setup-only false path from the scan inputs and to the scan outputs in
+  the functional mode, with its reason and a check that the scan inputs
+  reach only scan inputs, is the next constraint change; it changes every
+  level's stamps and is not made yet (runs/ifw_top_route9.rst).
+- Lane, found on route-7 and the r8b trial by probes and changed in the
+  flow (runs/flt_lane_route9.rst): the ECO stage reads placement
+  estimates under the extraction, so that the nets that it makes have
+  wire (a new net read 0 fF before), and its hold repair takes no HB
+  delay cells, which it had put midway along input ports' nets at 572 to
+  612 ps of slew; the strap offset is 1.716 um, since the hash and tag
+  column's west VSS strap stood beside the rows (18 via stacks against
+  VDD's 175, where the worst VSS drop was read); the tree's cells are
+  legalised before the balance (legalised after it they took s2 50 ps
+  and s6 36 ps late); a balance move is weighed against the wire that the
+  unit hangs on now, gates may move 60 um, and gates whose registers
+  spread wider than 70 um are cloned before the tree. On r12 (all but the
+  cloning) every gated group was within 22 ps of the mean at the tree,
+  but s2, s4 and s6 stood 32 to 43 ps after it at global routing; with
+  the cloning (trial r14, to the tree and a probe's global route) 2 to 25
+  ps, the registers from 288.1 to 397.1 ps against 316.9 to 464.0. A
+  balance run again after global routing (probe on r12) made the spread
+  worse. The lane's global route still overflows (r12: 324), at the foot
+  of the hash and tag column and at the band's east end, where the
+  detailed router keeps its last violations: 580 nets join that 8.9 um
+  column to the band and crossbar and 298 to the bucket column, more than
+  its vertical tracks, a floorplan matter that is not changed yet.
+  Trial r12 itself: detailed route 27 violations after its 22nd
+  iteration, routed and extracted setup +11.5 ps and hold +34.3 / -3.7 ps
+  before its ECO stage; its ECO stage and final figures are in
+  runs/flt_lane_route9.rst. The lane's database stays route-7's, which
+  the top's route-9 used.
 
 - The top's clock is balanced a second time after a first global route,
   on its parasitics, in a session of its own (`ROUTE_CLOCK_BALANCE`;
@@ -196,23 +259,23 @@ the README, records and pending rows only.
 | `sta_stats` cells (the same) | plan 38,000, at most 57,000 | 34,456 (38,960 placed) | full-1 |
 | `ifw_top` hold buffers after the tree | an order of magnitude fewer than full-1 | 410 (full-1 5,488) | route-5 (top) |
 | `ifw_top` own registers from the partitions' mean arrival | 30 ps | -8.9 to +15.6 ps (full-1 270 to 841 ps absolute) | route-5 (top), placement parasitics |
-| `ifw_top` port registers from their mean | 58.8 ps | routed: `core_clk` 50.3 ps at SS, 46.7 at TT, 49.0 at FF (0 of 1,591 over; route-6b 104.7 ps at SS, full-1 231 ps), `hclk` 82.5 ps against its 166.7 | route-8 partial sign-off (route-6b) |
+| `ifw_top` port registers from their mean | 58.8 ps | routed: `core_clk` 66.5 ps at SS (169 of 1,591 over), 61.7 at TT, 60.7 at FF (route-8 50.3 ps at SS with none over, route-6b 104.7, full-1 231 ps), `hclk` 83.4 ps against its 166.7 | route-9 partial sign-off (route-8, route-6b) |
 | start utilization | lane 46%, STA 52% | 45.9%, 52.0% | full-1 |
 | partition outlines | about 130 x 136 and 112 x 136 um | lane 108.0 x 144.72, STA 128.304 x 144.72 um (frozen) | full-1 |
 | die | about 760 x 205 um | 632.88 x 206.28 um (frozen) | full-1 |
 | channels between partitions | at most 12 um | 8.64 um | full-1 |
 | SLVT share | at most 25% | 0% (LVT only) | full-1 |
 | scan chains | one domain each, at most 600 flops, every chain shifts | lane 8 x 330, STA 16 x 479, top 20 x 474 and 1 x 89; all shift | full-1, on each level's final database |
-| setup at SS, routed and extracted | met | STA +34.8 ps; lane +38.4 ps (route-4 -12.8 ps); top -50.0 ps (5 endpoints; route-6b -79.3 ps on 17, full-1 -811.9 ps on 859) | route-5 sign-off (STA), route-7 sign-off (lane), route-8 partial sign-off (top) |
-| hold at SS and FF | met | STA +6.1 ps; lane +5.1 ps (route-4 +3.1 ps); top -40.2 ps at SS (2 endpoints), -47.2 ps at FF (251, the worst from input ports; route-6b -24.0 ps on 191, full-1 -328.3 ps on 2,572) | route-5 sign-off (STA), route-7 sign-off (lane), route-8 partial sign-off (top) |
-| global route overflow | none | STA 0; lane 373 (route-6 105, but with the crossbar at 85 to 97% density; 365 with M6 cut to its open share); top 0 in route-8's first global route and after its repair (route-6b 123, route-5 0, full-1 4,410) | route-5 (STA), route-7 (lane), route-8 (top) |
-| detailed route | no violation | STA 0 after 8 iterations; lane 2 after 22 (route-7; route-6 stopped at 347 after 23, route-4 38 after 20); top 320 at the router's end (route-8), all M6 end-of-line keep-outs at the ends of the lanes' blockages, as route-6b's 322, where sign-off's rule check of the flat layout found 0 violations, 0 shorts, 0 opens (route-5 205, full-1 18,675 after one iteration) | route-5 (STA), route-7 (lane), route-8 and route-6b with a partial sign-off run (top) |
-| IR drop | partition share at most 0.5%, sum at most 2% | STA 0.310% (route-5), lane 0.505% on VSS, over its share (route-7; full-1 0.473%); top 0.909% (VDD) and 0.872% (VSS) (route-6b 0.90% and 0.98%, full-1 11.0% and 13.4%) | route-7 sign-off (lane), route-5 (STA), route-8 partial sign-off (top) |
+| setup at SS, routed and extracted | met | STA +34.8 ps; lane +38.4 ps (route-4 -12.8 ps); top -58.1 ps (15 endpoints, a clock gate's enable; route-8 -50.0 ps on 5, route-6b -79.3 ps on 17, full-1 -811.9 ps on 859) | route-5 sign-off (STA), route-7 sign-off (lane), route-9 partial sign-off (top) |
+| hold at SS and FF | met | STA +6.1 ps; lane +5.1 ps (route-4 +3.1 ps); top +12.1 ps at SS, -15.2 ps at FF (24 endpoints; route-8 -40.2 and -47.2 ps on 251, full-1 -328.3 ps on 2,572) | route-5 sign-off (STA), route-7 sign-off (lane), route-9 partial sign-off (top) |
+| global route overflow | none | STA 0; lane 373 (route-6 105, but with the crossbar at 85 to 97% density; 365 with M6 cut to its open share; trial r12 324); top 0 in route-9's first global route, 1 gcell in its last incremental route after repair (route-8 0, route-6b 123, full-1 4,410) | route-5 (STA), route-7 (lane), route-9 (top) |
+| detailed route | no violation | STA 0 after 8 iterations; lane 2 after 22 (route-7; trial r12 27 after 22, route-6 stopped at 347 after 23, route-4 38 after 20); top 0 after 8 iterations (route-9; route-8 320 at the router's end, all M6 end-of-line keep-outs at the lanes' pins, full-1 18,675 after one), and sign-off's flat rule check passes | route-5 (STA), route-7 (lane), route-9 with a partial sign-off run (top) |
+| IR drop | partition share at most 0.5%, sum at most 2% | STA 0.310% (route-5), lane 0.505% on VSS, over its share (route-7; full-1 0.473%); top 0.903% (VDD) and 0.898% (VSS) (route-8 0.909% and 0.872%, full-1 11.0% and 13.4%) | route-7 sign-off (lane), route-5 (STA), route-9 partial sign-off (top) |
 | no control output unknown after reset | Icarus, four-state | passes at every level on RTL and final netlists | full-1 |
-| flat timing | met | FAIL: setup -1,348.5 ps and hold -292.5 ps at SS (func), -946.4 and -328.3 ps at FF, with every level's final netlist and SPEF | full-1 |
+| flat timing | met | FAIL: setup -101.2 ps and hold -42.9 ps at SS (func), hold -39.9 ps at FF, every setup miss from a scan input into a first scan flop (full-1: -1,348.5 and -292.5 ps) | route-8, lane route-7, STA route-5 sign-off runs (full-1) |
 | STA sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (recorded in runs/signoff.csv) | route-5 |
 | lane sign-off | SIGNOFF PASS | FAIL: IR (VSS 0.505% against 0.5%); open: routing (8 violations, 2 shorts), lvs (the same 2 shorts), clocks (port skew 130.1 ps, clock-pin slew 85.2 ps), electrical (23 slew pins), record; setup (+38.4 ps), hold and DRC pass; 21 checks pass (route-4: setup -12.8 ps, 2 DRC hits, port skew 78.9 ps) | route-7 (route-4) |
-| top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass. Route-8 in part (slack, clocks, electrical, IR, parasitics, LVS): parasitics and IR pass; clocks open only on one clock pin's slew (97.2 ps at TT), port registers within the bar; slack (setup -50.0 ps, hold -47.2 ps at FF), electrical (77 slew pins) and LVS (24 shorts) open; the rest not run (route-6b's partial run also passed the flat rule check and had 10 DRC hits inside route-4's lane layout) | full-1, route-8 (partial) |
+| top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass. Route-9 in part (slack, clocks, electrical, IR, parasitics, LVS, routing): LVS clean, routing, IR and parasitics pass; open slack (setup -58.1 ps, hold -15.2 ps at FF), clocks (port registers 66.5 ps, two clock pins at 83.7 ps of slew), electrical (31 slew pins); the rest not run | full-1, route-9 (partial) |
 
 ## What is closed and what is open
 
@@ -274,23 +337,20 @@ Open, with what was seen:
   the guides (trial eco-t8 on STA, SIGNOFF PASS) and is on for the lane
   since route-7; it has not yet run on the top, and STA keeps it off.
   The ECO revisions therefore still have no layout.
-- The top's route-8 (the committed flow of 4681855 on the lanes' route-7
-  views, with the clock balanced again after global routing) reached
-  GDS with no overflow in any global route and 320 router violations,
-  all M6 end-of-line keep-outs at the ends of the lanes' blockages (as in
-  route-6b, where sign-off's flat rule check found none). A partial
-  sign-off run: the port registers are within the bar at every corner
-  (`core_clk` 50.3 ps at SS; route-6b 104.7 ps), IR drop 0.909% /
-  0.872%; open are setup -50.0 ps (5 endpoints) and hold -47.2 ps at FF
-  (251 endpoints, the worst from input ports, whose capturing registers
-  the balance's 79 ps of added insertion made later; the shared-chain
-  version in the flow since 5a5b0ab read 55 ps less in a probe), 77 slew
-  pins (most on segments across a lane between repair buffers that the
-  legaliser moved off the lanes; a second repair after that move is not
-  yet written), one clock pin at 97.2 ps of slew, and 24 LVS shorts
-  between top nets, not located (runs/ifw_top_route8.rst). DRC, the
-  routing rule check and flat timing were not run on it. The top waits
-  for the lane's next database, since route-8 used route-7's views.
+- The top's route-9 (the committed flow of c8364ab from route-8's tree
+  database, on the lanes' route-7 layout with its views written again)
+  reached GDS with no router violation and a clean LVS; its partial
+  sign-off run passes the flat rule check, IR and parasitics and leaves
+  open setup -58.1 ps (a clock gate's enable in the table staging, 15
+  endpoints) and -12.9 ps at a scan output, hold -15.2 ps at FF (24
+  endpoints), the core_clk port registers at 66.5 ps from their mean at
+  SS (the merge unit's output words arrive early once routed), two clock
+  pins at 83.7 ps of slew (``u_port1.first_user[62]``, as in route-8),
+  and 31 slew pins (runs/ifw_top_route9.rst). DRC, the other checks and
+  flat timing were not run on it. The scan input and output paths in the
+  functional mode (flat timing's and the top's worst) wait for the
+  constraint change named above. The top waits for the lane's next
+  database, since route-9 used route-7's layout.
 - The new grid's drop (0.889% and 0.842%) was measured on a copy of
   full-1's layout with full-1's power; the 40 um bump pitch behind it is
   an assumption for the chip to confirm (doc/integration.rst).
