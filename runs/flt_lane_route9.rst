@@ -1,5 +1,5 @@
 Lane route-9: the strap offset, the tree's legalisation and the ECO's parasitics
-==============================================================================
+================================================================================
 
 Route-7's sign-off run (runs/flt_lane_route7.rst) and the trials of
 route-8 (runs/flt_lane_route8.rst) left the lane with its late gated

@@ -1,5 +1,5 @@
 Top route-9: the lanes' margin blockages, the shared-chain balance and repeated repair
-=======================================================================================
+======================================================================================
 
 Route-9 builds the top from its tree database (route-8's ``4_cts.odb``,
 whose stage inputs did not change) with the committed flow of c8364ab on

@@ -582,6 +582,106 @@ area in um2, with the macros' area after the slash.
      - --
      - ifw_top_route8.rst
 
+   * - r8c (trial)
+     - ``flt_lane``, r8b's routed database, the ECO stage of b99e6ff
+     - final (ECO stage on)
+     - -156.1 (final)
+     - -235.0
+     - +14.8 / +11.2 (final)
+     - --
+     - 11 after the ECO stage's route
+     - --
+     - flt_lane_route9.rst
+   * - r9 (trial)
+     - ``flt_lane``, the flow of b99e6ff (straps at 1.716 um), seven threads
+     - detailed route, stopped after its ninth iteration
+     - +13.9 (global route)
+     - 0
+     - +36.8 / +11.6 (global route)
+     - 404
+     - 1,243 after the ninth iteration
+     - --
+     - flt_lane_route9.rst
+   * - r10 (trial)
+     - ``flt_lane``, r9's placement, the tree legalised before its balance
+     - global route
+     - +11.9 (global route)
+     - 0
+     - +37.3 / +10.5 (global route)
+     - 341
+     - --
+     - --
+     - flt_lane_route9.rst
+   * - r11 (trial)
+     - ``flt_lane``, r10 with gates reaching 60 um
+     - global route (stopped)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - flt_lane_route9.rst
+   * - r12 (trial)
+     - ``flt_lane``, r9's placement, the flow of 10ba5fc and 5e43982, seven threads
+     - ECO stage
+     - +11.5 (routed, before the ECO stage)
+     - 0
+     - +34.3 / -3.7 (routed, before the ECO stage)
+     - 324
+     - 27 at the 22nd iteration
+     - --
+     - flt_lane_route9.rst
+   * - lane_route_balance on r12 (probe)
+     - ``flt_lane``, r12's tree database, the balance run again after global routing
+     - first global route and the balance, no repair
+     - +15.0
+     - 0
+     - -50.0 / -65.9
+     - --
+     - --
+     - --
+     - flt_lane_route9.rst
+   * - r13 (trial)
+     - ``flt_lane``, r12 with gates cloned at 40 um
+     - tree, a probe's global route
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - flt_lane_route9.rst
+   * - r14 (trial)
+     - ``flt_lane``, r12 with gates cloned at 70 um
+     - tree, a probe's global route
+     - -20.9 (probe, before repair)
+     - -71.5
+     - -10.0 / -18.6 (probe, before repair)
+     - --
+     - --
+     - --
+     - flt_lane_route9.rst
+   * - route-9
+     - ``ifw_top``, the flow of c8364ab from route-8's tree on the lanes' route-7 layout, views written again, eight threads
+     - GDS, partial sign-off run
+     - -58.1 (sign-off)
+     - --
+     - +12.1 / -15.2 (sign-off)
+     - 0 (1 after repair)
+     - 0 after the eighth iteration
+     - --
+     - ifw_top_route9.rst
+   * - flat-r8
+     - the top's route-8, the lanes' route-7 and STA's route-5 sign-off runs, flat
+     - flat timing
+     - -101.2
+     - -725.8
+     - -42.9 / -39.9
+     - --
+     - --
+     - --
+     - ifw_top_route9.rst
 The hold misses at FF of the placement runs are before any clock tree and
 are not repaired at placement. From cts-1 on, timing has propagated
 clocks; WNS and hold of the partitions' route-1 are with global-route
