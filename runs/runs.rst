@@ -581,7 +581,6 @@ area in um2, with the macros' area after the slash.
      - 320 at the router's end (M6 end-of-line keep-outs)
      - --
      - ifw_top_route8.rst
-
    * - r8c (trial)
      - ``flt_lane``, r8b's routed database, the ECO stage of b99e6ff
      - final (ECO stage on)
@@ -682,6 +681,7 @@ area in um2, with the macros' area after the slash.
      - --
      - --
      - ifw_top_route9.rst
+
 The hold misses at FF of the placement runs are before any clock tree and
 are not repaired at placement. From cts-1 on, timing has propagated
 clocks; WNS and hold of the partitions' route-1 are with global-route
