@@ -243,10 +243,11 @@ has shown so far (the latest first):
   route that converges.
 
 CI rehearsals (`make check` on a fresh clone with an empty HOME): check-23
-on 9183c22, check-24 on f01dda6, check-25 on 990bdb2, check-26 on dc95636
-and check-27 on 6c2e728, each 15 passed, 0 failed, in about ten to
-seventeen minutes beside other runs; the commits after check-27 change
-the README, records and pending rows only.
+on 9183c22, check-24 on f01dda6, check-25 on 990bdb2, check-26 on dc95636,
+check-27 on 6c2e728, check-28 on 10ba5fc and check-29 on 787bd3b, each 15
+passed, 0 failed, in about seven to seventeen minutes beside other runs;
+the commits after check-29 change the README, records and pending rows
+only.
 
 | target | specification | measured | run |
 |---|---|---|---|
