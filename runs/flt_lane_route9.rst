@@ -230,7 +230,55 @@ Hold before repair read -10.0 / -18.6 ps (r12 -15.8 / -51.3). The
 lane's flow takes the cloning at 70 um (a15bc8e); r14 went no further
 than its tree, and no full run has it yet.
 
-r12's ECO stage (72 slew misses repaired with 67 buffers in 69 nets, 52
-hold endpoints with 42 buffers, no HB cell; 120 cells placed, 245 nets
-changed) was routing again when this record was written: 182 violations
-after its 17th iteration.
+r12's ECO stage repaired 72 slew misses (67 buffers in 69 nets) and 52 hold
+endpoints (42 buffers, no HB cell), placed 120 cells and changed 245
+nets; its route: 21,048, 8,656, 7,324, 3,250, 2,565, 2,289, 1,856, 1,572,
+1,224, 973, 650, 537, 416, 329, 277, 246, 182, 216, 159, 145, 130, 97 and 30
+after the 22nd iteration (r8b's: 4). Final, the flow's extraction: setup
++3.0 ps, hold +33.3 / +12.0 ps, 29 pins over the slew limit, the worst
+twelve on one net (``net8880``, 74.9 fF, from ``wire8881`` at 65.9, 81.5
+um to majority gates at x = 24 to 38 um), whose loads read 327 ps
+before the stage and 1.09 ns after its route. Its layout stays in
+``build/flt_lane_r12``.
+
+Sign-off run on r12 (a scratch configuration that differs from
+signoff/flt_lane.toml only in its three file paths, ``--only
+slack,clocks,electrical,ir,parasitics,lvs,routing,drc``, ``-j 10``,
+``build/signoff/flt_lane_r12``), against route-7's own run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r12
+     - route-7
+   * - slack
+     - setup +3.0 ps; hold +1.0 ps at SS, -0.39 ps at FF (``in_data[34]``, 1
+       endpoint)
+     - setup +38.4 ps, hold +5.1 ps
+   * - ir
+     - pass: VDD 0.395%, VSS 0.358%, the worst at the select SRAM's
+       clock buffer
+     - VSS 0.505% against 0.5%
+   * - clocks
+     - port registers up to 72.7 ps from their mean at SS (18 of 826
+       over, ``evt_data[59]``), 68.6 at TT, 66.3 at FF; 23 clock pins at
+       up to 84.4 ps of slew at TT (``s2_id[19]``)
+     - 130.1 ps (118 over); 10 pins at 85.2 ps
+   * - electrical
+     - 29 pins over the slew limit at SS (``net8880``'s loads at 1.07 ns)
+     - 23 pins
+   * - routing, lvs
+     - 30 rule violations, 6 shorts, all in x = 56.8 to 67.6 um, y = 49 to
+       60 um (the band's east end) but three beside the rule and mask
+       SRAMs' edges
+     - 8 violations, 2 shorts
+   * - drc, parasitics
+     - pass (36 of 165 windows)
+     - pass
+
+r12 is not the lane's database: the flow has the gate cloning since
+(a15bc8e), and the top's route-9 used route-7's views. The ECO stage's
+route took the band's east end from 27 to 30 violations and one net's
+slew from 327 ps to 1.09 ns; the stage needs a repair of what its own
+route made, or a route that keeps the nets it did not change.

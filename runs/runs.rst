@@ -623,12 +623,12 @@ area in um2, with the macros' area after the slash.
      - flt_lane_route9.rst
    * - r12 (trial)
      - ``flt_lane``, r9's placement, the flow of 10ba5fc and 5e43982, seven threads
-     - ECO stage
-     - +11.5 (routed, before the ECO stage)
+     - GDS, sign-off run in part (scratch configuration)
+     - +3.0 (sign-off)
      - 0
-     - +34.3 / -3.7 (routed, before the ECO stage)
+     - +1.0 / -0.39 (sign-off)
      - 324
-     - 27 at the 22nd iteration
+     - 27 at the 22nd iteration, 30 after the ECO stage's route
      - --
      - flt_lane_route9.rst
    * - lane_route_balance on r12 (probe)

@@ -99,11 +99,14 @@ has shown so far (the latest first):
   detailed router keeps its last violations: 580 nets join that 8.9 um
   column to the band and crossbar and 298 to the bucket column, more than
   its vertical tracks, a floorplan matter that is not changed yet.
-  Trial r12 itself: detailed route 27 violations after its 22nd
-  iteration, routed and extracted setup +11.5 ps and hold +34.3 / -3.7 ps
-  before its ECO stage; its ECO stage and final figures are in
-  runs/flt_lane_route9.rst. The lane's database stays route-7's, which
-  the top's route-9 used.
+  Trial r12 itself reached GDS; its sign-off run (a scratch copy of the
+  configuration with its file paths, physical and timing checks): IR
+  passes (VDD 0.395%, VSS 0.358%; route-7 VSS 0.505%), DRC and
+  parasitics pass, setup +3.0 ps, hold -0.39 ps at one FF endpoint, port
+  registers 72.7 ps from their mean (route-7 130.1), 23 clock pins at 84.4
+  ps, 29 slew pins (one net rerouted by the ECO stage to 1.09 ns), 30
+  routing violations and 6 LVS shorts at the band's east end. The lane's
+  database stays route-7's, which the top's route-9 used.
 
 - The top's clock is balanced a second time after a first global route,
   on its parasitics, in a session of its own (`ROUTE_CLOCK_BALANCE`;
