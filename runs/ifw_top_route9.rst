@@ -181,3 +181,16 @@ hold at SS passes; the port registers' spread grew, since the groups
 reached over long nets moved later once routed (the registers' mean 764.6
 ps routed against the target of 713.2 at global routing) than those of
 the merge unit's output words, the earliest.
+
+The worst setup path, read from the sign-off run's report
+(``timing/func/SS/setup.rpt``): a clock-gating check. The enable of
+``u_table.g_staging[1]``'s gate is launched by ``u_sta_spine.rdb_valid_reg``
+at 819.1 ps (a spine register whose chain took it to the target) and
+arrives at 1,765.0 ps after 946 ps of logic and wire (one segment of 52
+fF and 197 ps in it); the gate's own clock pin is reached at 597.3 ps
+(1,773.3 ps less the period) through ``clkbuf_gates_band_2``'s chain,
+about a gated subtree's depth ahead of the registers behind it, so the
+check has about 220 ps less than a register-to-register path. Not
+changed: the gate could take less of the chain above it and more below
+it, or the enable path could be repaired at global routing with the
+gate's real clock arrival.
