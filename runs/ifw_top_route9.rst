@@ -190,7 +190,8 @@ arrives at 1,765.0 ps after 946 ps of logic and wire (one segment of 52
 fF and 197 ps in it); the gate's own clock pin is reached at 597.3 ps
 (1,773.3 ps less the period) through ``clkbuf_gates_band_2``'s chain,
 about a gated subtree's depth ahead of the registers behind it, so the
-check has about 220 ps less than a register-to-register path. Not
+check has about 116 ps less than a path into a register at the balance's
+target of 713.2 ps. Not
 changed: the gate could take less of the chain above it and more below
 it, or the enable path could be repaired at global routing with the
 gate's real clock arrival.
