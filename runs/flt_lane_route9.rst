@@ -282,3 +282,10 @@ r12 is not the lane's database: the flow has the gate cloning since
 route took the band's east end from 27 to 30 violations and one net's
 slew from 327 ps to 1.09 ns; the stage needs a repair of what its own
 route made, or a route that keeps the nets it did not change.
+
+Run r15: the committed flow of a15bc8e (the gate cloning at 70 um) from
+the floorplan, seven threads, in ``build/flt_lane_r15``. Its floorplan
+and placement came out as r12's, its tree as r14's (31 clones, registers
+from 266.0 to 355.6 ps at the tree). First global route 386 overflow;
+after repair setup +11.8 ps, hold +14.3 / -4.0 ps, 11 pins over the slew
+limit. Its detailed route was running when this record was written.
