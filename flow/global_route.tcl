@@ -99,7 +99,13 @@ proc route_repair_design {congestion tag} {
 # route is then the sign-off's to judge.
 if {$::env(ROUTE_REPAIR)} {
   route_repair_design $congestion repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+  # A level whose setup slack drops from this route's parasitics to the
+  # extracted ones sets a margin of its own here (ROUTE_SETUP_MARGIN).
+  set route_setup_margin $::env(SETUP_MARGIN)
+  if {[info exists ::env(ROUTE_SETUP_MARGIN)] && $::env(ROUTE_SETUP_MARGIN) ne ""} {
+    set route_setup_margin $::env(ROUTE_SETUP_MARGIN)
+  }
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_last_gasp
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 50
   global_route -start_incremental
   legalize

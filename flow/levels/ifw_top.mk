@@ -82,6 +82,15 @@ ROUTE_REPAIR_DESIGN_PASSES = 3
 # left two of the three open tracks in a gcell over a lane.
 ROUTE_LAYER_ADJUSTMENTS = M6 0
 ROUTE_ALLOW_CONGESTION = 1
+# The clock gates' enables lose setup slack from this route's parasitics
+# to the extracted ones, where other paths do not. In trial g2 (probe
+# endpoint_slacks, runs/ifw_top_route11.rst) 150 endpoints stood under
+# 80 ps after the repair at global route, among them every endpoint that
+# missed setup once extracted; the ports' data and user gates lost a
+# median of 40 and 37 ps (at most 50), the scan outputs 39, the staging
+# gates 76 to 78 ps, and the merge FIFOs' counters about 0. The repair at
+# global route works to a margin that covers the staging gates' loss.
+ROUTE_SETUP_MARGIN = 80
 
 # The detailed router repeats its result exactly only at a fixed thread
 # count, which the routing stamp holds, so the level pins its own. Route-8
