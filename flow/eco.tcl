@@ -64,6 +64,19 @@ global_route -start_incremental
 # edits
 if {[info exists ::env(ECO_EDIT_SCRIPT)] && $::env(ECO_EDIT_SCRIPT) ne ""} {
   source $::env(ECO_EDIT_SCRIPT)
+  # The patch edits the database directly, and the repair after it then
+  # stopped with EST-0104 (inconsistent parasitics state; STA's eco2, and
+  # again when a changed net was only reconnected). The parasitics are
+  # therefore estimated again and the extraction read over them once the
+  # patch stands: new nets keep the estimate, and a net whose pins the
+  # patch changed keeps its extracted wire to the pins that it had (the
+  # reader drops the others, STA-1651), so a load that the patch added is
+  # seen with its pin capacitance and no wire until the stage's route.
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  write_timing_report $out/reports/eco_patched.txt "routed, extracted, patched, before the repair"
 }
 # Hold repair puts its cells midway along the net, and a level may keep
 # the weak delay cells out of it (ECO_HOLD_DONT_USE): in lane trial r8b the
