@@ -92,6 +92,17 @@ ROUTE_ALLOW_CONGESTION = 1
 # global route works to a margin that covers the staging gates' loss.
 ROUTE_SETUP_MARGIN = 80
 
+# ECO stage on the routed database (flow/eco.tcl): repair with the
+# extracted parasitics, then the whole level routed again on its guides.
+# In route-11 the routed top read setup -74.2 ps against -22.3 ps after
+# the repair at global routing, on input ports' nets to the ports' gate
+# enables (ing2_tvalid's pin 88 um from its input buffer, 27.7 fF), a loss
+# that only the extraction shows (runs/ifw_top_route11.rst).
+ECO_REPAIR = 1
+# Its hold repair takes no HB delay cells, as the lane's (flt_lane.mk):
+# the top's input ports' nets are longer still.
+ECO_HOLD_DONT_USE = HB*xp67_ASAP7*
+
 # The detailed router repeats its result exactly only at a fixed thread
 # count, which the routing stamp holds, so the level pins its own. Route-8
 # ran at twelve; eight leave room for a lane's run beside it.
