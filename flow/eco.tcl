@@ -64,6 +64,44 @@ global_route -start_incremental
 # edits
 if {[info exists ::env(ECO_EDIT_SCRIPT)] && $::env(ECO_EDIT_SCRIPT) ne ""} {
   source $::env(ECO_EDIT_SCRIPT)
+  # New cells of a netlist patch come unplaced: each starts at the middle of
+  # the placed pins it connects to, cells that reach only other new cells
+  # once those have a place. This comes before the repair, which otherwise
+  # saw the new cells at the origin (eco1's first layout: the token field's
+  # new gates read -41.7 ps once routed, after a repair that found no setup
+  # violation).
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set waiting 0
+    foreach inst [$block getInsts] {
+      if {[$inst isPlaced]} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {[$other getInst] ne $inst && [[$other getInst] isPlaced]} {
+            lassign [[$other getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+      if {![llength $xs]} {
+        incr waiting
+        continue
+      }
+      $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      $inst setPlacementStatus PLACED
+    }
+    if {!$waiting} {
+      break
+    }
+  }
   # The patch edits the database directly, and the repair after it then
   # stopped with EST-0104 (inconsistent parasitics state; STA's eco2, and
   # again when a changed net was only reconnected). The parasitics are
@@ -90,42 +128,6 @@ if {$::env(ECO_REPAIR)} {
     set_dont_use $::env(ECO_HOLD_DONT_USE)
   }
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-}
-
-# New cells of a netlist patch come unplaced: each starts at the middle of
-# the placed pins it connects to, cells that reach only other new cells
-# once those have a place.
-for {set pass 0} {$pass < 10} {incr pass} {
-  set waiting 0
-  foreach inst [$block getInsts] {
-    if {[$inst isPlaced]} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        if {[$other getInst] ne $inst && [[$other getInst] isPlaced]} {
-          lassign [[$other getInst] getLocation] x y
-          lappend xs $x
-          lappend ys $y
-        }
-      }
-    }
-    if {![llength $xs]} {
-      incr waiting
-      continue
-    }
-    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $inst setPlacementStatus PLACED
-  }
-  if {!$waiting} {
-    break
-  }
 }
 
 # Legalisation moves only the cells that are new or resized.

@@ -309,6 +309,15 @@ foreach item $eco_new_registers {
   }
   set inst [eco_create_inst $master $name]
   incr created_registers
+  # The new register starts on its neighbour's place, beside the logic
+  # that it joins; placed by the centre of all its nets' pins, the clock
+  # leaf's and the scan enable's pulled eco1's flag register away from its
+  # output, whose net then read 56.6 fF and 744 ps of slew.
+  if {[$neighbour isPlaced]} {
+    lassign [$neighbour getLocation] nx ny
+    $inst setLocation $nx $ny
+    $inst setPlacementStatus PLACED
+  }
   [$inst findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
   [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
   foreach pin $outputs {
