@@ -50,7 +50,11 @@ foreach net [$block getNets] {
 
 
 # The global router follows the edits from here, from the routed
-# database's guides.
+# database's guides. A level with ECO_GLOBAL_ROUTE=full routes globally
+# again after the edits instead: on the top's route-11 the incremental
+# route stopped the setup repair at its first move with GRT-0703 (no
+# segment of the routing connects to the pin position).
+set stage_full_route [expr {[info exists ::env(ECO_GLOBAL_ROUTE)] && $::env(ECO_GLOBAL_ROUTE) eq "full"}]
 if {$::env(ROUTE_SCRIPT) ne ""} {
   source $::env(FLOW_DIR)/$::env(ROUTE_SCRIPT)
   route_capacity
@@ -59,7 +63,9 @@ set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(ROUTE_AD
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
+if {!$stage_full_route} {
+  global_route -start_incremental
+}
 
 # edits
 if {[info exists ::env(ECO_EDIT_SCRIPT)] && $::env(ECO_EDIT_SCRIPT) ne ""} {
@@ -196,7 +202,12 @@ if {[llength $stage_changed]} {
   if {$::env(ROUTE_ALLOW_CONGESTION)} {
     set congestion -allow_congestion
   }
-  global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt {*}$congestion
+  if {$stage_full_route} {
+    pin_access
+    global_route -congestion_iterations 30 -congestion_report_file $out/reports/eco_congestion.rpt -verbose {*}$congestion
+  } else {
+    global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt {*}$congestion
+  }
 
   set iterations {}
   if {$::env(ROUTE_END_ITERATION) ne ""} {
@@ -212,7 +223,7 @@ if {[llength $stage_changed]} {
       odb::dbObstruction_destroy $obstruction
     }
   }
-} else {
+} elseif {!$stage_full_route} {
   global_route -end_incremental
 }
 check_antennas -report_file $out/reports/eco_antennas.txt

@@ -287,8 +287,13 @@ ECO_REPAIR ?= 0
 # cells that the ECO's hold repair may not use (eco.tcl)
 ECO_HOLD_DONT_USE ?=
 export ECO_HOLD_DONT_USE
+# incremental: the global router follows the edits; full: it routes the
+# level again after them (eco.tcl)
+ECO_GLOBAL_ROUTE ?= incremental
+export ECO_GLOBAL_ROUTE
 ECO_SETTINGS := $(REPAIR_SETTINGS) FLOW_THREADS ROUTE_END_ITERATION ECO_REPAIR ROUTE_SCRIPT ROUTE_ADJUSTMENT \
-  ROUTE_LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION $(if $(ECO_HOLD_DONT_USE),ECO_HOLD_DONT_USE)
+  ROUTE_LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION $(if $(ECO_HOLD_DONT_USE),ECO_HOLD_DONT_USE) \
+  $(if $(filter full,$(ECO_GLOBAL_ROUTE)),ECO_GLOBAL_ROUTE)
 .PHONY: eco
 eco: $(LEVEL_DIR)/5_3_eco.odb
 

@@ -102,6 +102,10 @@ ECO_REPAIR = 1
 # Its hold repair takes no HB delay cells, as the lane's (flt_lane.mk):
 # the top's input ports' nets are longer still.
 ECO_HOLD_DONT_USE = HB*xp67_ASAP7*
+# The incremental global route stopped the stage's setup repair at its
+# first move (GRT-0703), so the stage routes the top globally again after
+# its edits (about 12 minutes at global routing).
+ECO_GLOBAL_ROUTE = full
 
 # The detailed router repeats its result exactly only at a fixed thread
 # count, which the routing stamp holds, so the level pins its own. Route-8
