@@ -251,3 +251,82 @@ figures:
 The hold repair's 14 ps margin was reached by the flow's estimate, and
 sign-off reads 12.6 ps. This was a trial; the recorded row of STA in
 runs/signoff.csv stays route-5's.
+
+The revisions' layouts on the routed bases
+------------------------------------------
+
+``make eco-layout`` ran for both revisions on the bases that closure
+leaves: STA's route-5 (SIGNOFF PASS) for ``eco2``, and the lane's r15 for
+``eco1``, which is not clean (5 router violations, 3 port registers 1.3
+ps over the skew bar and 5 slew pins, runs/flt_lane_route10.rst). Each
+run is the revision's synthesis, the netlist patch, the ECO stage with
+its repair, a detailed route of the whole block on the guides, the final
+stage, GDS and views, at the level's pinned thread count (STA six, the
+lane seven), beside the top's runs.
+
+Parasitics after the patch (EST-0104)
+.....................................
+
+The first ``eco2`` run stopped in the stage's repair after the patch with
+``[ERROR EST-0104] inconsistent parasitics state``. The patch edits the
+database directly (new cells, reconnected pins, swept cells), after the
+stage has estimated the parasitics and read the extraction over them. A
+probe session that only reconnected one pin of each changed net (33
+nets) after reading the extraction stopped with the same error; one that
+estimated the parasitics again and read the extraction over them once
+the patch stood ran the repair to its end. The stage now does that
+(71b0a0e): the new nets keep the estimate, and a net whose pins the patch
+changed keeps its extracted wire to the pins that it had (the reader
+drops the others with STA-1651), so a load that the patch added is seen
+at its pin capacitance without wire until the stage's route.
+
+``sta_stats-eco2`` (the stage of 71b0a0e)
+.........................................
+
+The patch added 23 cells and 2 registers (``u_table.overflow``,
+``u_table.irq_enable[2]``, on ``clknet_leaf_19_core_clk_regs``) and
+removed 4. Before the repair, on the base's extraction: setup +34.8 ps,
+hold +11.4 ps at SS and -24.3 ps at FF (``u_table.irq_reg/D``, a changed
+register). The repair: 21 slew violations (31 buffers on 20 nets, 2
+resized), no setup endpoint, 51 hold endpoints (24 buffers). 111 cells
+placed, 216 nets changed, the wires of 40,978 nets destroyed. The detailed
+route counted 20,045, 3,640, 2,909, 111, 5, 5 and 0 violations in seven
+iterations (77 minutes with the stage, beside two other runs). Final
+stage: setup +33.0 ps, hold +20.8 / +13.0 ps, no electrical miss.
+
+``signoff run signoff/sta_stats-eco2.toml`` (every check, four jobs):
+29 checks pass, among them frozen (the pins, the outline and the clock
+tree kept, the two new registers excepted), equiv (the final netlist
+against the patched RTL's synthesis), bench and gatesim on the revision,
+slack (setup +33.0 ps, hold +13.0 ps), electrical, clocks, routing, LVS,
+DRC, IR, mutants and the goal ``eco_changed_cells_pct`` (0.277% against
+1%). It ends SIGNOFF FAIL on ``record`` alone: runs/signoff.csv has no
+row for ``sta_stats-eco2`` yet. This layout came from the stage of
+71b0a0e; the stage has changed since (below), so the revision is being
+built again with it before a run with ``--record``.
+
+``flt_lane-eco1``, first layout (the stage of 71b0a0e)
+.......................................................
+
+The patch added 41 cells and 1 register (``vrd_data[5]``, the verdict's
+flag, which the base drives from a tie cell), removed 1 and changed 31
+sinks. The repair found 22 slew violations (12 buffers), no setup
+endpoint and 12 hold endpoints (11 buffers); 65 cells placed, 132 nets
+changed, and the route ended with 5 violations after 22 iterations.
+The final stage read setup -293.7 ps and 27 slew pins:
+
+- the flag register's output ``vrd_data[5]_reg/QN`` carried 56.6 fF at
+  744 ps of slew (864 ps at the next pin). The stage had placed each new
+  cell at the centre of the placed pins of its nets, and a new register's
+  nets include its clock leaf and the scan enable, whose pins spread over
+  the lane;
+- the token field's new gates (``s4_bytes[74]`` to ``s5_entry[25]``,
+  -41.7 ps) sat behind base nets that the whole block's new route had
+  lengthened (``_28871_`` 38.7 fF at 505 ps of slew), after a repair that
+  had seen the new cells at the origin, since they were placed only after
+  it.
+
+The stage now places a patch's new cells before the repair, and a new
+register on its neighbour's place, the register whose clock leaf and
+scan chain it joins (c1c86fd). The run was not signed off; its database
+is kept aside, and ``eco1`` is being built again with the changed stage.

@@ -63,8 +63,10 @@ slack,clocks,electrical,ir,parasitics,lvs,routing,drc,equiv``, ``-j 6``,
      - pass
    * - routing
      - 5 rule violations: one M2 spacing at the mask SRAM's edge (73.650,
-       45.585 um) and four M3 spacings beside the supply via stacks at x =
-       24.25 to 24.54 um, y = 75.3 to 77.8 um
+       45.585 um), one M3 spacing at the bucket SRAM's edge (61.497,
+       59.609 um) and three M3 spacings beside the supply via stacks at x
+       = 24.25 to 24.54 um, y = 75.3 to 77.8 um (an earlier version of
+       this record counted four beside the via stacks)
      - 8, two of them shorts
    * - clocks
      - port registers 60.1 ps from their mean at SS against 58.8 (3 of
@@ -76,12 +78,13 @@ slack,clocks,electrical,ir,parasitics,lvs,routing,drc,equiv``, ``-j 6``,
        0.397 ns), 2 at TT, 1 at FF
      - 23 pins, 2 over the capacitance limit
 
-The other checks were not run on r15. r15 is the best lane database so
+The other checks were not run in that partial run. r15 is the best lane database so
 far and becomes the lane's database (``build/flt_lane``); the lane's
 views are written again from it, and the top's next run uses them.
 The remaining misses are few and local: the five router violations
-are the same two places as route-7's (the mask SRAM's edge and the
-supply via stacks of the hash and tag column's west pair), the port
+stand at route-7's two places (the mask SRAM's edge and the
+supply via stacks of the hash and tag column's west pair) and at the
+bucket SRAM's edge, the port
 registers are 1.3 ps over the bar, and the five slew pins are on nets of
 the ECO stage's route.
 
@@ -89,3 +92,23 @@ The routed layout (the flow's own picture, fill cells in grey):
 
 .. image:: flt_lane_r15_final.png
    :width: 50%
+
+Whole sign-off run on r15 (r15w)
+--------------------------------
+
+``signoff run signoff/flt_lane.toml`` (every check, six jobs, its own
+output folder, no ``--record``) on the lane's database ``build/flt_lane``
+(r15), after the top's commit 03e3104: SIGNOFF OPEN, 25 checks pass, 4
+open (routing, clocks, electrical, record), 6 not applicable (frozen,
+rebuilt, antenna, levels, faults: nothing of the kind is listed or the
+kit has no antenna rules). The open items are r15's pending rows above,
+with the same figures; record is open because r15's figures (setup
++44.4 ps, cell area 3,235 um2) differ from full-1's recorded row. The
+checks that had not been run on r15 all pass: bench (15 items), gatesim
+(24 items, the final netlist), equiv, mutants, coverage, rtl, design,
+structure, crossings, constrained, exceptions, sdc, macros, power,
+corners, placement, grid, size, goals and the lock. The run took 8.5
+minutes. The project's own checks (flat timing, the scan shift and
+four-state simulations, the IR budget) were not run on r15 alone; the
+top's flat timing reads the lane through r15's netlist and SPEF once the
+top's next run is routed.

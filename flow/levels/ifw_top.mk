@@ -92,20 +92,12 @@ ROUTE_ALLOW_CONGESTION = 1
 # global route works to a margin that covers the staging gates' loss.
 ROUTE_SETUP_MARGIN = 80
 
-# ECO stage on the routed database (flow/eco.tcl): repair with the
-# extracted parasitics, then the whole level routed again on its guides.
-# In route-11 the routed top read setup -74.2 ps against -22.3 ps after
-# the repair at global routing, on input ports' nets to the ports' gate
-# enables (ing2_tvalid's pin 88 um from its input buffer, 27.7 fF), a loss
-# that only the extraction shows (runs/ifw_top_route11.rst).
-ECO_REPAIR = 1
-# Its hold repair takes no HB delay cells, as the lane's (flt_lane.mk):
-# the top's input ports' nets are longer still.
-ECO_HOLD_DONT_USE = HB*xp67_ASAP7*
-# The incremental global route stopped the stage's setup repair at its
-# first move (GRT-0703), so the stage routes the top globally again after
-# its edits (about 12 minutes at global routing).
-ECO_GLOBAL_ROUTE = full
+# No ECO stage (ECO_REPAIR stays 0). On route-11 (trial r11e) the stage's
+# incremental global route stopped its setup repair at the first move
+# (GRT-0703), and with the level routed globally again after the edits
+# (ECO_GLOBAL_ROUTE=full) the routed top read setup -92.9 ps and hold
+# -39.0 ps at FF with new slew misses up to 635 ps, against route-11's
+# -74.2 and -35.8 ps without the stage (runs/ifw_top_route11.rst).
 
 # The detailed router repeats its result exactly only at a fixed thread
 # count, which the routing stamp holds, so the level pins its own. Route-8
