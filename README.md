@@ -43,12 +43,49 @@ runs/ifw_top_route9.rst), with the trials tap-2
 and gr-top-2 (runs/ifw_top_clock.rst) where named; the lane's trials r8
 and r8b are in runs/flt_lane_route8.rst, r8c and r9 to r14 in
 runs/flt_lane_route9.rst, r15 in runs/flt_lane_route10.rst, and the top's
-trials g1, c1 and g2 in runs/ifw_top_route10.rst. Flat timing's figures
-are from route-9 with the lanes' route-7 and STA's route-5 sign-off runs,
-under the constraints of 9a4d8af.
+trials g1, c1 and g2 in runs/ifw_top_route10.rst, and route-11 (the flow
+of 99e0c7b from the floorplan on the lanes' r15 views, to GDS with a
+partial sign-off run, runs/ifw_top_route11.rst) with its trials m10 and
+r11e. Flat timing's figures are from route-11 with the lanes' r15 whole
+sign-off run (r15w) and STA's route-5 sign-off run. The ECO revisions'
+figures are from `make eco-layout` runs of this work (runs/eco.rst).
 
 Closure is under way. What has changed since full-1, and what each change
 has shown so far (the latest first):
+
+- The top's route-11, the first on the lanes' r15 views, with a setup
+  margin of 80 ps at the repair at global routing (99e0c7b; in trial g2
+  every endpoint that missed setup once extracted had stood under 80 ps
+  at global routing, and the clock gates' enables lost 37 to 78 ps from
+  the global route's parasitics to the extraction, other paths about 0):
+  after repair at global routing setup -22.3 ps and hold -12.2 ps at FF
+  (g2 +3.7 and +2.9), routed 0 violations after eight iterations. Partial
+  sign-off run: LVS, routing, IR and parasitics pass, the core_clk port
+  registers are within 58.8 ps of their mean at every corner; open are
+  setup -75.9 ps on 84 endpoints, the ingress ports' `tvalid` inputs (pins
+  on the west edge) to the enables of the port registers' gate copies up
+  to 170 um east, hold -17.4 ps at FF and -40.0 ps in the shift mode, 18
+  clock pins at up to 79.8 ps of slew and 96 slew pins. The same repair
+  with the partitions' 10 ps margin (trial m10) stopped at -20.0 ps
+  against -16.9, so the margin does not limit it. The ECO stage on
+  route-11 (trial r11e) first stopped at its setup repair (GRT-0703 from
+  the incremental global route), then, routed globally again after its
+  edits, read -92.9 ps and 115 slew pins; the top keeps no ECO stage.
+  Flat timing on route-11: setup -70.1 ps, hold -16.6 / -17.4 ps in the
+  functional mode and -49.7 / -42.7 ps in the shift mode
+  (runs/ifw_top_route11.rst).
+- The ECO revisions have layouts (runs/eco.rst). `sta_stats-eco2` on
+  STA's route-5: 29 checks of its sign-off run pass (frozen, equiv, bench
+  and gatesim on the revision, slack +33.0 / +13.0 ps, electrical,
+  routing, LVS, DRC, IR, mutants, 0.277% of the cells changed), and only
+  `record` fails, since runs/signoff.csv had no row for it; that layout
+  came from the stage of 71b0a0e. `flt_lane-eco1` on the lane's r15: the
+  first layout read -293.7 ps at the new flag register, which the stage
+  had placed at the centre of its clock leaf's and scan enable's pins,
+  and -41.7 ps on the token field's new gates. The stage now re-reads
+  the parasitics after a patch (EST-0104 had stopped the first eco2 run),
+  places a patch's new cells before its repair and a new register on its
+  neighbour's place (c1c86fd); both revisions were built again with it.
 
 - The top's constraints hold the scan inputs at 0 in the functional
   mode, as the specification's port table states (9a4d8af). The flow's
@@ -78,10 +115,11 @@ has shown so far (the latest first):
   extraction the worst setup path still loses about 45 ps.
 - The lane's database is now run r15's (runs/flt_lane_route10.rst), with
   its views written again (mean clock insertion 259.4 ps at SS, route-7
-  342.2). The top's next full run on them (route-11, the flow of f35209a
-  from the floorplan, in `build/ifw_top`) was started at the end of this
-  work and has no result here; route-9's databases are in
-  `build/ifw_top_r9` and g2's in `build/ifw_top_g2`.
+  342.2). The top's run on them is route-11 (above); route-9's databases
+  are kept in `build/ifw_top_r9` and g2's in `build/ifw_top_g2`. The
+  lane's whole sign-off run on r15 (r15w) passes 25 checks, among them
+  bench, gatesim, equiv and mutants, and leaves routing, clocks,
+  electrical and record open (runs/flt_lane_route10.rst).
 - The bench reaches two more mutants (the lane's reset of a head in its
   last stage, STA's merge buffer counts past 63), the three that survive
   are argued equivalent in doc/verification.rst, the specification states
@@ -305,23 +343,23 @@ the commits after check-31 change the README only.
 | `sta_stats` cells (the same) | plan 38,000, at most 57,000 | 34,456 (38,960 placed) | full-1 |
 | `ifw_top` hold buffers after the tree | an order of magnitude fewer than full-1 | 410 (full-1 5,488) | route-5 (top) |
 | `ifw_top` own registers from the partitions' mean arrival | 30 ps | -8.9 to +15.6 ps (full-1 270 to 841 ps absolute) | route-5 (top), placement parasitics |
-| `ifw_top` port registers from their mean | 58.8 ps | routed: `core_clk` 66.5 ps at SS (169 of 1,591 over), 61.7 at TT, 60.7 at FF (trial g2 within 58.8 ps at every corner; route-8 50.3 ps at SS with none over, route-6b 104.7, full-1 231 ps), `hclk` 83.4 ps against its 166.7 | route-9 partial sign-off (g2, route-8, route-6b) |
+| `ifw_top` port registers from their mean | 58.8 ps | routed: `core_clk` within 58.8 ps at every corner (route-9 66.5 ps at SS with 169 of 1,591 over; trial g2 within; route-8 50.3 ps, route-6b 104.7, full-1 231 ps), `hclk` 83.8 ps against its 166.7 | route-11 partial sign-off (route-9, g2, route-8, route-6b) |
 | start utilization | lane 46%, STA 52% | 45.9%, 52.0% | full-1 |
 | partition outlines | about 130 x 136 and 112 x 136 um | lane 108.0 x 144.72, STA 128.304 x 144.72 um (frozen) | full-1 |
 | die | about 760 x 205 um | 632.88 x 206.28 um (frozen) | full-1 |
 | channels between partitions | at most 12 um | 8.64 um | full-1 |
 | SLVT share | at most 25% | 0% (LVT only) | full-1 |
 | scan chains | one domain each, at most 600 flops, every chain shifts | lane 8 x 330, STA 16 x 479, top 20 x 474 and 1 x 89; all shift | full-1, on each level's final database |
-| setup at SS, routed and extracted | met | STA +34.8 ps; lane +44.4 ps (route-7 +38.4, route-4 -12.8 ps); top -58.1 ps (11 endpoints with the scan inputs held, a clock gate's enable; trial g2 -41.1 ps on 78; route-8 -50.0 ps on 5, full-1 -811.9 ps on 859) | route-5 sign-off (STA), r15 sign-off in part (lane), route-9 partial sign-off (top) |
-| hold at SS and FF | met | STA +6.1 ps; lane +26.8 ps at SS, +13.0 ps at FF (route-7 +5.1 ps); top +12.1 ps at SS, -15.2 ps at FF (24 endpoints; trial g2 -6.5 ps on 93; route-8 -47.2 ps on 251, full-1 -328.3 ps on 2,572) | route-5 sign-off (STA), r15 sign-off in part (lane), route-9 partial sign-off (top) |
-| global route overflow | none | STA 0; lane 386 (r15; route-7 373, route-6 105, but with the crossbar at 85 to 97% density; 365 with M6 cut to its open share; trial r12 324); top 0 in route-9's first global route, 1 gcell in its last incremental route after repair (route-8 0, route-6b 123, full-1 4,410) | route-5 (STA), r15 (lane), route-9 (top) |
-| detailed route | no violation | STA 0 after 8 iterations; lane 5 after the ECO stage's 22 iterations, 258 after the base route's 22 (r15; route-7 2 and 8, trial r12 27 after 22, route-6 stopped at 347 after 23, route-4 38 after 20); top 0 after 8 iterations (route-9; route-8 320 at the router's end, all M6 end-of-line keep-outs at the lanes' pins, full-1 18,675 after one), and sign-off's flat rule check passes | route-5 (STA), r15 (lane), route-9 with a partial sign-off run (top) |
-| IR drop | partition share at most 0.5%, sum at most 2% | STA 0.310% (route-5), lane 0.407% on VSS and 0.357% on VDD (r15; route-7 0.505% on VSS); top 0.903% (VDD) and 0.898% (VSS) (route-8 0.909% and 0.872%, full-1 11.0% and 13.4%) | r15 sign-off in part (lane), route-5 (STA), route-9 partial sign-off (top) |
+| setup at SS, routed and extracted | met | STA +34.8 ps; lane +44.4 ps (route-7 +38.4, route-4 -12.8 ps); top -75.9 ps (84 endpoints, the ingress `tvalid` inputs to the port registers' gate copies; route-9 -58.1 ps on 11, trial g2 -41.1 ps on 78, route-8 -50.0 ps on 5, full-1 -811.9 ps on 859) | route-5 sign-off (STA), r15w sign-off (lane), route-11 partial sign-off (top) |
+| hold at SS and FF | met | STA +6.1 ps; lane +26.8 ps at SS, +13.0 ps at FF (route-7 +5.1 ps); top -16.6 ps at SS, -17.4 ps at FF (157 endpoints) and -40.0 ps in the shift mode (route-9 +12.1 / -15.2 ps, trial g2 -6.5 ps at FF on 93, route-8 -47.2 ps on 251, full-1 -328.3 ps on 2,572) | route-5 sign-off (STA), r15w sign-off (lane), route-11 partial sign-off (top) |
+| global route overflow | none | STA 0; lane 386 (r15; route-7 373, route-6 105, but with the crossbar at 85 to 97% density; 365 with M6 cut to its open share; trial r12 324); top 9 gcells in route-11's first global route (the balance phase), 0 in the route phase's (route-9 0 and 1 gcell after repair, route-8 0, route-6b 123, full-1 4,410) | route-5 (STA), r15 (lane), route-11 (top) |
+| detailed route | no violation | STA 0 after 8 iterations; lane 5 after the ECO stage's 22 iterations, 258 after the base route's 22 (r15; route-7 2 and 8, trial r12 27 after 22, route-6 stopped at 347 after 23, route-4 38 after 20); top 0 after 8 iterations (route-11 and route-9; route-8 320 at the router's end, all M6 end-of-line keep-outs at the lanes' pins, full-1 18,675 after one), and sign-off's flat rule check passes | route-5 (STA), r15 (lane), route-11 with a partial sign-off run (top) |
+| IR drop | partition share at most 0.5%, sum at most 2% | STA 0.310% (route-5), lane 0.407% on VSS and 0.357% on VDD (r15; route-7 0.505% on VSS); top 1.009%, within its share (route-9 0.903% and 0.898%, route-8 0.909% and 0.872%, full-1 11.0% and 13.4%) | r15 sign-off in part (lane), route-5 (STA), route-11 partial sign-off (top) |
 | no control output unknown after reset | Icarus, four-state | passes at every level on RTL and final netlists | full-1 |
-| flat timing | met | FAIL: setup -58.1 ps at SS (func), hold +12.1 ps at SS and -19.4 ps at FF, the top's own clock-gating checks (route-8 under the old constraints: -101.2, -42.9 and -39.9 ps; full-1: -1,348.5 and -292.5 ps) | route-9, lane route-7, STA route-5 sign-off runs, constraints of 9a4d8af |
+| flat timing | met | FAIL: setup -70.1 ps at SS (func; `u_spine3.evt_data[59]` into STA, then the ports' gate enables), hold -16.6 ps at SS and -17.4 ps at FF (func), -49.7 / -42.7 ps (shift) (route-9: -58.1, +12.1 and -19.4 ps in func; full-1: -1,348.5 and -292.5 ps) | route-11 partial sign-off, lane r15w, STA route-5 sign-off runs |
 | STA sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (recorded in runs/signoff.csv) | route-5 |
-| lane sign-off | SIGNOFF PASS | r15 in part: slack, equiv, lvs, ir, drc and parasitics pass; open: routing (5 violations, no short), clocks (port registers 60.1 ps against 58.8), electrical (5 slew pins); the other checks not run on r15. Route-7's whole run: FAIL (IR, LVS shorts, port skew 130.1 ps, 23 slew pins) | r15 (route-7) |
-| top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass. Route-9 in part (slack, clocks, electrical, IR, parasitics, LVS, routing, and DRC in a run of its own): LVS clean, routing, DRC (269 of 1,344 windows), IR and parasitics pass; open slack (setup -58.1 ps, hold -15.2 ps at FF), clocks (port registers 66.5 ps, two clock pins at 83.7 ps of slew), electrical (31 slew pins); the rest not run | full-1, route-9 (partial) |
+| lane sign-off | SIGNOFF PASS | r15's whole run: SIGNOFF OPEN, 25 checks pass (slack, equiv, LVS, IR, DRC, bench, gatesim, mutants and the rest); open: routing (5 violations, no short), clocks (port registers 60.1 ps against 58.8), electrical (5 slew pins), record. Route-7's whole run: FAIL (IR, LVS shorts, port skew 130.1 ps, 23 slew pins) | r15w (route-7) |
+| top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass. Route-11 in part (slack, clocks, electrical, IR, parasitics, LVS, routing): LVS clean, routing, IR and parasitics pass; open slack (setup -75.9 ps, hold -17.4 ps at FF, -40.0 ps in shift), clocks (18 clock pins at up to 79.8 ps of slew; port registers within the bar), electrical (96 slew pins); DRC in a run of its own DRC_R11; the rest not run (route-9: DRC passed on 269 of 1,344 windows) | full-1, route-11 (partial) |
 
 ## What is closed and what is open
 
@@ -355,16 +393,14 @@ Open, with what was seen:
 
 - Not signed off as a whole. STA's route-5 database has SIGNOFF PASS
   from a single sign-off run on its build, not yet from `make signoff` on
-  a clean checkout; its figures are in runs/signoff.csv. The lane's database is run r15's (the flow of
-  a15bc8e from the floorplan, runs/flt_lane_route10.rst). Its sign-off
-  run in part passes slack (setup +44.4 ps, hold +13.0 ps at FF),
-  equivalence with its 31 gate clones, LVS, IR (VDD 0.357%, VSS 0.407%),
-  DRC on 36 windows and parasitics, and misses routing (5 rule
-  violations, no short: one M2 spacing at the mask SRAM's edge and four
-  M3 spacings beside the hash and tag column's west supply via stacks),
-  the port registers (60.1 ps from their mean against 58.8, 3 of 826) and
-  5 slew pins; each is in signoff/pending. The other checks were not run
-  on r15.
+  a clean checkout; its figures are in runs/signoff.csv. The lane's
+  database is run r15's (the flow of a15bc8e from the floorplan,
+  runs/flt_lane_route10.rst). Its whole sign-off run (r15w) passes 25
+  checks and misses routing (5 rule violations, no short: one M2 spacing
+  at the mask SRAM's edge, one M3 spacing at the bucket SRAM's edge and
+  three M3 spacings beside the hash and tag column's west supply via
+  stacks), the port registers (60.1 ps from their mean against 58.8, 3 of
+  826), 5 slew pins and the record; each is in signoff/pending.
 - The lane still routes with overflow (r15: 386 in the first global
   route), against the rule of routing only without it: its global
   routing does not count the reserved M6 tracks, and the overflow sits at
@@ -374,26 +410,28 @@ Open, with what was seen:
   with 258 violations after its 22nd iteration; the ECO stage's route of
   the whole block brought them to 5.
 - The ECO stage converges with every wire destroyed and routed again on
-  the guides (trial eco-t8 on STA, SIGNOFF PASS) and is on for the lane
-  since route-7; it has not yet run on the top, and STA keeps it off.
-  The ECO revisions therefore still have no layout.
-- The top's route-9 (the committed flow of c8364ab from route-8's tree
-  database, on the lanes' route-7 layout with its views written again)
-  reached GDS with no router violation and a clean LVS; its partial
-  sign-off run passes the flat rule check, IR and parasitics and leaves
-  open setup -58.1 ps (a clock gate's enable in the table staging, 15
-  endpoints) and -12.9 ps at a scan output, hold -15.2 ps at FF (24
-  endpoints), the core_clk port registers at 66.5 ps from their mean at
-  SS (the merge unit's output words arrive early once routed), two clock
-  pins at 83.7 ps of slew (``u_port1.first_user[62]``, as in route-8),
-  and 31 slew pins (runs/ifw_top_route9.rst). DRC passes on the deck's
-  269 windows in a run of its own; the other checks and flat timing were
-  not run on it. With the scan inputs held in the functional mode
-  (9a4d8af), flat timing reads the top's own misses only. `build/ifw_top`
-  holds route-9, whose tree and route stamps differ from the committed
-  flow of f35209a (the gate copies of trial g2). The scan outputs' setup
-  in the functional mode (-12.9 ps on route-9, -37.4 ps on g1) is open;
-  the specification gives those ports no use in that mode, and no
+  the guides (trial eco-t8 on STA, SIGNOFF PASS), is on for the lane since
+  route-7 and runs in every ECO revision's layout; STA's own flow keeps
+  it off. On the top it failed twice (trial r11e: GRT-0703 from the
+  incremental global route, then a worse route with a full global route
+  after the edits), and the top keeps no ECO stage.
+- The top's route-11 (the committed flow of 99e0c7b from the floorplan,
+  on the lanes' r15 views; `build/ifw_top`, whose stamps match the
+  committed flow) reached GDS with no router violation and a clean LVS;
+  its partial sign-off run passes the flat rule check, IR (1.009%) and
+  parasitics, and the core_clk port registers are within their bar at
+  every corner, and leaves open setup -75.9 ps on 84 endpoints (the
+  ingress `tvalid` inputs, whose pins stand on the west edge, to the gate
+  copies of port registers up to 170 um east, inside the 590 ps ingress
+  budget), hold -17.4 ps at FF and -40.0 ps in the shift mode, 18 clock
+  pins at up to 79.8 ps of slew and 96 slew pins
+  (runs/ifw_top_route11.rst). The change that follows is the ports'
+  control logic kept beside the ingress pins; it is not made. Trial g2
+  (the lanes' route-7 views) had setup -41.1 ps; route-9 and g2 are kept
+  under `build/`. DRC, gatesim, equiv and the other checks were not run
+  on route-11 (DRC in a run of its own: DRC_R11_OPEN). The scan outputs'
+  setup in the functional mode (-2.1 ps on route-11, -19.2 ps on g2) is
+  open; the specification gives those ports no use in that mode, and no
   exception is made for them.
 - The new grid's drop (0.889% and 0.842%) was measured on a copy of
   full-1's layout with full-1's power; the 40 um bump pitch behind it is
