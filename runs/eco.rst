@@ -302,8 +302,8 @@ slack (setup +33.0 ps, hold +13.0 ps), electrical, clocks, routing, LVS,
 DRC, IR, mutants and the goal ``eco_changed_cells_pct`` (0.277% against
 1%). It ends SIGNOFF FAIL on ``record`` alone: runs/signoff.csv has no
 row for ``sta_stats-eco2`` yet. This layout came from the stage of
-71b0a0e; the stage has changed since (below), so the revision is being
-built again with it before a run with ``--record``.
+71b0a0e; the stage has changed since (below), and the revision was built
+again with it (b) before any run with ``--record``.
 
 ``flt_lane-eco1``, first layout (the stage of 71b0a0e)
 .......................................................
@@ -329,4 +329,93 @@ The final stage read setup -293.7 ps and 27 slew pins:
 The stage now places a patch's new cells before the repair, and a new
 register on its neighbour's place, the register whose clock leaf and
 scan chain it joins (c1c86fd). The run was not signed off; its database
-is kept aside, and ``eco1`` is being built again with the changed stage.
+is kept aside.
+
+Both revisions with the stage of c1c86fd
+........................................
+
+A second ``eco1`` run was lost at its end: the stage script was edited
+(b8c72a8) while the run executed it, and the session, which had read the
+script's first part at its start, stopped after its detailed route with
+``invalid command name "ons"`` where the new text began. Scripts are not
+edited while a run executes them; the third run (``eco1`` c) and the
+second of ``eco2`` (b) ran with the scripts of b8c72a8, whose stage
+differs from c1c86fd's only for a level with ``ECO_GLOBAL_ROUTE=full``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``eco2`` a (71b0a0e)
+     - ``eco2`` b
+     - ``eco1`` a (71b0a0e)
+     - ``eco1`` c
+   * - repair: slew nets, setup endpoints, hold buffers
+     - 20, 0, 24
+     - 20, 0, 49
+     - 22, 0, 11
+     - 22, 0, 10
+   * - cells placed, nets changed
+     - 111, 216
+     - 107, 211
+     - 65, 132
+     - 64, 131
+   * - detailed route (violations at its end)
+     - 0 after 7 iterations
+     - 2 after 18 (M2 spacing of the new net ``eco2_n20`` at
+       ``g_bank[7]``'s SRAM edge)
+     - 5 after 22
+     - 4 after 22
+   * - final stage: setup, hold SS / FF (ps)
+     - +33.0, +20.8 / +13.0
+     - +28.6, +21.0 / +13.3
+     - -293.7, +13.8 / +13.7
+     - -40.7, +17.3 / +13.5
+   * - slew pins (the flow's count)
+     - 0
+     - 0
+     - 27
+     - 13
+
+In ``eco1`` c the flag register's output is mended (it no longer appears
+among the misses); the worst path is the token field's again,
+``s4_bytes[74]`` to ``s5_entry[25]`` at -40.7 ps, through ``_28871_``,
+whose output net ``_04472_`` now carries 39.9 fF at 523 ps of slew. The
+patch gave that base net a new load, ``eco1_2`` (the OR4 of the token
+field's condition), placed at the centre of its pins away from the net's
+two base loads; the repair before the route saw the new load at its pin
+capacitance only (the extraction has no wire to it, and the reader drops
+such pins), so it did not buffer the net, and the route then took the
+net to the new cell. A repair that sees wire to the loads that a patch
+adds to existing nets (an estimate of those nets instead of their old
+extraction, which the database edits of the patch do not allow in the
+same session, EST-0104) is the next change to the stage; it is not made.
+
+Sign-off of the rebuilt revisions
+.................................
+
+``signoff run`` with each revision's configuration (every check, four or
+five jobs, no ``--record``):
+
+- ``sta_stats-eco2`` (b): SIGNOFF FAIL, 28 checks pass (frozen, equiv,
+  bench, gatesim, mutants, slack with setup +28.6 ps and hold +13.3 ps,
+  electrical, clocks, LVS, DRC, IR, the goal at 0.267% of the cells);
+  failed routing (the 2 M2 spacings of ``eco2_n20`` at the SRAM edge,
+  95.675 um, y = 89.793 and 94.149 um) and record (no row yet). Layout a,
+  from the stage of 71b0a0e, had passed routing; b is what the committed
+  stage builds.
+- ``flt_lane-eco1`` (c): SIGNOFF FAIL, 24 checks pass (frozen, equiv with
+  the patch, bench and gatesim on the revision, mutants, DRC, IR, the goal
+  at 0.233%); failed slack (setup -40.7 ps, 13 endpoints, the token field
+  above), electrical (13 slew pins at SS, ``place6759/A`` 0.917 ns),
+  clocks (port registers 62.5 ps from their mean against 58.8, 8 of 827;
+  the base r15 had 60.1 ps on 3), routing (one M2 spacing at the mask
+  SRAM's edge, two M3 spacings beside supply via stacks, one M3 short of
+  VSS to ``net5448`` at 67.264, 56.700 um), LVS (that short) and record.
+  The base is r15, which is itself not clean.
+
+Neither revision is signed off. The open causes: the stage's repair does
+not see the wire to loads that a patch adds to existing nets (``eco1``'s
+token path), and its whole-block route on a base that is not clean
+reproduces the base's router misses at the lane's SRAM edges and supply
+via stacks.

@@ -85,7 +85,14 @@ has shown so far (the latest first):
   and -41.7 ps on the token field's new gates. The stage now re-reads
   the parasitics after a patch (EST-0104 had stopped the first eco2 run),
   places a patch's new cells before its repair and a new register on its
-  neighbour's place (c1c86fd); both revisions were built again with it.
+  neighbour's place (c1c86fd). Built again with it: `sta_stats-eco2` (b)
+  passes 28 checks (setup +28.6 ps, hold +13.3 ps) and fails routing (2 M2
+  spacings of a new net at an SRAM edge) and record; `flt_lane-eco1` (c)
+  passes 24 (frozen, equiv, bench, gatesim, mutants, DRC, IR) and fails
+  slack (-40.7 ps: a base net that the patch gave a new load, which the
+  stage's repair saw without wire), electrical (13 slew pins), clocks
+  (62.5 ps against 58.8), routing and LVS (one M3 short at a supply via
+  stack) and record. Neither revision is signed off.
 
 - The top's constraints hold the scan inputs at 0 in the functional
   mode, as the specification's port table states (9a4d8af). The flow's
@@ -328,9 +335,9 @@ has shown so far (the latest first):
 CI rehearsals (`make check` on a fresh clone with an empty HOME): check-23
 on 9183c22, check-24 on f01dda6, check-25 on 990bdb2, check-26 on dc95636,
 check-27 on 6c2e728, check-28 on 10ba5fc, check-29 on 787bd3b, check-30
-on 2c45fbc (with the bench's new tests) and check-31 on e6d035e, each 15
-passed, 0 failed, in about seven to seventeen minutes beside other runs;
-the commits after check-31 change the README only.
+on 2c45fbc (with the bench's new tests), check-31 on e6d035e and check-32
+on 6ee7a0c (with this work's flow changes), each 15 passed, 0 failed, in
+about seven to seventeen minutes beside other runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -357,6 +364,8 @@ the commits after check-31 change the README only.
 | IR drop | partition share at most 0.5%, sum at most 2% | STA 0.310% (route-5), lane 0.407% on VSS and 0.357% on VDD (r15; route-7 0.505% on VSS); top 1.009%, within its share (route-9 0.903% and 0.898%, route-8 0.909% and 0.872%, full-1 11.0% and 13.4%) | r15 sign-off in part (lane), route-5 (STA), route-11 partial sign-off (top) |
 | no control output unknown after reset | Icarus, four-state | passes at every level on RTL and final netlists | full-1 |
 | flat timing | met | FAIL: setup -70.1 ps at SS (func; `u_spine3.evt_data[59]` into STA, then the ports' gate enables), hold -16.6 ps at SS and -17.4 ps at FF (func), -49.7 / -42.7 ps (shift) (route-9: -58.1, +12.1 and -19.4 ps in func; full-1: -1,348.5 and -292.5 ps) | route-11 partial sign-off, lane r15w, STA route-5 sign-off runs |
+| `sta_stats-eco2` sign-off | SIGNOFF PASS | FAIL: routing (2 M2 spacings), record; 28 checks pass (setup +28.6 ps, hold +13.3 ps, 0.267% of the cells changed; layout a of the earlier stage passed 29, routing included) | eco2 b (the stage of b8c72a8 on STA's route-5) |
+| `flt_lane-eco1` sign-off | SIGNOFF PASS | FAIL: slack (-40.7 ps), electrical (13 slew pins), clocks (62.5 ps), routing (4, one short), LVS (that short), record; 24 checks pass (0.233% of the cells changed) | eco1 c (the stage of b8c72a8 on the lane's r15) |
 | STA sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (recorded in runs/signoff.csv) | route-5 |
 | lane sign-off | SIGNOFF PASS | r15's whole run: SIGNOFF OPEN, 25 checks pass (slack, equiv, LVS, IR, DRC, bench, gatesim, mutants and the rest); open: routing (5 violations, no short), clocks (port registers 60.1 ps against 58.8), electrical (5 slew pins), record. Route-7's whole run: FAIL (IR, LVS shorts, port skew 130.1 ps, 23 slew pins) | r15w (route-7) |
 | top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass. Route-11 in part (slack, clocks, electrical, IR, parasitics, LVS, routing): LVS clean, routing, IR and parasitics pass; open slack (setup -75.9 ps, hold -17.4 ps at FF, -40.0 ps in shift), clocks (18 clock pins at up to 79.8 ps of slew; port registers within the bar), electrical (96 slew pins); DRC in a run of its own DRC_R11; the rest not run (route-9: DRC passed on 269 of 1,344 windows) | full-1, route-11 (partial) |
@@ -436,9 +445,14 @@ Open, with what was seen:
 - The new grid's drop (0.889% and 0.842%) was measured on a copy of
   full-1's layout with full-1's power; the 40 um bump pitch behind it is
   an assumption for the chip to confirm (doc/integration.rst).
-- ECO revisions: layouts, sign-off of `flt_lane-eco1`, `sta_stats-eco2`
-  and the tops, hand-off views and `make signoff` over the revisions are
-  not done. A drop and a clearing write of `STA_STATUS` in one core cycle
+- ECO revisions: `make eco-layout` builds both (runs/eco.rst), and
+  neither is signed off: `sta_stats-eco2` fails routing (2 violations)
+  and record, `flt_lane-eco1` fails slack, electrical, clocks, routing,
+  LVS and record on the lane's base r15, which is not clean itself (their
+  rows are in signoff/pending). The stage's repair does not see the wire
+  to a load that a patch adds to an existing net; that is the next change.
+  The tops of the revisions, their views beyond the partitions' and
+  `make signoff` over the revisions are not done. A drop and a clearing write of `STA_STATUS` in one core cycle
   is not reached by the bench (runs/eco.rst).
 - The top's core-domain outputs become known exactly at the fifth core
   edge after reset, the specification's bound, with no margin; the RTL
