@@ -193,3 +193,8 @@ routed parasitics does not mend them. The change that follows from the
 probe is in the floorplan: the ports' control logic (``tvalid`` to
 ``store``) kept beside the ingress pins, so that the input net is short
 and only the enable travels; it is not made yet.
+
+The routed layout of route-11 (the flow's own picture, flow/layout_image.py):
+
+.. image:: ifw_top_route11_final.png
+   :width: 100%

@@ -743,6 +743,94 @@ area in um2, with the macros' area after the slash.
      - --
      - ifw_top_route10.rst
 
+   * - r15w
+     - ``flt_lane``, whole sign-off run on r15
+     - sign-off (SIGNOFF OPEN, 25 pass)
+     - +44.4 (sign-off)
+     - 0
+     - -- / +13.0 (sign-off)
+     - 386
+     - 5
+     - 3,235
+     - flt_lane_route10.rst
+
+   * - route-11
+     - ``ifw_top``, the flow of 99e0c7b from the floorplan on the lanes' r15 views
+     - GDS, partial sign-off run
+     - -75.9 (sign-off)
+     - -2,613
+     - -16.6 / -17.4 (sign-off)
+     - 9 (balance phase), 0
+     - 0
+     - --
+     - ifw_top_route11.rst
+
+   * - m10 (trial)
+     - ``ifw_top``, route-11's route phase with a 10 ps margin
+     - setup repair at global route (stopped)
+     - -20.0 (repair's own)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ifw_top_route11.rst
+
+   * - r11e (trial)
+     - ``ifw_top``, the ECO stage on route-11 with a full global route
+     - GDS (the flow's final stage)
+     - -92.9
+     - -18,633
+     - -5.4 / -39.0
+     - 0
+     - 0
+     - --
+     - ifw_top_route11.rst
+
+   * - eco2 a
+     - ``sta_stats-eco2``, the stage of 71b0a0e on STA's route-5
+     - sign-off (29 pass, record fails)
+     - +33.0 (sign-off)
+     - 0
+     - -- / +13.0 (sign-off)
+     - --
+     - 0
+     - --
+     - eco.rst
+
+   * - eco2 b
+     - ``sta_stats-eco2``, the stage of b8c72a8 on STA's route-5
+     - sign-off (28 pass; routing, record fail)
+     - +28.6 (sign-off)
+     - 0
+     - -- / +13.3 (sign-off)
+     - --
+     - 2
+     - 6,495.0
+     - eco.rst
+
+   * - eco1 a
+     - ``flt_lane-eco1``, the stage of 71b0a0e on the lane's r15
+     - GDS (the flow's final stage)
+     - -293.7
+     - -621.6
+     - +13.8 / +13.7
+     - --
+     - 5
+     - --
+     - eco.rst
+
+   * - eco1 c
+     - ``flt_lane-eco1``, the stage of b8c72a8 on the lane's r15
+     - sign-off (24 pass)
+     - -40.7 (sign-off)
+     - -323.7
+     - -- / +13.5 (sign-off)
+     - --
+     - 4
+     - 3,240.7
+     - eco.rst
+
 The hold misses at FF of the placement runs are before any clock tree and
 are not repaired at placement. From cts-1 on, timing has propagated
 clocks; WNS and hold of the partitions' route-1 are with global-route
