@@ -136,9 +136,12 @@ output folder, beside the ECO revisions' runs): SIGNOFF PARTIAL, 4 pass
    * - slew pins at SS
      - 96 (``_38944_/A2`` 0.361 ns)
      - 42
-   * - LVS, routing, IR, parasitics
+   * - LVS, routing, IR (1.009%), parasitics
      - pass
      - pass (IR not run on g2)
+   * - DRC (a run of its own, ``--only drc -j 6``, 42 minutes)
+     - pass on the deck's 269 of 1,344 windows
+     - not run
 
 Route-11 is worse than g2 on every timing figure but the output setup,
 and the worst paths are the ingress ports' own, which the lanes' views

@@ -335,9 +335,10 @@ has shown so far (the latest first):
 CI rehearsals (`make check` on a fresh clone with an empty HOME): check-23
 on 9183c22, check-24 on f01dda6, check-25 on 990bdb2, check-26 on dc95636,
 check-27 on 6c2e728, check-28 on 10ba5fc, check-29 on 787bd3b, check-30
-on 2c45fbc (with the bench's new tests), check-31 on e6d035e and check-32
-on 6ee7a0c (with this work's flow changes), each 15 passed, 0 failed, in
-about seven to seventeen minutes beside other runs.
+on 2c45fbc (with the bench's new tests), check-31 on e6d035e, check-32
+on 6ee7a0c (with this work's flow changes) and check-33 on 542b8fc, each
+15 passed, 0 failed, in about seven to seventeen minutes beside other
+runs; the commits after check-33 change records and the README only.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -368,7 +369,7 @@ about seven to seventeen minutes beside other runs.
 | `flt_lane-eco1` sign-off | SIGNOFF PASS | FAIL: slack (-40.7 ps), electrical (13 slew pins), clocks (62.5 ps), routing (4, one short), LVS (that short), record; 24 checks pass (0.233% of the cells changed) | eco1 c (the stage of b8c72a8 on the lane's r15) |
 | STA sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (recorded in runs/signoff.csv) | route-5 |
 | lane sign-off | SIGNOFF PASS | r15's whole run: SIGNOFF OPEN, 25 checks pass (slack, equiv, LVS, IR, DRC, bench, gatesim, mutants and the rest); open: routing (5 violations, no short), clocks (port registers 60.1 ps against 58.8), electrical (5 slew pins), record. Route-7's whole run: FAIL (IR, LVS shorts, port skew 130.1 ps, 23 slew pins) | r15w (route-7) |
-| top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass. Route-11 in part (slack, clocks, electrical, IR, parasitics, LVS, routing): LVS clean, routing, IR and parasitics pass; open slack (setup -75.9 ps, hold -17.4 ps at FF, -40.0 ps in shift), clocks (18 clock pins at up to 79.8 ps of slew; port registers within the bar), electrical (96 slew pins); DRC in a run of its own DRC_R11; the rest not run (route-9: DRC passed on 269 of 1,344 windows) | full-1, route-11 (partial) |
+| top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass. Route-11 in part (slack, clocks, electrical, IR, parasitics, LVS, routing): LVS clean, routing, IR and parasitics pass; open slack (setup -75.9 ps, hold -17.4 ps at FF, -40.0 ps in shift), clocks (18 clock pins at up to 79.8 ps of slew; port registers within the bar), electrical (96 slew pins); DRC, in a run of its own, passes on the deck's 269 of 1,344 windows; the rest not run | full-1, route-11 (partial) |
 
 ## What is closed and what is open
 
@@ -437,8 +438,9 @@ Open, with what was seen:
   (runs/ifw_top_route11.rst). The change that follows is the ports'
   control logic kept beside the ingress pins; it is not made. Trial g2
   (the lanes' route-7 views) had setup -41.1 ps; route-9 and g2 are kept
-  under `build/`. DRC, gatesim, equiv and the other checks were not run
-  on route-11 (DRC in a run of its own: DRC_R11_OPEN). The scan outputs'
+  under `build/`. DRC, in a run of its own, passes on the deck's 269
+  windows; gatesim, equiv and the other checks were not run on route-11.
+  The scan outputs'
   setup in the functional mode (-2.1 ps on route-11, -19.2 ps on g2) is
   open; the specification gives those ports no use in that mode, and no
   exception is made for them.
