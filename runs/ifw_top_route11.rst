@@ -142,6 +142,10 @@ output folder, beside the ECO revisions' runs): SIGNOFF PARTIAL, 4 pass
    * - DRC (a run of its own, ``--only drc -j 6``, 42 minutes)
      - pass on the deck's 269 of 1,344 windows
      - not run
+   * - gatesim (a run of its own, ``--only gatesim -j 8``, 5 minutes)
+     - pass, 24 items on the final netlist; the pending row of full-1's
+       failure (an assertion armed by the random start) is removed
+     - not run
 
 Route-11 is worse than g2 on every timing figure but the output setup,
 and the worst paths are the ingress ports' own, which the lanes' views

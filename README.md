@@ -369,7 +369,7 @@ runs; the commits after check-33 change records and the README only.
 | `flt_lane-eco1` sign-off | SIGNOFF PASS | FAIL: slack (-40.7 ps), electrical (13 slew pins), clocks (62.5 ps), routing (4, one short), LVS (that short), record; 24 checks pass (0.233% of the cells changed) | eco1 c (the stage of b8c72a8 on the lane's r15) |
 | STA sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (recorded in runs/signoff.csv) | route-5 |
 | lane sign-off | SIGNOFF PASS | r15's whole run: SIGNOFF OPEN, 25 checks pass (slack, equiv, LVS, IR, DRC, bench, gatesim, mutants and the rest); open: routing (5 violations, no short), clocks (port registers 60.1 ps against 58.8), electrical (5 slew pins), record. Route-7's whole run: FAIL (IR, LVS shorts, port skew 130.1 ps, 23 slew pins) | r15w (route-7) |
-| top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass. Route-11 in part (slack, clocks, electrical, IR, parasitics, LVS, routing): LVS clean, routing, IR and parasitics pass; open slack (setup -75.9 ps, hold -17.4 ps at FF, -40.0 ps in shift), clocks (18 clock pins at up to 79.8 ps of slew; port registers within the bar), electrical (96 slew pins); DRC, in a run of its own, passes on the deck's 269 of 1,344 windows; the rest not run | full-1, route-11 (partial) |
+| top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass. Route-11 in part (slack, clocks, electrical, IR, parasitics, LVS, routing): LVS clean, routing, IR and parasitics pass; open slack (setup -75.9 ps, hold -17.4 ps at FF, -40.0 ps in shift), clocks (18 clock pins at up to 79.8 ps of slew; port registers within the bar), electrical (96 slew pins); DRC and gatesim, each in a run of its own, pass (DRC on the deck's 269 of 1,344 windows; gatesim 24 items, and its pending row is removed); the rest not run | full-1, route-11 (partial) |
 
 ## What is closed and what is open
 
@@ -438,8 +438,10 @@ Open, with what was seen:
   (runs/ifw_top_route11.rst). The change that follows is the ports'
   control logic kept beside the ingress pins; it is not made. Trial g2
   (the lanes' route-7 views) had setup -41.1 ps; route-9 and g2 are kept
-  under `build/`. DRC, in a run of its own, passes on the deck's 269
-  windows; gatesim, equiv and the other checks were not run on route-11.
+  under `build/`. DRC and gatesim, each in a run of its own, pass (DRC
+  on the deck's 269 windows; gatesim on the final netlist, 24 items, with
+  the lanes' assertion arming of 4faf9c8 now built in); equiv and the
+  other checks were not run on route-11.
   The scan outputs'
   setup in the functional mode (-2.1 ps on route-11, -19.2 ps on g2) is
   open; the specification gives those ports no use in that mode, and no
