@@ -60,7 +60,8 @@ has shown so far (the latest first):
   the global route's parasitics to the extraction, other paths about 0):
   after repair at global routing setup -22.3 ps and hold -12.2 ps at FF
   (g2 +3.7 and +2.9), routed 0 violations after eight iterations. Partial
-  sign-off run: LVS, routing, IR and parasitics pass, the core_clk port
+  sign-off run: LVS, routing, IR and parasitics pass (DRC and gatesim too,
+  each in a run of its own), the core_clk port
   registers are within 58.8 ps of their mean at every corner; open are
   setup -75.9 ps on 84 endpoints, the ingress ports' `tvalid` inputs (pins
   on the west edge) to the enables of the port registers' gate copies up
