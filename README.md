@@ -337,9 +337,10 @@ CI rehearsals (`make check` on a fresh clone with an empty HOME): check-23
 on 9183c22, check-24 on f01dda6, check-25 on 990bdb2, check-26 on dc95636,
 check-27 on 6c2e728, check-28 on 10ba5fc, check-29 on 787bd3b, check-30
 on 2c45fbc (with the bench's new tests), check-31 on e6d035e, check-32
-on 6ee7a0c (with this work's flow changes) and check-33 on 542b8fc, each
-15 passed, 0 failed, in about seven to seventeen minutes beside other
-runs; the commits after check-33 change records and the README only.
+on 6ee7a0c (with this work's flow changes), check-33 on 542b8fc and
+check-34 on 02cf257, each 15 passed, 0 failed, in about seven to
+seventeen minutes beside other runs; the commits after check-34 change
+the README only.
 
 | target | specification | measured | run |
 |---|---|---|---|
