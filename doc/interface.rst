@@ -44,8 +44,9 @@ afterwards. While the core domain is in reset:
 
 - every ``ingP_tready`` is low and ``vrd_tvalid`` is low;
 - an AHB access to a core-domain register ends with an ERROR response,
-  and an access that was waiting on the core domain when the reset began
-  also ends with ERROR;
+  and an access in flight when the reset begins ends OKAY, having taken
+  effect, or with ERROR. A ``TBL_CMD`` write that ends with ERROR this
+  way may or may not have written its table;
 - ``irq`` is low;
 - ``BRIDGE_STATUS.core_reset`` reads 1.
 
@@ -385,9 +386,11 @@ Refresh pass
 
 Every lane visits one bucket entry every 2^20 ``core_clk`` cycles, in
 turn from entry 0 to 511. The first visit, of entry 0, comes 2^14 cycles
-after the core reset, so that it can be seen in a short simulation. The
-visit compares the entry with the current time ``now`` of the timestamp
-unit, as the lane sees it (a few cycles old):
+after the first ``core_clk`` edge that samples ``core_rst_n`` high (a
+head accepted at its port up to that cycle goes before it), so that it
+can be seen in a short simulation. The visit compares the entry with the
+current time ``now`` of the timestamp unit, as the lane sees it (a few
+cycles old):
 
 .. code-block:: text
 
@@ -501,12 +504,12 @@ transfers. ``BUSY`` transfers are answered OKAY with no effect.
 Accesses to hclk-domain registers take no wait state. An access to a
 core-domain register crosses to ``core_clk`` and back, and the slave holds
 ``ahb_hreadyout`` low meanwhile. The slave raises its request at the
-first ``hclk`` edge of the data phase, or later if the acknowledge of the
-last access has not yet fallen. The core side answers K ``core_clk``
-cycles after the first edge that samples the request (table below), and
-the data phase ends two ``hclk`` edges after the edge that first samples
-the acknowledge. With the periods T_c of ``core_clk`` and T_h of ``hclk``,
-an access therefore waits
+first ``hclk`` edge after the address phase, or later if the acknowledge
+of the last access has not yet fallen. The core side answers K
+``core_clk`` cycles after the first edge that samples the request (table
+below), and the slave drives ``ahb_hreadyout`` high two ``hclk`` edges
+after the edge that first samples the acknowledge. With the periods T_c
+of ``core_clk`` and T_h of ``hclk``, an access therefore waits
 
 .. code-block:: text
 
@@ -523,7 +526,9 @@ the last core-domain access
 
    D = max(0, ceil((x' + 2 * T_c) / T_h) - i)
 
-where x' is the time from the ``hclk`` edge that ended that data phase to
+where x' is the time from the ``hclk`` edge at which the slave drove
+``ahb_hreadyout`` high for that access (``ahb_hresp`` for a refused
+``TBL_CMD``, whose second ERROR cycle then counts as an idle cycle) to
 the next ``core_clk`` edge. The clocks are asynchronous, so x' takes
 any value in its range, and so does x after idle cycles. Without an idle
 cycle x follows from x' and the two periods. At the specified periods D
@@ -629,7 +634,10 @@ Register map
      - core
      - RW
      - 0
-     - ``[15:0]``: the tick counter advances every ``TS_PRESCALE + 1`` cycles
+     - ``[15:0]``: the tick counter advances every ``TS_PRESCALE + 1``
+       cycles. A write keeps the prescaler's count, so the next tick comes
+       when the count reaches the new value, at once if it is already past
+       it.
    * - 0x0028
      - ``TS_NOW``
      - core
@@ -739,9 +747,10 @@ high) only when the access has finished. Write data is taken from
      -
      -
 
-A read leaves the rest of ``STAGING`` unchanged. A write to table 6 ends
-with ERROR. A command that ends with ERROR makes no access and leaves
-``TBL_CMD`` as it was.
+Index bits above a table's range are ignored. A read leaves the rest of
+``STAGING`` unchanged. A write to table 6 ends with ERROR. A command that
+ends with ERROR makes no access, except at a core reset (see Clocks and
+resets), and leaves ``TBL_CMD`` as it was.
 
 Order where requests meet
 -------------------------
@@ -782,5 +791,9 @@ Order where requests meet
    * - ``TS_NOW`` write against heads
      - the lanes see the new time a few cycles later; heads carry their own
        stamps and are not affected.
+   * - a ``LANE_MAP`` or ``DEFAULT_VERDICT`` write against heads
+     - each head uses the old or the new value, a port's heads change over
+       once, and heads accepted after the access has completed use the new
+       one.
    * - two AHB accesses
      - strictly one after the other.

@@ -16,7 +16,7 @@ diff -ruN pristine/constraints/ifw_top.sdc eco1/constraints/ifw_top.sdc
 diff -ruN pristine/doc/interface.rst eco1/doc/interface.rst
 --- pristine/doc/interface.rst
 +++ eco1/doc/interface.rst
-@@ -186,7 +186,8 @@
+@@ -202,7 +202,8 @@
       - reason: 0 pass, 1 payload mismatch, 2 rate exceeded, 3 period
         violation, 4 no rule, 5 malformed
     * - ``[5]``
@@ -26,7 +26,7 @@ diff -ruN pristine/doc/interface.rst eco1/doc/interface.rst
     * - ``[6]``
       - safety class, the matched rule's safety bit (0 without a hit)
     * - ``[8:7]``
-@@ -253,7 +254,8 @@
+@@ -269,7 +270,8 @@
     * - ``[1]``
       - log every hit of this rule
     * - ``[0]``
@@ -36,7 +36,7 @@ diff -ruN pristine/doc/interface.rst eco1/doc/interface.rst
  
  The table is accessed as rule pairs of 128 bits: table 0 holds ways 0
  (bits 63:0) and 1 (bits 127:64) of each set, table 1 holds ways 2 and 3.
-@@ -352,18 +354,34 @@
+@@ -368,18 +370,34 @@
     The verdict is, in this order of precedence: payload mismatch (the
     rule's mismatch verdict, reason 1), rate exceeded (reason 2) when not
     ``rate_ok``, period violation (reason 3) when ``period_bad``, and

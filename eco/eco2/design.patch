@@ -1,7 +1,7 @@
 diff -ruN eco1/doc/interface.rst eco2/doc/interface.rst
 --- eco1/doc/interface.rst
 +++ eco2/doc/interface.rst
-@@ -452,7 +452,8 @@
+@@ -470,7 +470,8 @@
  lanes interleave in a free order. Each lane has room for 4 waiting events
  and the log takes one event per cycle. An event that finds its lane's
  waiting room full, or the log full (256 entries), is dropped; traffic is
@@ -11,7 +11,7 @@ diff -ruN eco1/doc/interface.rst eco2/doc/interface.rst
  
  Registers
  ---------
-@@ -570,15 +571,16 @@
+@@ -677,15 +678,16 @@
     * - 0x0100
       - ``STA_STATUS``
       - core
@@ -31,7 +31,7 @@ diff -ruN eco1/doc/interface.rst eco2/doc/interface.rst
     * - 0x0108
       - ``STA_LOG_THRESHOLD``
       - core
-@@ -597,6 +599,13 @@
+@@ -704,6 +706,13 @@
  synchronizer, so it follows a change by a few ``hclk`` cycles. It is a
  level in the ``hclk`` domain.
  
@@ -45,7 +45,7 @@ diff -ruN eco1/doc/interface.rst eco2/doc/interface.rst
  Table access
  ~~~~~~~~~~~~
  
-@@ -688,7 +697,12 @@
+@@ -796,7 +805,12 @@
     * - the refresh visit against a head on the same bucket entry
       - ordered like two heads: the later one sees the earlier one's result.
     * - an event against a full lane event room or a full log
