@@ -5,6 +5,7 @@
 module sta_bank_inbox (
   input  logic clk,
   input  logic rst_n,
+  input  logic clear_n,
   input  logic scan_en,
   input  logic write_first,
   input  logic write_second,
@@ -93,7 +94,7 @@ module sta_bank_inbox (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!clear_n) begin
       count <= '0;
       released <= '0;
     end else begin
@@ -108,10 +109,10 @@ module sta_bank_inbox (
   assign {head_address[1], head_length[1]} = place_data[1];
 
   // the arbiter counts the free places
-  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) 4'(kept) + 4'(write_first) + 4'(write_second) <= 4'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n || !clear_n || !assert_armed) 4'(kept) + 4'(write_first) + 4'(write_second) <= 4'(DEPTH));
 
-  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) 3'(read_count) <= count);
+  assert property (@(posedge clk) disable iff (!rst_n || !clear_n || !assert_armed) 3'(read_count) <= count);
 
-  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) !(write_second && !write_first));
+  assert property (@(posedge clk) disable iff (!rst_n || !clear_n || !assert_armed) !(write_second && !write_first));
 
 endmodule

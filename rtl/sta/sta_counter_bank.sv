@@ -2,10 +2,13 @@
 // Every two cycles the read stage takes the merge buffer's pick and reads its
 // word at an even edge. One slot later the write stage adds the deltas in the
 // word register during the odd cycle and writes the word at the next odd edge,
-// so the SRAM's read and write data both meet a register.
+// so the SRAM's read and write data both meet a register. The update path
+// runs on clear_n, which ends a core reset one cycle after rst_n, and the
+// table access on rst_n.
 module sta_counter_bank (
   input  logic clk,
   input  logic rst_n,
+  input  logic clear_n,
   input  logic scan_en,
   input  logic [3:0] grant_first,
   input  logic [3:0] grant_second,
@@ -22,14 +25,15 @@ module sta_counter_bank (
 );
 
   // Each bank keeps its own copy of the phase register to spread the load.
-  // All copies leave reset together, so they stay equal. Even cycles have
-  // phase 0.
+  // All copies are cleared together, so they stay equal. Even cycles have
+  // phase 0. The clear comes in the first cycle after a reset and sets 1, so
+  // the even cycles fall as they did when the phase left the reset at 0.
   logic phase;
   logic even;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      phase <= 1'b0;
+    if (!clear_n) begin
+      phase <= 1'b1;
     end else begin
       phase <= !phase;
     end
@@ -59,6 +63,7 @@ module sta_counter_bank (
   sta_bank_inbox u_inbox (
     .clk(clk),
     .rst_n(rst_n),
+    .clear_n(clear_n),
     .scan_en(scan_en),
     .write_first(grant_first != '0),
     .write_second(grant_second != '0),
@@ -94,6 +99,7 @@ module sta_counter_bank (
   sta_merge_buffer u_merge (
     .clk(clk),
     .rst_n(rst_n),
+    .clear_n(clear_n),
     .scan_en(scan_en),
     .even(even),
     .head_valid(head_valid),
@@ -157,7 +163,7 @@ module sta_counter_bank (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!clear_n) begin
       read_valid <= 1'b0;
       write_valid <= 1'b0;
     end else if (even) begin

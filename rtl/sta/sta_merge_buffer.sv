@@ -3,10 +3,12 @@
 // them one cycle later, into the entry of their counter or into a free one.
 // Every even cycle we pick the waiting table access, or else the next entry in
 // round-robin order. The picked entry takes no new update and leaves for the
-// read-modify-write at the end of the next even cycle.
+// read-modify-write at the end of the next even cycle, so a ninth entry lets
+// eight distinct counters keep merging while one of them is in service.
 module sta_merge_buffer (
   input  logic clk,
   input  logic rst_n,
+  input  logic clear_n,
   input  logic scan_en,
   input  logic even,
   input  logic [1:0] head_valid,
@@ -40,10 +42,10 @@ module sta_merge_buffer (
     end
   end
 
-  localparam int ENTRIES = 8;
+  localparam int ENTRIES = 9;
 
-  // An entry is picked at the latest in the ninth even cycle after it is
-  // allocated (seven other entries and one table access can go first), and
+  // An entry is picked at the latest in the tenth even cycle after it is
+  // allocated (eight other entries and one table access can go first), and
   // until then it takes at most two updates a cycle, about 40 in all. Six
   // frame bits and 20 byte bits hold 63 updates of up to 16,383 bytes.
   localparam int FRAME_BITS = 6;
@@ -65,7 +67,7 @@ module sta_merge_buffer (
 
   logic pick_table_q;
   logic [ENTRIES-1:0] pick_entry;
-  logic [2:0] pick_pointer;
+  logic [3:0] pick_pointer;
 
   // compare with waiting entries and with allocations one cycle ahead
   logic [1:0][ENTRIES-1:0] entry_match;
@@ -134,7 +136,7 @@ module sta_merge_buffer (
   logic [7:0] second_address;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!clear_n) begin
       merge_valid <= '0;
     end else begin
       merge_valid <= {accept[1] && !same_counter, accept[0]};
@@ -206,7 +208,7 @@ module sta_merge_buffer (
     assign base_bytes[s] = bytes;
     assign sum_frames[s] = (FRAME_BITS + 1)'(base_frames[s]) + (FRAME_BITS + 1)'(frame_increment[s]);
 
-    assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) !(merge_valid[s] && sum_frames[s][FRAME_BITS]));
+    assert property (@(posedge clk) disable iff (!rst_n || !clear_n || !assert_armed) !(merge_valid[s] && sum_frames[s][FRAME_BITS]));
   end
 
   // entries
@@ -251,12 +253,12 @@ module sta_merge_buffer (
     assign entry_frames[e] = frames_q;
     assign entry_bytes[e] = bytes_q;
 
-    assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) !(select_first && select_second));
+    assert property (@(posedge clk) disable iff (!rst_n || !clear_n || !assert_armed) !(select_first && select_second));
   end
 
   // an entry is freed when it leaves
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!clear_n) begin
       entry_valid <= '0;
     end else begin
       entry_valid <= (entry_valid & ~({ENTRIES{even}} & pick_entry)) | entry_allocated;
@@ -266,23 +268,29 @@ module sta_merge_buffer (
   // round-robin pick
   logic [ENTRIES-1:0] candidates;
   logic chosen_found;
-  logic [2:0] chosen_index;
+  logic [3:0] chosen_index;
 
   assign candidates = entry_valid & ~pick_entry;
 
+  // the pointer counts modulo ENTRIES
   always_comb begin
+    logic [4:0] index;
     chosen_found = 1'b0;
     chosen_index = '0;
     for (int step = 0; step < ENTRIES; step++) begin
-      if (!chosen_found && candidates[pick_pointer + 3'(step)]) begin
+      index = 5'(pick_pointer) + 5'(step);
+      if (index >= 5'(ENTRIES)) begin
+        index = index - 5'(ENTRIES);
+      end
+      if (!chosen_found && candidates[index[3:0]]) begin
         chosen_found = 1'b1;
-        chosen_index = pick_pointer + 3'(step);
+        chosen_index = index[3:0];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!clear_n) begin
       pick_table_q <= 1'b0;
       pick_entry <= '0;
       pick_pointer <= '0;
@@ -292,7 +300,7 @@ module sta_merge_buffer (
         pick_entry <= '0;
       end else begin
         pick_entry <= ENTRIES'(1) << chosen_index;
-        pick_pointer <= chosen_index + 3'd1;
+        pick_pointer <= (chosen_index == 4'(ENTRIES - 1)) ? 4'd0 : chosen_index + 4'd1;
       end
     end
   end

@@ -2,7 +2,9 @@
 // Updates wait in one queue per lane and are steered to eight banks (bank is
 // counter bits 2:0), where they are merged and added by read-modify-write.
 // Events go through one small queue per lane into the log SRAM. Every input is
-// registered at its pin and every output leaves from a register.
+// registered at its pin and every output leaves from a register. The update
+// path drains through a core reset and is cleared in the cycle after it, so
+// every update that has left a lane reaches its counter.
 module sta_stats
   import ifw_pkg::*;
 (
@@ -35,11 +37,13 @@ module sta_stats
   assign unused_scan = ^{scan_in, test_mode};
   assign scan_out = '0;
 
-  // reset, registered again at the pin
+  // reset, registered again at the pin, and the update path's clear
   logic reset_n;
+  logic update_reset_n;
 
   always_ff @(posedge core_clk) begin
     reset_n <= rst_n;
+    update_reset_n <= !(rst_n && !reset_n);
   end
 
   // pin registers
@@ -54,13 +58,19 @@ module sta_stats
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
-      update_valid <= '0;
       event_valid <= '0;
       command_valid <= 1'b0;
     end else begin
-      update_valid <= upd_valid;
       event_valid <= evt_valid;
       command_valid <= cfg_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!update_reset_n) begin
+      update_valid <= '0;
+    end else begin
+      update_valid <= upd_valid;
     end
   end
 
@@ -84,6 +94,7 @@ module sta_stats
     sta_update_fifo u_fifo (
       .clk(core_clk),
       .rst_n(reset_n),
+      .clear_n(update_reset_n),
       .scan_en(scan_en),
       .push(update_valid[k]),
       .push_counter(update_counter[k]),
@@ -99,7 +110,7 @@ module sta_stats
   end
 
   always_ff @(posedge core_clk) begin
-    if (!reset_n) begin
+    if (!update_reset_n) begin
       upd_credit <= '0;
     end else begin
       upd_credit <= lane_pop;
@@ -113,7 +124,7 @@ module sta_stats
 
   sta_update_arbiter u_arbiter (
     .clk(core_clk),
-    .rst_n(reset_n),
+    .rst_n(update_reset_n),
     .head_valid(head_valid),
     .head_bank(head_bank),
     .inbox_released(inbox_released),
@@ -135,6 +146,7 @@ module sta_stats
     sta_counter_bank u_bank (
       .clk(core_clk),
       .rst_n(reset_n),
+      .clear_n(update_reset_n),
       .scan_en(scan_en),
       .grant_first(grant_first[b]),
       .grant_second(grant_second[b]),

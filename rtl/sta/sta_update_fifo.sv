@@ -8,6 +8,7 @@ module sta_update_fifo
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic clear_n,
   input  logic scan_en,
   input  logic push,
   input  logic [10:0] push_counter,
@@ -82,7 +83,7 @@ module sta_update_fifo
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!clear_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
@@ -114,8 +115,8 @@ module sta_update_fifo
   end
 
   // the top holds one credit for every place
-  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) !(push && head_valid && count == 4'(STORE_DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n || !clear_n || !assert_armed) !(push && head_valid && count == 4'(STORE_DEPTH)));
 
-  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed) !(pop && !head_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !clear_n || !assert_armed) !(pop && !head_valid));
 
 endmodule

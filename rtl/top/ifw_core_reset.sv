@@ -1,7 +1,10 @@
 // core_clk reset synchronizer and distribution.
 // The synchronized reset goes through one register to each partition, which
 // registers it again, and through two registers to the top's own logic, so
-// every register of the core domain leaves reset in the same cycle.
+// every register of the core domain leaves reset in the same cycle. The
+// counter update path keeps running through the reset, so the updates of
+// verdicts that have left still reach their counters, and is cleared in the
+// first cycle after the reset ends instead (update_rst_n).
 module ifw_core_reset (
   input  logic clk,
   input  logic core_rst_n,
@@ -9,6 +12,7 @@ module ifw_core_reset (
   output logic [3:0] lane_rst_n,
   output logic sta_rst_n,
   output logic top_rst_n,
+  output logic update_rst_n,
   output logic reset_status
 );
 
@@ -30,6 +34,7 @@ module ifw_core_reset (
     sta_rst_n <= stage_rst_n;
     top_stage_rst_n <= stage_rst_n;
     top_rst_n <= top_stage_rst_n;
+    update_rst_n <= !(top_stage_rst_n && !top_rst_n);
   end
 
   // The status rises one cycle after the top's logic enters reset and falls

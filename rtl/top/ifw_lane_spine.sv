@@ -2,6 +2,7 @@
 module ifw_lane_spine (
   input  logic clk,
   input  logic rst_n,
+  input  logic update_rst_n,
 
   // from the lane
   input  logic lane_vrd_valid,
@@ -46,18 +47,25 @@ module ifw_lane_spine (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       vrd_valid <= 1'b0;
-      upd_valid <= 1'b0;
       evt_valid <= 1'b0;
       rdb_valid <= 1'b0;
       lane_cfg_valid <= 1'b0;
       lane_default_verdict <= 2'd0;
     end else begin
       vrd_valid <= lane_vrd_valid;
-      upd_valid <= lane_upd_valid;
       evt_valid <= lane_evt_valid;
       rdb_valid <= lane_rdb_valid;
       lane_cfg_valid <= cfg_valid;
       lane_default_verdict <= default_verdict;
+    end
+  end
+
+  // counter updates, cleared after the reset
+  always_ff @(posedge clk) begin
+    if (!update_rst_n) begin
+      upd_valid <= 1'b0;
+    end else begin
+      upd_valid <= lane_upd_valid;
     end
   end
 

@@ -2,6 +2,7 @@
 module ifw_sta_spine (
   input  logic clk,
   input  logic rst_n,
+  input  logic update_rst_n,
 
   input  logic sta_rdb_valid,
   input  logic [31:0] sta_rdb_data,
@@ -21,12 +22,19 @@ module ifw_sta_spine (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rdb_valid <= 1'b0;
-      upd_credit <= 4'd0;
       sta_cfg_valid <= 1'b0;
     end else begin
       rdb_valid <= sta_rdb_valid;
-      upd_credit <= sta_upd_credit;
       sta_cfg_valid <= cfg_valid;
+    end
+  end
+
+  // update credits, cleared after the reset
+  always_ff @(posedge clk) begin
+    if (!update_rst_n) begin
+      upd_credit <= 4'd0;
+    end else begin
+      upd_credit <= sta_upd_credit;
     end
   end
 

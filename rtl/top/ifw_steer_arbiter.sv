@@ -8,6 +8,7 @@ module ifw_steer_arbiter
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic update_rst_n,
 
   input  logic [3:0] head_request,
   input  logic [7:0] head_lane,
@@ -105,7 +106,10 @@ module ifw_steer_arbiter
     end
   end
 
-  // grants and credits
+  // Grants and credits. The update path drains through a reset while the
+  // counts stand at their start, and the credits that it returns until its
+  // clear in the first cycle after the reset are dropped, so the counts
+  // match the empty queues.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_grant <= 4'd0;
@@ -129,7 +133,7 @@ module ifw_steer_arbiter
           last_port[lane] <= grant_port[lane];
         end
         verdict_count[lane] <= verdict_count[lane] - 4'(head_granted[lane]) + 4'(verdict_credit[lane]);
-        update_count[lane] <= update_count[lane] - 4'(head_granted[lane]) + 4'(update_credit[lane]);
+        update_count[lane] <= update_count[lane] - 4'(head_granted[lane]) + 4'(update_credit[lane] && update_rst_n);
       end
     end
   end

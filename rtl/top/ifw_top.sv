@@ -66,6 +66,7 @@ module ifw_top
   logic [3:0] lane_rst_n;
   logic sta_rst_n;
   logic top_rst_n;
+  logic update_rst_n;
   logic core_reset_status;
   logic hclk_rst_n;
   logic hclk_reset_status;
@@ -183,6 +184,7 @@ module ifw_top
     .lane_rst_n(lane_rst_n),
     .sta_rst_n(sta_rst_n),
     .top_rst_n(top_rst_n),
+    .update_rst_n(update_rst_n),
     .reset_status(core_reset_status)
   );
 
@@ -287,6 +289,7 @@ module ifw_top
   ifw_steer_arbiter u_arbiter (
     .clk(core_clk),
     .rst_n(top_rst_n),
+    .update_rst_n(update_rst_n),
     .head_request(head_request),
     .head_lane(head_lane),
     .head_short(head_short),
@@ -445,6 +448,7 @@ module ifw_top
   ifw_lane_spine u_spine0 (
     .clk(core_clk),
     .rst_n(top_rst_n),
+    .update_rst_n(update_rst_n),
     .lane_vrd_valid(lane_vrd_valid[0]),
     .lane_vrd_data(lane_vrd_data[32 * 0 +: 32]),
     .lane_upd_valid(lane_upd_valid[0]),
@@ -512,6 +516,7 @@ module ifw_top
   ifw_lane_spine u_spine1 (
     .clk(core_clk),
     .rst_n(top_rst_n),
+    .update_rst_n(update_rst_n),
     .lane_vrd_valid(lane_vrd_valid[1]),
     .lane_vrd_data(lane_vrd_data[32 * 1 +: 32]),
     .lane_upd_valid(lane_upd_valid[1]),
@@ -579,6 +584,7 @@ module ifw_top
   ifw_lane_spine u_spine2 (
     .clk(core_clk),
     .rst_n(top_rst_n),
+    .update_rst_n(update_rst_n),
     .lane_vrd_valid(lane_vrd_valid[2]),
     .lane_vrd_data(lane_vrd_data[32 * 2 +: 32]),
     .lane_upd_valid(lane_upd_valid[2]),
@@ -646,6 +652,7 @@ module ifw_top
   ifw_lane_spine u_spine3 (
     .clk(core_clk),
     .rst_n(top_rst_n),
+    .update_rst_n(update_rst_n),
     .lane_vrd_valid(lane_vrd_valid[3]),
     .lane_vrd_data(lane_vrd_data[32 * 3 +: 32]),
     .lane_upd_valid(lane_upd_valid[3]),
@@ -701,6 +708,7 @@ module ifw_top
   ifw_sta_spine u_sta_spine (
     .clk(core_clk),
     .rst_n(top_rst_n),
+    .update_rst_n(update_rst_n),
     .sta_rdb_valid(sta_rdb_valid),
     .sta_rdb_data(sta_rdb_data),
     .sta_upd_credit(sta_upd_credit),
