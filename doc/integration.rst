@@ -186,9 +186,11 @@ Resets
 ------
 
 Both resets are asynchronous, active low and synchronized inside the
-block by two flops. Each must be held low for at least 16 ``core_clk``
-cycles and 8 ``hclk`` cycles with both clocks running, and it takes
-effect within five cycles of its own clock (the specification, Clocks and
+block by two flops. ``core_rst_n`` must be held low for at least 160
+``core_clk`` cycles, so that the counter updates on their way drain into
+the counter SRAMs, and ``hresetn`` for at least 16, each also for at
+least 8 ``hclk`` cycles with both clocks running. Each takes effect
+within five cycles of its own clock (the specification, Clocks and
 resets). Either domain can be reset alone. After a core reset, software
 must wait for ``BRIDGE_STATUS.core_reset`` to read 0 before it accesses a
 core-domain register. In ``test_mode`` the core reset bypasses its

@@ -31,16 +31,21 @@ Clocks and resets
 
 Both resets are synchronized inside the block, so assertion and release
 take effect within five cycles of their own clock after the pin changes.
-Each reset must be held low for at least 16 ``core_clk`` cycles and at
-least 8 ``hclk`` cycles, with both clocks running. That length lets the
-other domain see the reset through its synchronizer and drop a crossing
-handshake that was in progress.
+``core_rst_n`` must be held low for at least 160 ``core_clk`` cycles,
+``hresetn`` for at least 16 ``core_clk`` cycles, and each for at least 8
+``hclk`` cycles, with both clocks running. That length lets the other domain see the reset
+through its synchronizer and drop a crossing handshake that was in
+progress. A core reset also needs the time for the counter updates
+already on their way to reach the counter SRAMs, up to about 130 cycles
+when every queued update names a different counter of one bank.
 
 A reset of the core domain alone clears every register of the data path,
 the register file, the table path, the timestamp unit and the stats
-partition. SRAM contents (rules, profiles, buckets, counters, log
-entries) are not cleared, but the log pointers are, so the log is empty
-afterwards. While the core domain is in reset:
+partition. The counter update path, from the lanes' update outputs to the
+counter SRAMs, is the exception: it goes on through the reset and is
+cleared in the first cycle after it. SRAM contents (rules, profiles,
+buckets, counters, log entries) are not cleared, but the log pointers
+are, so the log is empty afterwards. While the core domain is in reset:
 
 - every ``ingP_tready`` is low and ``vrd_tvalid`` is low;
 - an AHB access to a core-domain register ends with an ERROR response,
@@ -65,7 +70,8 @@ cycle starts at edge F + 6 or earlier, the head has written its entry in
 full, as in the decision for one head below. Otherwise the entry is left
 as it was. A lane takes a head at most every two cycles, so with
 ``vrd_tready`` high at most two heads of a lane get no verdict and still
-change their entries. Whether the counters include the heads that got no
+change their entries. Every head whose verdict has left is in its counter
+when the reset ends. Whether the counters include the heads that got no
 verdict is free.
 
 A reset of the hclk domain alone clears the AHB-Lite slave and the hclk
