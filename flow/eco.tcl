@@ -1,10 +1,10 @@
 # ECO on a routed database: edits, then placement of only what changed,
 # an incremental global route of the nets whose pins changed or moved, and
-# a detailed route of the whole block on the guides. The
-# edits are timing and slew repair with extracted parasitics (ECO_SPEF,
-# written from the same database in a session of its own, since extraction
-# rewrites the wires that it reads), a netlist patch (ECO_EDIT_SCRIPT), or
-# both.
+# a detailed route of the whole block on the guides around the clock
+# wires, which stay. The edits are timing and slew repair with extracted
+# parasitics (ECO_SPEF, written from the same database in a session of its
+# own, since extraction rewrites the wires that it reads), a netlist patch
+# (ECO_EDIT_SCRIPT), or both.
 source $::env(FLOW_DIR)/common.tcl
 
 read_db $::env(ECO_DB)
@@ -31,6 +31,15 @@ foreach corner {ss ff} {
 }
 write_timing_report $out/reports/eco_before.txt "routed, extracted, before the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/eco_before_electrical.txt
+
+# clock nets, their wires and insertion delay before the edits
+source $::env(FLOW_DIR)/eco_clock.tcl
+set stage_clock_nets {}
+foreach name [clock_network_nets] {
+  dict set stage_clock_nets $name [wire_signature [$block findNet $name]]
+}
+set stage_insertion_before [clock_insertion]
+puts "eco: [dict size $stage_clock_nets] clock nets"
 
 # What stands now, so that only new and resized cells move. The names are
 # the stage's own, since an edit script runs in the same scope.
@@ -112,14 +121,16 @@ if {[info exists ::env(ECO_EDIT_SCRIPT)] && $::env(ECO_EDIT_SCRIPT) ne ""} {
   # goes behind a buffer beside the driver, so that the base path keeps its
   # wire. In eco1's layouts c and d a new OR4 stood 100 um from the OR3x1
   # that drives a setup path of 44 ps slack, and the routed branch (214 um,
-  # 39.9 fF) took that path to -40.7 ps. The estimate comes first, since the
+  # 39.9 fF) took that path to -40.7 ps. Clock nets are left out: a new
+  # register joins its leaf directly. The estimate comes first, since the
   # patch's direct edits leave the parasitics inconsistent (EST-0104 below).
   estimate_parasitics -placement
   set isolated 0
   foreach net [$block getNets] {
     set name [$net getName]
     set driver [$net getFirstOutput]
-    if {[$net isSpecial] || ![dict exists $stage_pins $name] || $driver eq "NULL"} {
+    if {[$net isSpecial] || ![dict exists $stage_pins $name] || $driver eq "NULL"
+        || [dict exists $stage_clock_nets $name]} {
       continue
     }
     lassign [[$driver getInst] getLocation] driver_x driver_y
@@ -237,27 +248,37 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $stage_moved] cells placed, [llength $stage_changed] nets changed"
 
-# Every signal net loses its wires and keeps its guide, and the detailed
-# router routes the block again on the guides, the changed nets' from the
-# incremental global route. Routing only the changed nets, with every
-# other wire kept, did not converge: on STA's route-5 (80 cells placed,
-# 149 nets changed) the router went from 0 to 2,347 violations in its
-# first iteration, and to 2,817 at 30% of it with the placed cells'
-# neighbours rerouted too (trial eco-t7). With every wire destroyed (trial
-# eco-t8) the router started from 19,952 violations after its first
-# iteration, as the block's own route did from 19,661 (runs/eco.rst).
-# (The stage's first form extracted in this session, and the router then
-# counted about 653,000 violations on STA and 800,368 on the lane a third
-# into its first iteration, with or without edits.)
+# Every signal net but the clock nets loses its wires and keeps its guide,
+# and the detailed router routes the block again on the guides, the
+# changed nets' from the incremental global route. A clock net keeps its
+# wire unless the edits changed its pins or moved one of its cells (a new
+# register on a leaf). Such a net is routed again whole, since the router
+# replaced most of a kept leaf wire to reach its new pins anyway.
+#
+# Kept wires must stay ROUTED, not FIXED: with a FIXED wire in the block
+# the router runs every iteration in its incremental mode and stalls.
+# Keeping every unchanged net's wire did not converge on STA's route-5
+# (0 to 2,347 violations in the first iteration; runs/eco.rst).
+set kept_clock {}
+set rerouted_clock {}
 if {[llength $stage_changed]} {
   set destroyed 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
     }
+    if {[dict exists $stage_clock_nets $name]} {
+      if {$name ni $stage_changed} {
+        lappend kept_clock $name
+        continue
+      }
+      lappend rerouted_clock $name
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
-  puts "eco: the wires of $destroyed nets destroyed, their guides kept"
+  puts "eco: the wires of $destroyed nets destroyed, their guides kept; [llength $kept_clock] clock nets keep their wires, [llength $rerouted_clock] changed ones are routed again"
   set congestion {}
   if {$::env(ROUTE_ALLOW_CONGESTION)} {
     set congestion -allow_congestion
@@ -296,3 +317,17 @@ foreach name [lsort [dict keys $stage_moved]] {
 }
 close $report
 write_db $out/5_3_eco.odb
+
+# Clock after the stage, on an extraction of the database just written,
+# since extraction rewrites the wires that it reads
+set stage_clock_after {}
+foreach name [dict keys $stage_clock_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set stage_clock_after $name [wire_signature $net]
+  }
+}
+source $::env(FLOW_DIR)/extract.tcl
+extract_with_cuts $out/eco_after.spef
+write_clock_report $out/reports/eco_clock.txt $stage_insertion_before [clock_insertion] \
+  $stage_clock_nets $stage_clock_after $rerouted_clock

@@ -281,7 +281,9 @@ $(LEVEL_DIR)/5_2_route.odb: $(STAMPS)/route
 # 5.3 ECO on the routed database: repair with extracted parasitics, then
 # legalisation of the new and resized cells with every other cell locked,
 # and a detailed route of the whole block again on its guides, every
-# signal wire destroyed (eco.tcl). Extraction runs in a session of its own
+# signal wire destroyed but those of the clock nets that the edits left
+# alone (eco.tcl, which reports the clock before and after it in
+# reports/eco_clock.txt). Extraction runs in a session of its own
 # (eco_extract.tcl), since it rewrites the wires of the database that it
 # reads. ECO_REPAIR=0 passes the routed database on unchanged and is the
 # default: routing only the changed nets did not converge (STA's route-5:
@@ -305,7 +307,7 @@ eco: $(LEVEL_DIR)/5_3_eco.odb
 
 $(STAMPS)/eco: $(LEVEL_DIR)/5_2_route.odb flow-force
 	@$(call stamp,$(ECO_SETTINGS)) $@ $(LEVEL_DIR)/5_2_route.odb $(OPENROAD_COMMON) $(FLOW_DIR)/eco.tcl \
-	  $(FLOW_DIR)/spef_select.py $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/extract.tcl $(ROUTE_FILES)
+	  $(FLOW_DIR)/eco_clock.tcl $(FLOW_DIR)/spef_select.py $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/extract.tcl $(ROUTE_FILES)
 
 $(LEVEL_DIR)/5_3_eco.odb: $(STAMPS)/eco
 	rm -f $@

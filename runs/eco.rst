@@ -454,3 +454,127 @@ repair found 22 slew nets (12 buffers), no setup endpoint and 10 hold
 buffers; 67 cells were placed. It was in its detailed route when its
 machine was restarted, and has no result. The ECO revisions are built
 again on the base of run full-2.
+
+Clock wires kept through the stage's route (test design)
+--------------------------------------------------------
+
+The stage destroyed the wire of every signal net before its detailed
+route, so the clock nets of the signed-off base were routed again with
+the rest, and a revision's insertion delay and skew were no longer the
+base's, to which the top's trunk is balanced. The sign-off check of the
+frozen clock tree compares cells and connections only, and did not see
+it. The stage now keeps the wire of every clock net whose pins and cells
+the edits left alone, destroys the others as before, and writes
+``reports/eco_clock.txt``: for each clock and corner, the minimum,
+maximum and mean insertion delay at the register clock pins and the
+port registers' spread from the mean, on the base's extraction before
+the stage and on an extraction of the stage's database after it, and
+then which clock wires stayed as they were.
+
+The clock nets are those that the timer's clock network reaches from each
+clock's source through buffers, inverters and clock gates, with every net
+that the database marks as clock. A clock net that the edits changed (a
+new register on a leaf) is routed again whole. The kept wires stay
+ROUTED: a FIXED wire puts the router in its incremental mode for every
+iteration, and it stalls. The stage also no longer puts a buffer between
+a clock leaf and a new register that stands more than 20 um from the
+leaf's driver, since a new register joins its leaf directly.
+
+No routed database of a project level was at hand, so these figures come
+from a test design and not from a project level: a pipeline of 712
+registers (about 5,400 nets, a tree of 39 buffered nets under one root)
+taken through OpenROAD-flow-scripts' ASAP7 flow with LVT cells to a clean
+route (733, 51, 20 and 0 violations in four iterations), outside the
+repository. The stage then ran on it through ``make flow-tcl`` with the
+STA level's settings (four threads, M2 to M7), a constraint file of the
+test design and a patch of the test's own: two registers on one leaf,
+three gates, and one register's next state changed. The repair at a
+700 ps period then placed 178 cells and changed 497 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stage before (every wire destroyed)
+     - stage now (clock wires kept)
+     - changed leaf kept too (trial)
+   * - wires destroyed
+     - 5,217
+     - 5,178
+     - 5,177
+   * - violations by iteration
+     - 678, 68, 44, 4, 4, 0
+     - 642, 76, 33, 0
+     - 639, 99, 64, 0
+   * - clock wires as the base had them (of 40)
+     - 3
+     - 37
+     - 37
+   * - insertion at SS, min / max / mean (ps; base 104.4 / 109.5 / 106.6)
+     - 104.2 / 109.6 / 106.7
+     - 104.1 / 109.3 / 106.4
+     - not taken
+   * - port registers' spread at SS (ps; base 2.1)
+     - 2.1
+     - 2.1
+     - not taken
+   * - largest change at one base register, SS / FF (ps)
+     - 1.2 / 1.3
+     - 1.3 / 1.0
+     - 1.0 at FF
+   * - changed leaf, base 21.5 um
+     - 22.5 um
+     - 22.2 um
+     - 22.0 um
+
+With the clock wires kept, the router still changed two of them that it
+was given to keep: the clock port's net at the root buffer (37.3 to
+37.0 um) and the root net at its four branch buffers (47.6 to 48.2 um).
+The repair had placed seven cells within 3 um of the root buffer. The router rips up wires next to its violations after
+its first iterations, kept or not. The leaf with the two new registers
+was routed again (21.5 to 22.2 um) and reaches all 24 of its pins.
+
+In the third column the changed leaf kept its wire as well. The router
+connected the two new pins to it, but kept only 19 of the 95 segments and
+vias of the base's leaf (22 when the leaf was destroyed first), so the
+stage routes such a net again whole, which is the simpler case.
+
+The same patch at a 1,000 ps period (a repair of 121 placed cells and
+371 changed nets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stage before
+     - stage now
+   * - violations by iteration
+     - 698, 49, 33, 0
+     - 691, 100, 34, 0
+   * - clock wires as the base had them (of 40)
+     - 1
+     - 37 (the port's and the root net changed again)
+   * - insertion at SS, min / max / mean (ps; base 104.4 / 109.5 / 106.6)
+     - 104.1 / 109.8 / 106.5
+     - 104.8 / 109.9 / 107.1
+   * - port registers' spread at SS (ps; base 2.1)
+     - 2.3
+     - 1.8
+   * - largest change at one base register, SS / FF (ps)
+     - 1.2 / 1.3
+     - 2.3 / 2.0 (``out_data[8]``, on the changed leaf)
+   * - changed leaf, base 21.5 um
+     - 22.5 um
+     - 23.4 um
+
+On this small design the insertion delay moves by at most 2.3 ps at one
+register either way, since its clock wires are short (the longest net is
+48 um) and part of the change is coupling to the data nets, which are
+routed again in both cases. The largest change now sits on the leaf that
+gained the two registers, whose new route came out 1.9 um longer than the
+base's, so the stage cannot hold a changed leaf's delay to the base's;
+the report names the register. What the kept wires are worth on a project
+level, and whether the route converges there as it did here, is not yet
+measured: the stage has not run on a level's routed database since this
+change, and ``sta_stats-eco2`` and ``flt_lane-eco1`` are to be built
+again with it.

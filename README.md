@@ -153,9 +153,11 @@ Open, with what was seen:
   with 51 violations after its 22nd iteration (r15 258); the ECO stage's
   route of the whole block brought them to 2 (r15 5).
 - The ECO stage converges with every wire destroyed and routed again on
-  the guides (trial eco-t8 on STA, SIGNOFF PASS), is on for the lane since
-  route-7 and runs in every ECO revision's layout; STA's own flow keeps
-  it off. On the top it failed twice (trial r11e: GRT-0703 from the
+  the guides (trial eco-t8 on STA, SIGNOFF PASS); it now keeps the clock
+  wires that its edits leave alone, so far tried on a test design only
+  (runs/eco.rst), and reports the clock before and after it. It is on
+  for the lane since route-7 and runs in every ECO revision's layout;
+  STA's own flow keeps it off. On the top it failed twice (trial r11e: GRT-0703 from the
   incremental global route, then a worse route with a full global route
   after the edits), and the top keeps no ECO stage.
 - The top's route-11 (the committed flow of 99e0c7b from the floorplan,
