@@ -307,7 +307,7 @@ eco: $(LEVEL_DIR)/5_3_eco.odb
 
 $(STAMPS)/eco: $(LEVEL_DIR)/5_2_route.odb flow-force
 	@$(call stamp,$(ECO_SETTINGS)) $@ $(LEVEL_DIR)/5_2_route.odb $(OPENROAD_COMMON) $(FLOW_DIR)/eco.tcl \
-	  $(FLOW_DIR)/eco_clock.tcl $(FLOW_DIR)/spef_select.py $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/extract.tcl $(ROUTE_FILES)
+	  $(FLOW_DIR)/spef_select.py $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/extract.tcl $(ROUTE_FILES)
 
 $(LEVEL_DIR)/5_3_eco.odb: $(STAMPS)/eco
 	rm -f $@
