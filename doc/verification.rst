@@ -18,7 +18,8 @@ Runs
 
 Each run is selected by ``+test=NAME`` and reads ``tests/cases/NAME/``.
 Twelve of them are the bench runs of every level's sign-off
-configuration. The thirteenth, ``refresh_long``, simulates over a million
+configuration, which takes no more than twelve, so a new check joins the
+run whose subject it shares. The thirteenth, ``refresh_long``, simulates over a million
 core cycles, so it runs only as an extra bench of ``flt_lane`` in that
 level's sign-off configuration (``signoff/flt_lane.toml``), with the top
 around the lane as in every other run. ``reset_both`` also runs from a
@@ -63,7 +64,10 @@ random start state (``+verilator+rand+reset+2``) as an extra bench of
        entry that the round-robin pointer has already passed, with the
        frame counts read after each burst; four lanes at full rate on six
        counters of each bank in turn, 1,200 heads a bank, frame counts read
-       after each
+       after each; four lanes at full rate on eight counters of bank 0,
+       first every lane on all eight and then each lane on two of its own,
+       which must take 8,000 heads in 4,000 cycles (op 0x1E) and count
+       every one
    * - ``reset_core``
      - core reset alone in mid-traffic at its minimum length, with an
        access right after it; a core reset in each hclk cycle (0 to 20) of
@@ -73,7 +77,13 @@ random start state (``+verilator+rand+reset+2``) as an extra bench of
        reset in each hclk cycle (0 to 20) and in each of 56 core cycles of
        a lane table write; a core
        reset timed from the first verdict of a train of 12 heads on lane 0
-       (op 0x18), in four cycles, with the heads' bucket entries read back
+       (op 0x18), in four cycles, with the heads' bucket entries read back;
+       a core reset whose edge F comes 3 cycles before to 6 cycles after the
+       cycle in which a head's verdict leaves (op 0x1B), after which the
+       counter must hold the head; four lanes on 16 counters of bank 0 with
+       a core reset right after the last verdict of a burst and in
+       mid-traffic (op 0x1C), each counter then read against the verdicts
+       that left (op 0x1D)
    * - ``reset_hclk``
      - hclk reset alone in mid-traffic at its minimum length and during an
        AHB access; an hclk reset in each hclk cycle (0 to 20) of a counter
@@ -224,7 +234,8 @@ between the clocks. They are covered here:
      - first section of ``reset_core`` (core reset during 300 heads a
        port) and of ``reset_hclk`` (``hclk`` reset during 400 heads a port,
        which must all get their verdicts); the timed core resets of
-       ``reset_core`` (op 0x18), whose heads' bucket entries are read back
+       ``reset_core`` (op 0x18), whose heads' bucket entries are read back,
+       and those of ops 0x1B and 0x1C, whose heads' counters are read back
    * - an access in the first cycle after each reset ends
      - the write sweeps (op 0x16): hclk cycles 0 to 9 after a core reset
        in ``reset_core`` and 0 to 3 after an ``hclk`` reset in
@@ -395,6 +406,34 @@ every file says in its first line (a ``//`` comment) that it is generated.
        at once, 2 register of the top, 3 STA register, 4 log read, 5 and 6
        counter read and write, 7 and 8 rule pair or bucket read and write,
        9 and 10 profile read and write, 11 refused command
+   * - 0x1B
+     - core reset timed from a predicted verdict: wait for the next verdict
+       beat, whose head's latency predicts the cycle V in which the verdict
+       of the next head taken leaves (the section spaces the two heads by
+       an even number of cycles, since the latency may depend on the
+       parity); pull ``core_rst_n`` low so that edge F is V +
+       ``argument[7:0]`` (signed, at least -3) for ``argument[21:8]`` core
+       cycles; the verdict must leave in cycle V; streams as for 0x08, then
+       wait until ``BRIDGE_STATUS`` reads 0
+   * - 0x1C
+     - core reset timed from a verdict beat: wait for the next beat that
+       leaves (with ``argument[22]`` set, the beat after which every head
+       taken has its verdict and the streams have ended their section),
+       pull ``core_rst_n`` low at that sample, so that edge F is the next
+       edge, or ``argument[7:0]`` - 1 cycles later, for ``argument[21:8]``
+       core cycles; streams as for 0x08, then wait until ``BRIDGE_STATUS``
+       reads 0
+   * - 0x1D
+     - with ``argument[23]`` set, clear the bench's count of verdicts that
+       left and of heads that a core reset cut off; otherwise write the
+       counter read command ``data`` to ``address`` (``TBL_CMD``), read the
+       counter from ``STAGING`` and hold it to the verdicts of the rule in
+       ``argument[11:0]`` (lane, set and way) that left since the clear: at
+       least their frames and bytes, and at most that plus the heads cut
+       off and their bytes
+   * - 0x1E
+     - count the heads taken over the next ``argument[15:0]`` core cycles;
+       fewer than ``data`` is a miss
 
 ``ingP.hex``, one file per port, 90 digits (360 bits) per record:
 
@@ -443,8 +482,10 @@ each lane (entry bits ``[45:44]``) are compared in order, and op 0x00 also
 checks that every record has been read.
 
 Every run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``
-and a reason. A script record with an op above 0x1A fails the run when the
-files are loaded.
+and a reason. Ops 0x1D and 0x1E print what they measured, and a miss is
+printed as a ``MISS`` line at once and fails the run at op 0x00, so that
+every figure of the run is seen. A script record with an op above 0x1E
+fails the run when the files are loaded.
 
 Mutant survivors
 ----------------

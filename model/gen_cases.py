@@ -30,6 +30,7 @@ WRITE_HCLK_RESET, WRITE_CORE_RESET, IRQ, BOTH_RESETS = range(13, 17)
 HOLD_CORE_RESET, RELEASE_CORE_RESET, LOG_READ = range(17, 20)
 READ_PAIR, WRITE_RESETS, WRITE_AFTER_RESET, SWEEP_CHECK = range(20, 24)
 TIMED_RESET, PAIR, REACH = range(24, 27)
+PREDICTED_RESET, BEAT_RESET, TALLY, FLOOR = range(27, 31)
 
 # wait-state classes of the bench, bit k after idle cycles and 12 + k without one
 WAIT_CLASSES = ("hclk register", "refused", "top register", "STA register", "log read",
@@ -467,6 +468,38 @@ class Case:
         after the next verdict beat; the caller gives the bucket entries."""
         self.op(TIMED_RESET, cycles << 8 | offset)
         self.core_reset_effects()
+
+    def predicted_core_reset(self, delay, cycles=CORE_RESET_MIN):
+        """0x1B: edge F delay cycles after the cycle in which the verdict of the
+        section's second head leaves; from -3 on, the verdict leaves."""
+        assert -3 <= delay < 128
+        self.op(PREDICTED_RESET, cycles << 8 | delay & 0xFF)
+        records = self.running.records
+        self.core_reset_effects()
+        for index in records:
+            self.verdicts[index][3] = False
+
+    def beat_core_reset(self, last=False, delay=1, cycles=CORE_RESET_MIN):
+        """0x1C: edge F delay cycles after a verdict beat. With last, the beat is the
+        section's last, so every verdict of the section must arrive."""
+        self.op(BEAT_RESET, int(last) << 22 | cycles << 8 | delay)
+        records = self.running.records if last else []
+        self.core_reset_effects()
+        for index in records:
+            self.verdicts[index][3] = False
+
+    def clear_tally(self):
+        self.op(TALLY, 1 << 23)
+
+    def check_tally(self, rule):
+        """0x1D: the rule's counter against the verdicts of the rule that the bench saw leave."""
+        command = m.table_command(0, COUNTER, rule.fields["counter"])
+        self.op(TALLY, rule.lane << 10 | rule.set_index << 2 | rule.way, TBL_CMD, command)
+        self.model.tbl_cmd = command & m.TBL_CMD_BITS
+        self.model.staging[0] = self.model.staging[1] = None
+
+    def measure_floor(self, cycles, least):
+        self.op(FLOOR, cycles, data=least)
 
     def both_resets(self, cycles=BOTH_RESET_MIN):
         self.op(BOTH_RESETS, cycles)
@@ -1227,6 +1260,29 @@ def run_pool(case):
         for name in range(6):
             case.table_read(COUNTER, 8 * (150 + name) + bank, masks=[0, FULL])
 
+    # Four lanes at full rate on eight counters of bank 0, first every lane
+    # on all eight, then each lane on two of its own. The bank keeps up while
+    # the updates that wait for it name at most 8 distinct counters, so each
+    # port must take a head every two cycles. The section starts from a core
+    # reset with a generator of its own, so what it writes does not depend
+    # on the sections before it.
+    case.core_reset()
+    case.configure()
+    case.rng = random.Random(1024)
+    rules = [[case.new_rule(lane, lane + 4 * i, 0xC0 + i, way=0, counter=1024 + 8 * i, bucket=0,
+                            profile=0) for i in range(8)] for lane in range(4)]
+    for shared in (True, False):
+        for port in range(4):
+            for _ in range(2400):
+                name = case.rng.randrange(8) if shared else 2 * port + case.rng.randrange(2)
+                case.rule_head(port, rules[port][name], 64, 0)
+        case.go()
+        case.wait(300)
+        case.measure_floor(4000, 8000)
+        case.drain(500)
+        for i in range(8):
+            case.check_counter(1024 + 8 * i)
+
 
 def common_rules(case, set_base, counter_base):
     """One rule per lane on bucket 1 and a second on bucket 2, in set set_base + lane."""
@@ -1414,6 +1470,53 @@ def run_reset_core(case):
     traffic(case, before, 50, ts=9000)
     case.go()
     case.drain()
+
+    # A head's counter update against a core reset whose edge F comes from 3
+    # cycles before (the earliest F at which the verdict still leaves) to 6
+    # cycles after the cycle in which the head's verdict leaves. The verdict
+    # left, so the counter must hold the head. A head 32 cycles before it
+    # gives the bench the latency from which it times the reset, since the
+    # latency may depend on the cycle's parity.
+    case.core_reset()
+    case.configure([0] * 4)
+    case.set_bucket([0], 3, enable=0)
+    rule = case.new_rule(0, 9, counter=321, bucket=3, profile=0)
+    for delay in range(-3, 7):
+        case.clear_tally()
+        case.set_counter(321, 0)
+        for gap in (0, 30):
+            case.rule_head(delay % 4, rule, 100, 9600 + delay, gap=gap)
+        case.go()
+        case.predicted_core_reset(delay)
+        case.restore_buckets()
+        case.check_tally(rule)
+
+    # Four lanes at full rate on 16 counters of bank 0, so updates wait for
+    # the bank, and a core reset right after a verdict leaves: after the last
+    # verdict of a burst, where every counter must hold exactly its heads,
+    # and in mid-traffic, where the heads cut off may or may not count.
+    case.configure(prescale=2)
+    case.set_bucket(range(4), 3, enable=0)
+    backlog = [[case.new_rule(lane, lane + 4 * i, counter=512 + 8 * (4 * lane + i), bucket=3,
+                              profile=0) for i in range(4)] for lane in range(4)]
+    for last, heads in ((True, 60), (False, 300)):
+        case.clear_tally()
+        for rules in backlog:
+            for rule in rules:
+                case.set_counter(rule.fields["counter"], 0)
+        for port in range(4):
+            for i in range(heads):
+                case.rule_head(port, case.rng.choice(backlog[port]), case.rng.randrange(8, 1519),
+                               9700 + i)
+        case.go()
+        if not last:
+            case.wait(200)
+        case.beat_core_reset(last)
+        case.restore_buckets()
+        for rules in backlog:
+            for rule in rules:
+                case.check_tally(rule)
+        case.configure(prescale=2)
 
 
 def run_reset_hclk(case):

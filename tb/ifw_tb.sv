@@ -33,6 +33,8 @@ module ifw_tb;
 
   localparam int END_QUIET = 64;
 
+  localparam logic [15:0] STAGING_ADDRESS = 16'h0040;
+
   // AHB access classes for the wait-state check
   localparam int WAIT_CLASSES = 12;
   localparam int HCLK_REGISTER = 0;
@@ -190,7 +192,9 @@ module ifw_tb;
   int port_sequence [4];
   int accept_cycle [4096];
   bit accept_valid [4096];
+  int accept_length [4096];
   int latency_max;
+  int latency_last;
   int vrd_next [16];
   int log_next [4];
 
@@ -228,6 +232,29 @@ module ifw_tb;
   int timed_lane;
   int timed_follow;
 
+  // core reset timed from a head's predicted verdict
+  bit predict_armed;
+  bit predict_seen;
+  int predict_slot;
+  int predict_accept;
+  int predict_verdict;
+
+  // core reset timed from a verdict beat as it leaves
+  bit beat_armed;
+  bit beat_last;
+  bit beat_seen;
+
+  // verdicts that left, by lane and rule, and heads that a core reset cut
+  // off, since the last clear
+  int tally_frames [4096];
+  longint tally_bytes [4096];
+  int lost_heads;
+  longint lost_bytes;
+
+  // checks that let the run go on and fail it at its end
+  int misses;
+  string first_miss;
+
   // accesses right after a reset: outcomes seen since the last sweep check
   int sweep_taken;
   int sweep_refused;
@@ -245,6 +272,14 @@ module ifw_tb;
       $display("BENCH FAIL %s", reason);
       $finish;
     end
+  endfunction
+
+  function automatic void miss(string reason);
+    $display("MISS %s", reason);
+    if (misses == 0) begin
+      first_miss = reason;
+    end
+    misses++;
   endfunction
 
   // Written out because Icarus gets $isunknown of a concatenation wrong.
@@ -363,7 +398,7 @@ module ifw_tb;
     $readmemh(name, ahb_mem, 0, count - 1);
     for (int i = 0; i < count; i++) begin
       record = ahb_mem[i];
-      if (record[127:120] > 8'h1A || record[95:84] != 12'b0) begin
+      if (record[127:120] > 8'h1E || record[95:84] != 12'b0) begin
         fail($sformatf("%s record %0d is outside the format: %h", name, i, record));
         return;
       end
@@ -611,8 +646,21 @@ module ifw_tb;
       port_sequence[port] = 0;
     end
     for (int i = 0; i < 4096; i++) begin
+      if (accept_valid[i]) begin
+        lost_heads++;
+        lost_bytes += accept_length[i];
+      end
       accept_valid[i] = 0;
     end
+  endfunction
+
+  function automatic void clear_tally();
+    for (int i = 0; i < 4096; i++) begin
+      tally_frames[i] = 0;
+      tally_bytes[i] = 0;
+    end
+    lost_heads = 0;
+    lost_bytes = 0;
   endfunction
 
   function automatic void sample_ingress();
@@ -625,6 +673,12 @@ module ifw_tb;
           heads_accepted++;
           accept_cycle[slot] = core_cycle;
           accept_valid[slot] = 1;
+          accept_length[slot] = int'(ing_tuser[port][48:35]);
+          if (predict_armed && !predict_seen) begin
+            predict_seen = 1;
+            predict_slot = slot;
+            predict_accept = core_cycle;
+          end
           port_sequence[port] = (port_sequence[port] + 1) % 1024;
           if (measure_left > 0) begin
             measure_count++;
@@ -674,6 +728,14 @@ module ifw_tb;
           end
           check_verdict(lane, verdict);
           verdicts_received++;
+          slot = int'(verdict[8:7]) * 1024 + int'(verdict[18:9]);
+          if (verdict[31]) begin
+            tally_frames[lane * 1024 + int'(verdict[30:21])]++;
+            tally_bytes[lane * 1024 + int'(verdict[30:21])] += accept_length[slot];
+          end
+          if (predict_seen && slot == predict_slot && predict_verdict < 0) begin
+            predict_verdict = core_cycle;
+          end
           if (timed_armed && !timed_seen) begin
             timed_seen = 1;
             timed_cycle = core_cycle;
@@ -690,14 +752,17 @@ module ifw_tb;
             fail($sformatf("%0d verdicts for %0d heads accepted since the last core reset",
                            verdicts_received, heads_accepted));
           end
-          slot = int'(verdict[8:7]) * 1024 + int'(verdict[18:9]);
           if (accept_valid[slot]) begin
             accept_valid[slot] = 0;
-            if (core_cycle - accept_cycle[slot] > latency_max) begin
-              latency_max = core_cycle - accept_cycle[slot];
+            latency_last = core_cycle - accept_cycle[slot];
+            if (latency_last > latency_max) begin
+              latency_max = latency_last;
             end
           end
         end
+      end
+      if (beat_armed && (!beat_last || (verdicts_received >= heads_accepted && !streams_busy()))) begin
+        beat_seen = 1;
       end
     end
   endfunction
@@ -1338,6 +1403,88 @@ module ifw_tb;
     end
   endtask
 
+  // Edge F comes delay cycles after the cycle in which a head's verdict
+  // leaves, or before it for a negative delay. That cycle is predicted from
+  // the head's acceptance and the latency of the head before it, which must
+  // have left its verdict before the head is taken, an even number of cycles
+  // before it, and the verdict must leave in that cycle.
+  task automatic predicted_core_reset(int delay, int cycles, int record);
+    int expected;
+    beat_seen = 0;
+    beat_last = 0;
+    beat_armed = 1;
+    wait (beat_seen || finished);
+    beat_armed = 0;
+    if (latency_last + delay < 1) begin
+      fail($sformatf("predicted core reset of ahb.hex record %0d: a latency of %0d leaves no time for edge F %0d cycles from the verdict",
+                     record, latency_last, delay));
+    end
+    predict_verdict = -1;
+    predict_seen = 0;
+    predict_armed = 1;
+    wait (predict_seen || finished);
+    expected = predict_accept + latency_last;
+    repeat (latency_last + delay - 1) @(posedge core_clk);
+    #(core_drive);
+    core_rst_n = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    #(core_drive);
+    core_rst_n = 1'b1;
+    predict_armed = 0;
+    if (predict_verdict != expected) begin
+      fail($sformatf("predicted core reset of ahb.hex record %0d: the verdict of the head taken at cycle %0d left at cycle %0d, expected at %0d with edge F %0d cycles later",
+                     record, predict_accept, predict_verdict, expected, delay));
+    end
+  endtask
+
+  // The pin falls at the sample of a verdict beat that leaves, so edge F is
+  // the next edge (delay 1), or it falls delay - 1 cycles later. With last
+  // set, the beat is the one after which every head taken has its verdict.
+  task automatic beat_core_reset(bit last, int delay, int cycles);
+    beat_seen = 0;
+    beat_last = last;
+    beat_armed = 1;
+    wait (beat_seen || finished);
+    beat_armed = 0;
+    if (delay > 1) begin
+      repeat (delay - 1) @(posedge core_clk);
+      #(core_drive);
+    end
+    core_rst_n = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    #(core_drive);
+    core_rst_n = 1'b1;
+  endtask
+
+  // A counter read through TBL_CMD, held to the verdicts of one rule that
+  // left since the last clear. Heads that a core reset cut off may or may not
+  // have counted, so they widen the bound.
+  task automatic check_tally(int rule, logic [15:0] address, logic [31:0] command, int record);
+    bit error;
+    bit aborted;
+    logic [31:0] low;
+    logic [31:0] high;
+    longint frames;
+    longint bytes;
+    ahb_transfer(1, address, 3'd2, command, error, low, aborted);
+    if (aborted || error) begin
+      fail($sformatf("counter read command %08x (ahb.hex record %0d) ended with %s", command, record,
+                     response_name(error, aborted)));
+    end
+    ahb_transfer(0, STAGING_ADDRESS, 3'd2, 32'h0, error, low, aborted);
+    ahb_transfer(0, STAGING_ADDRESS + 16'd4, 3'd2, 32'h0, error, high, aborted);
+    frames = longint'(high[31:8]);
+    bytes = longint'({high[7:0], low});
+    $display("counter %0d: %0d frames, %0d bytes; verdicts that left %0d, %0d bytes; heads without a verdict %0d, %0d bytes",
+             command[10:0], frames, bytes, tally_frames[rule], tally_bytes[rule], lost_heads, lost_bytes);
+    if (frames < tally_frames[rule] || frames > tally_frames[rule] + lost_heads
+        || bytes < tally_bytes[rule] || bytes > tally_bytes[rule] + lost_bytes) begin
+      miss($sformatf("counter %0d (ahb.hex record %0d) holds %0d frames and %0d bytes, outside %0d to %0d frames and %0d to %0d bytes",
+                     command[10:0], record, frames, bytes, tally_frames[rule], tally_frames[rule] + lost_heads,
+                     tally_bytes[rule], tally_bytes[rule] + lost_bytes));
+    end
+  endtask
+
   task automatic wait_quiet();
     forever begin
       @(posedge core_clk);
@@ -1393,6 +1540,8 @@ module ifw_tb;
         8'h15: op_allow += int'(argument[7:0]) + int'(argument[21:8]);
         8'h16: op_allow += 3 * (int'(argument[7:0]) + int'(argument[21:8]));
         8'h18: op_allow += int'(argument[7:0]) + int'(argument[21:8]);
+        8'h1B, 8'h1C: op_allow += int'(argument[7:0]) + int'(argument[21:8]);
+        8'h1E: op_allow += int'(argument[15:0]);
         default: begin
         end
       endcase
@@ -1404,6 +1553,9 @@ module ifw_tb;
           repeat (END_QUIET) @(posedge core_clk);
           op_active = 0;
           check_all_arrived();
+          if (misses > 0) begin
+            fail($sformatf("%0d checks missed, the first: %s", misses, first_miss));
+          end
           if (!finished) begin
             if (test_name == "workload") begin
               $display("FIGURE verdict_latency_cycles %0d", latency_max);
@@ -1559,6 +1711,31 @@ module ifw_tb;
           pc += 2;
         end
         8'h1A: check_reach(argument, pc);
+        8'h1B: begin
+          predicted_core_reset(int'($signed(argument[7:0])), int'(argument[21:8]), pc);
+          wait_core_ready();
+        end
+        8'h1C: begin
+          beat_core_reset(argument[22], int'(argument[7:0]), int'(argument[21:8]));
+          wait_core_ready();
+        end
+        8'h1D: begin
+          if (argument[23]) begin
+            clear_tally();
+          end else begin
+            check_tally(int'(argument[11:0]), address, data, pc);
+          end
+        end
+        8'h1E: begin
+          measure_count = 0;
+          measure_left = int'(argument[15:0]);
+          wait (measure_left == 0);
+          $display("heads taken over %0d cycles: %0d, at least %0d", argument[15:0], measure_count, data);
+          if (measure_count < data) begin
+            miss($sformatf("%0d heads taken over %0d cycles (ahb.hex record %0d), at least %0d", measure_count,
+                           argument[15:0], pc, data));
+          end
+        end
         default: begin
           fail($sformatf("ahb.hex record %0d is past the end of the script or has op %02x", pc, op));
         end
@@ -1677,6 +1854,17 @@ module ifw_tb;
     timed_cycle = 0;
     timed_lane = 0;
     timed_follow = 0;
+    predict_armed = 0;
+    predict_seen = 0;
+    predict_slot = 0;
+    predict_accept = 0;
+    predict_verdict = 0;
+    beat_armed = 0;
+    beat_last = 0;
+    beat_seen = 0;
+    misses = 0;
+    first_miss = "";
+    latency_last = 0;
     sweep_taken = 0;
     sweep_refused = 0;
     op_active = 0;
@@ -1685,6 +1873,7 @@ module ifw_tb;
     op_start = 0;
     op_allow = 0;
     restart_epoch();
+    clear_tally();
 
     // settings
     test_name = "";
