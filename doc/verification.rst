@@ -80,7 +80,7 @@ random start state (``+verilator+rand+reset+2``) as an extra bench of
        (op 0x18), in four cycles, with the heads' bucket entries read back;
        a core reset whose edge F comes 3 cycles before to 6 cycles after the
        cycle in which a head's verdict leaves (op 0x1B), after which the
-       counter must hold the head; four lanes on 16 counters of bank 0 with
+       counter must hold the head; four lanes on 64 counters of bank 0 with
        a core reset right after the last verdict of a burst and in
        mid-traffic (op 0x1C), each counter then read against the verdicts
        that left (op 0x1D)
@@ -92,7 +92,7 @@ random start state (``+verilator+rand+reset+2``) as an extra bench of
        hclk reset ends
    * - ``reset_both``
      - both resets together from a random start state, at the minimum
-       length and at 40 core cycles; a core reset and an hclk reset in
+       length and at 200 core cycles; a core reset and an hclk reset in
        each hclk cycle (0 to 20) of a counter read; both resets together
        in each of the 48 core cycles of a counter write
    * - ``refresh``
@@ -203,7 +203,7 @@ so that the slave samples it at the third ``hclk`` edge after the release,
 the first edge that the slave takes after its two-flop synchronizer.
 
 Every run begins with a power-on reset. Both clocks start with both
-resets low, both stay low until 16 core cycles and 8 ``hclk`` cycles have
+resets low, both stay low until 160 core cycles and 8 ``hclk`` cycles have
 passed (the minimum lengths), and after the release the bench polls
 ``BRIDGE_STATUS`` until ``core_reset`` reads 0.
 
@@ -216,6 +216,21 @@ four cycles after it. The generator sends a train of heads on one lane at
 full rate, each on its own bucket entry, so head i of the train would have
 sent its verdict 2i cycles after the first. Its entry must hold the
 written word when that is no later than F + 6, and the old word otherwise.
+
+Core resets timed from a verdict (ops 0x1B and 0x1C) check the counters
+instead. The bench counts, by lane and rule, the frames and bytes of the
+verdicts that have left, and the heads that a core reset cut off before
+their verdict. A counter read by op 0x1D must hold at least the former and
+at most the former plus the latter, so it is exact when no head was cut
+off. Op 0x1B places edge F from 3 cycles before (the earliest edge at
+which the verdict still leaves) to 6 cycles after the cycle in which a
+head's verdict leaves. The burst of ``reset_core`` on 64 counters of one
+bank, with the reset right after its last verdict, is the case that needs
+the core reset's minimum length, because updates still wait for the bank
+then. In that run the last counter write comes 102 cycles after the last
+verdict, and the run passes with the reset held for 100 cycles but not
+for 95. The bench sees only the ports, so these figures were taken with a
+probe on the counter SRAMs' write enables outside it.
 
 Reset tests
 -----------
@@ -242,8 +257,8 @@ between the clocks. They are covered here:
        ``reset_hclk``, each closed by op 0x17, which fails unless the
        sweep saw the write both taken and not taken
    * - minimum length
-     - ``reset_core``, ``reset_hclk`` and ``reset_both`` (16 core cycles,
-       8 ``hclk`` cycles, and 23 core cycles for both together, which
+     - ``reset_core``, ``reset_hclk`` and ``reset_both`` (160 core cycles,
+       8 ``hclk`` cycles, and 160 core cycles for both together, which
        cover 8 ``hclk`` cycles), and the power-on reset of every run
    * - both resets together
      - ``reset_both`` (ops 0x10 and 0x15)

@@ -37,10 +37,10 @@ WAIT_CLASSES = ("hclk register", "refused", "top register", "STA register", "log
                 "counter read", "counter write", "rule or bucket read", "rule or bucket write",
                 "profile read", "profile write", "refused command")
 
-# shortest resets, in core and hclk cycles; 23 core cycles cover 8 hclk cycles
-CORE_RESET_MIN = 16
+# shortest resets, in core and hclk cycles; 160 core cycles cover 8 hclk cycles
+CORE_RESET_MIN = 160
 HCLK_RESET_MIN = 8
-BOTH_RESET_MIN = 23
+BOTH_RESET_MIN = 160
 
 # hclk cycles after a 0x0D or 0x0E until the bridge is out of reset
 HCLK_RESET_SETTLE = 2
@@ -1491,15 +1491,16 @@ def run_reset_core(case):
         case.restore_buckets()
         case.check_tally(rule)
 
-    # Four lanes at full rate on 16 counters of bank 0, so updates wait for
-    # the bank, and a core reset right after a verdict leaves: after the last
+    # Four lanes at full rate on 64 counters of bank 0, 16 for each lane, so
+    # that updates wait for the bank and most of them name a counter of their
+    # own, and a core reset right after a verdict leaves: after the last
     # verdict of a burst, where every counter must hold exactly its heads,
     # and in mid-traffic, where the heads cut off may or may not count.
     case.configure(prescale=2)
     case.set_bucket(range(4), 3, enable=0)
-    backlog = [[case.new_rule(lane, lane + 4 * i, counter=512 + 8 * (4 * lane + i), bucket=3,
-                              profile=0) for i in range(4)] for lane in range(4)]
-    for last, heads in ((True, 60), (False, 300)):
+    backlog = [[case.new_rule(lane, lane + 4 * i, counter=512 + 8 * (16 * lane + i), bucket=3,
+                              profile=0) for i in range(16)] for lane in range(4)]
+    for last, heads in ((True, 200), (False, 300)):
         case.clear_tally()
         for rules in backlog:
             for rule in rules:
@@ -1599,7 +1600,7 @@ def run_reset_both(case):
 
     # both resets together from a random start state: heads in flight, registers
     # and staging loaded at random
-    for trial, length in enumerate((BOTH_RESET_MIN, 40)):
+    for trial, length in enumerate((BOTH_RESET_MIN, 200)):
         first, second = (before, after) if trial == 0 else (after, before)
         traffic(case, first, 150, ts=1000 * trial, no_rule=0.3)
         case.go()
@@ -1795,7 +1796,7 @@ def run_errors(case):
 
     # every core-domain register while the core domain is held in reset; the
     # hclk registers still answer
-    case.hold_core_reset(40)
+    case.hold_core_reset()
     case.read(BRIDGE_STATUS)
     for address in (LANE_MAP, DEFAULT_VERDICT, TS_PRESCALE, TS_NOW, TBL_CMD, STAGING,
                     STAGING + 28, STA_STATUS, STA_IRQ_EN, STA_LOG_THRESHOLD, STA_LOG_COUNT):

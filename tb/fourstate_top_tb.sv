@@ -12,9 +12,9 @@ module fourstate_top_tb;
   localparam int READY_LIMIT = 64;
   localparam realtime WATCHDOG = 5000.0;
 
-  // Both resets are held for the longer of 16 core_clk and 8 hclk cycles,
+  // Both resets are held for the longer of 160 core_clk and 8 hclk cycles,
   // the least that the interface allows.
-  localparam realtime RESET_LENGTH = (16 * CORE_PERIOD > 8 * HCLK_PERIOD) ? 16 * CORE_PERIOD : 8 * HCLK_PERIOD;
+  localparam realtime RESET_LENGTH = (160 * CORE_PERIOD > 8 * HCLK_PERIOD) ? 160 * CORE_PERIOD : 8 * HCLK_PERIOD;
 
   // register addresses
   localparam logic [15:0] ADDRESS_ID = 16'h0000;

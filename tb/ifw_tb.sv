@@ -28,7 +28,7 @@ module ifw_tb;
   localparam int HCLK_RELEASE = 1;
 
   // shortest resets, in cycles of their own clock
-  localparam int CORE_RESET_MIN = 16;
+  localparam int CORE_RESET_MIN = 160;
   localparam int HCLK_RESET_MIN = 8;
 
   localparam int END_QUIET = 64;
