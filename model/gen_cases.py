@@ -1283,6 +1283,43 @@ def run_pool(case):
         for i in range(8):
             case.check_counter(1024 + 8 * i)
 
+    # Bursts of distinct counters of bank 5 from four lanes, each followed by
+    # one head on every port in one slot. A burst fills the merge buffer,
+    # which then frees one entry every two cycles in round-robin order, so
+    # the first two heads after the burst meet a run of entries freed since
+    # its last update. The burst sizes move the pick pointer round every
+    # entry, and the heads that follow come size - 9 + extra slots after the
+    # burst starts, when none to seven entries are free. Two new counters
+    # thus arrive together at every run of free entries, entries 0 and 1
+    # alone among them, and a wrong choice of the second free entry loses
+    # an update.
+    case.rng = random.Random(1605)
+    rules = [[case.new_rule(lane, lane + 4 * (i % 16), 0xD0 + i // 4, way=i % 4,
+                            counter=8 * (180 + i) + 5, bucket=0, profile=0)
+              for i in range(32)] for lane in range(4)]
+    next_slot = [0] * 4
+
+    def send(port, slot, name):
+        assert slot >= next_slot[port]
+        case.rule_head(port, rules[port][name], case.rng.randrange(1, 200), 0,
+                       gap=2 * (slot - next_slot[port]))
+        next_slot[port] = slot + 1
+
+    start = 0
+    for size in range(10, 28):
+        for extra in range(2, 10):
+            names = case.rng.sample(range(32), size + 4)
+            for h in range(size):
+                send(h % 4, start + h // 4, names[h])
+            pair = start + size - 9 + extra
+            for port in range(4):
+                send(port, pair, names[size + port])
+            start = pair + 20
+    case.go()
+    case.drain(500)
+    for i in range(32):
+        case.check_counter(8 * (180 + i) + 5)
+
 
 def common_rules(case, set_base, counter_base):
     """One rule per lane on bucket 1 and a second on bucket 2, in set set_base + lane."""
