@@ -67,7 +67,12 @@ random start state (``+verilator+rand+reset+2``) as an extra bench of
        after each; four lanes at full rate on eight counters of bank 0,
        first every lane on all eight and then each lane on two of its own,
        which must take 8,000 heads in 4,000 cycles (op 0x1E) and count
-       every one
+       every one; 144 bursts of 10 to 27 distinct counters of bank 5 from
+       four lanes, each followed after a pause by one head on every port
+       in one slot, so that two new counters arrive together when none to
+       seven merge-buffer entries are free, at every position of the pick
+       pointer (entries 0 and 1 alone among them), with the 32 counters
+       read at the end
    * - ``reset_core``
      - core reset alone in mid-traffic at its minimum length, with an
        access right after it; a core reset in each hclk cycle (0 to 20) of
@@ -505,9 +510,32 @@ fails the run when the files are loaded.
 Mutant survivors
 ----------------
 
-Sign-off draws its mutants at every level and runs the bench against each.
-Two survivors of earlier draws are now caught, and three remain, each
-with no difference at the top's ports.
+Sign-off draws its mutants at every level and runs the bench against
+each. The draw on commit 405a81e gives the figures below. Two mutants
+survive, each with no difference at the top's ports, and the tool proves
+``sta_stats`` 21 equivalent, which leaves it out of the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - caught, all
+     - caught, control
+     - survivors
+   * - ``ifw_top``
+     - 29 of 30
+     - 20 of 20
+     - 3
+   * - ``flt_lane``
+     - 30 of 30 (one set aside by the tool)
+     - 19 of 20 (mutant 105 only by ``refresh_long``)
+     - 108
+   * - ``sta_stats``
+     - 30 of 30
+     - 20 of 20
+     - none
+
+Four mutants of this draw survived an earlier run.
 
 .. list-table::
    :header-rows: 1
@@ -520,21 +548,21 @@ with no difference at the top's ports.
      - caught by ``reset_core``. The head in S5 in the first cycle of a
        core reset moves on to S6 and writes its bucket entry, which the
        timed core resets read back.
-   * - ``sta_stats`` 96
-     - the merge buffer's pick forgets, at its third step, an entry found
-       at the first two
-     - caught by ``pool``. Entries that the pick passes over wait a whole
-       round, and with four lanes on six counters of one bank one of them
-       takes more than 63 updates, so its frame count wraps.
+   * - ``sta_stats`` 29
+     - bit 1 of the word that finds the second free merge-buffer entry
+       stuck at 1 in bank 5, so entry 1 is never taken as the second free
+       entry
+     - caught by ``pool``. The search moves on to the next free entry above
+       entry 1, which is harmless while there is one. When entries 0 and
+       1 are the only free ones and two new counters of the bank arrive
+       together, the second update gets no entry and is lost, and its
+       counter reads short after the bank 5 bursts.
    * - ``flt_lane`` 108
      - the lane's drain check ignores S0 and S1
      - equivalent at the top's ports, argued below
    * - ``ifw_top`` 3
      - ``u_bus3.steer_head`` stuck at 1
      - equivalent at the top's ports, argued below
-   * - ``sta_stats`` 101
-     - the pick's fifth step reads entry (pointer + 4) with bit 2 clear
-     - equivalent, argued below
 
 ``flt_lane`` 108. A lane makes a table access only while a command is
 pending, and a command reaches the lane only after the top's table path
@@ -553,15 +581,6 @@ register differs only after a core reset that fell on a grant, and only
 until the next head loads both. Until then the lane reads those pins only
 for a refresh slot, whose visit uses none of them: its time is the lane's
 own, it reads no rule, and it sends no verdict, update or event.
-
-``sta_stats`` 101. For a pointer p below 4 the mutant checks entry p at
-the fifth step instead of entry p + 4, so it differs only when no entry
-from p to p + 3 waits and entry p + 4 does. That state never arises.
-Entries are allocated lowest first, so every entry below p + 4 is taken
-when p + 4 is allocated. Each of p to p + 3 leaves only when the pick
-reaches it, which sets the pointer to at most p + 4, and the pointer then
-cannot pass p + 4 without picking it. The pick therefore never finds entry
-p + 4 alone behind an empty run of four from a pointer below 4.
 
 Known gaps
 ----------

@@ -219,6 +219,73 @@ lock,design,bench`` on ``ifw_top-eco1`` and ``ifw_top-eco2``, 16 of 16
 items each), and ``basic`` and ``malformed`` at ``SEL_BYTES`` 20. Not run:
 gate-level simulation of the new runs, and ``make check`` as a whole.
 
+Survivor: the second free entry of a merge buffer
+-------------------------------------------------
+
+The mutant check of ``sta_stats`` on commit 5ce70e7 (``make
+bench-sta_stats BENCH_CHECKS=lock,design,bench,coverage,mutants
+SIGNOFF_JOBS=3``) left one survivor in the ``all`` draw::
+
+    survivor 29 (all): rtl/sta/sta_merge_buffer.sv:102: bit 1 of '~other_free' stuck at 1, in the logic of g_bank[5].u_bank.u_merge.second_free (Yosys's $not, pin Y, bit 1 of 9)
+
+With that bit stuck, the search for the second free entry passes over
+entry 1 and takes the next free entry above it. That goes unseen while
+one exists. When entries 0 and 1 are the only free ones and two updates
+for two new counters of bank 5 reach the merge buffer in one cycle, the
+second update has no entry and is lost. Entries leave in round-robin
+order, so 0 and 1 are free alone only when the pick has just passed them
+and no new counter has come since. The runs never made that state: their
+traffic either kept the buffer full or let it empty.
+
+``pool`` now ends with bursts on bank 5 (the verification plan, Runs).
+Each burst of N = 10 to 27 distinct counters from four lanes fills the
+buffer, and one head on every port in one slot follows it, N - 7 to N
+slots after the burst starts. The pair of new counters after the burst
+then meets none to seven free entries, and the burst size moves the pick
+pointer round all nine entries. A scratch probe on bank 5 outside the
+bench saw the pair meet one to seven free entries 18 times each and
+every run of two free entries, entries 0 and 1 alone twice. A scratch
+copy of the RTL with the mutant in bank 5 only fails the run::
+
+    BENCH FAIL read of 0040 (ahb.hex record 2474) returned 00002967, expected 000029c5
+
+The function runs were then repeated on commit 405a81e, each level in
+turn with ``-j 3``. Every level drew the same mutants as before, and the
+figures before for ``ifw_top`` and ``flt_lane`` are those of the earlier
+runs of these draws.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - mutants caught, ``ifw_top`` (all, control)
+     - 29/30, 20/20
+     - 29/30, 20/20
+   * - mutants caught, ``flt_lane`` (with ``refresh_long``)
+     - 30/30, 19/20
+     - 30/30, 19/20
+   * - mutants caught, ``sta_stats``
+     - 29/30, 20/20
+     - 30/30, 20/20
+   * - simulated cycles of ``pool``
+     - 84,030
+     - 107,103
+   * - simulated cycles, twelve runs
+     - 513,052
+     - 536,125
+
+The twelve runs took 16.2 s of simulation in the ``sta_stats`` build,
+and the new section adds about half a second to ``pool``. Also run:
+``make cases-check``, ``python3 tests/test_model.py`` (19 passed),
+``make eco-tree`` for both revisions (the eco2 test patch's hunk that
+adds its log section was moved below the new lines, and every hunk
+applies without fuzz), the cases of both revision copies against their
+own generators, and the benches of ``ifw_top-eco1`` and ``ifw_top-eco2``
+(16 of 16 items each). Not run: gate-level simulation of the new
+section.
+
 Profile size at 12 and 20
 -------------------------
 

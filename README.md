@@ -76,7 +76,7 @@ integration notes only.
 | heads per 1,000 cycles, four lanes | at least 2,000 | 2,000 | check-9, bench `workload` |
 | verdict latency | at most 20 cycles | 15 cycles | check-9, bench `workload` |
 | lines and branches covered | at least 90% | top 99.72%, 98.99%; lane and STA 100%, 100% | bench-gaps (top), check-9 (partitions) |
-| mutants caught (all, control) | 85%, 70% | top 29/30, 20/20; lane 30/30, 19/20 (with `refresh_long`); STA 30/30, 19/20; the three survivors argued equivalent in doc/verification.rst | survivors (runs/function.rst) |
+| mutants caught (all, control) | 85%, 70% | top 29/30, 20/20; lane 30/30, 19/20 (with `refresh_long`); STA 30/30, 20/20; the two survivors argued equivalent in the verification plan (Mutant survivors) | function runs on commit 405a81e |
 | `SEL_BYTES` | 12 to 20, nearest 22,000 cells per lane | 12 (22,135 logic cells) | sizing sweep |
 | `flt_lane` cells (sign-off's count, buffers and ties aside) | plan 44,000, at most 66,000 | 22,044 (26,422 placed) | full-1 |
 | `sta_stats` cells (the same) | plan 38,000, at most 57,000 | 34,456 (38,960 placed) | full-1 |
