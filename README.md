@@ -24,37 +24,37 @@ The block is built as three levels: `flt_lane` (placed four times),
 ## Status
 
 Not signed off as a whole. The figures below name their run. The latest
-is full-2 (runs/full_2.rst): `make signoff` from a clean checkout of
-3e2e431, after the earlier build cache was lost with its machine.
+is full-3 (runs/full_3.rst): both partitions built again from an empty
+build cache with the RTL of d85e032 (counter updates drain through a core
+reset, a ninth merge-buffer entry) and the ECO stage of 30b5c4f (the
+clock nets keep their wires). The top has not been built with this RTL:
+its last routed figures (route-11) are of the RTL before d85e032, whose
+top changes are the core reset block, the spine registers and the
+steering arbiter's update credits.
 
-- `sta_stats`: SIGNOFF PASS, 29 checks (full-2, which repeated route-5
-  step for step: setup +34.8 ps, hold +6.1 ps at FF, no overflow, no
-  router violation).
-- `flt_lane`: SIGNOFF FAIL, 24 checks pass (LVS, IR 0.355%, DRC, equiv,
-  bench, gatesim, mutants among them). Full-2 carries 9db4cbf (the supply
-  stacks' M3 pads on M3 tracks, blockages beside the SRAM edges): router
-  violations fell from r15's 5 to 2 (one M4 spacing at the mask SRAM's
-  edge), but setup reads -11.2 ps and hold -1.8 ps at SS, 138 slew pins
-  (r15: 5; the worst a 44 fF, 10.5 kOhm net that the ECO stage's route
-  took longer than its repair had seen), port registers 96.5 ps from their
-  mean (r15: 60.1) and 13 clock pins at 75.6 ps of slew. Its global route
-  still overflows (360). r15 (runs/flt_lane_route10.rst) remains the
-  lane's best layout; its database was lost with the machine.
-- `ifw_top`: full-2's top was in its repair at global routing when this
-  README was written (no routed result). Its best routed figures are
-  route-11's (runs/ifw_top_route11.rst): setup -75.9 ps, hold -17.4 ps at
-  FF and -40.0 ps in shift, LVS, routing, IR (1.009%), DRC and gatesim
-  passing. Route-12 (the ports' control fenced beside their pins, a hold
-  margin of 40 ps at the repair at global route) stopped in that repair
-  when its machine was restarted (runs/ifw_top_route12.rst); full-2 is the
-  first top build with these changes.
-- Revisions: `sta_stats-eco2` was built again on full-2's STA (setup
-  +28.8 ps, hold +10.1 ps, 2 M2 spacings of one new net at an SRAM edge,
-  as in its layout b; its sign-off run is SIGNOFF OPEN, 28 checks pass,
-  routing and record open); `flt_lane-eco1` and the revisions' tops wait for a
-  clean lane and a routed top (runs/eco.rst, runs/full_2.rst).
-- Flat timing, the revisions' flat timing and the top's views have not
-  run on full-2, since the top has no routed database yet.
+- `sta_stats`: full-3's sign-off run passes 28 checks and fails only
+  record, since the RTL change moved the recorded figures (setup +0.9 ps,
+  hold +3.0 ps, no overflow, no router violation, IR, LVS, DRC, gatesim,
+  mutants passing). RECORD_LINE
+- `flt_lane`: SIGNOFF FAIL, 23 checks pass (LVS, IR, equiv, bench,
+  gatesim, mutants among them). Full-3 repeats full-2 up to the ECO stage
+  (global route overflow 360, 51 violations after the base route's 22
+  iterations); the stage now keeps 405 of 472 clock wires exactly, and its
+  route ends with 3 M4 violations (full-2: 2), one of which, an M4 spacing
+  to VSS, fails DRC. Setup reads -12.4 ps and hold -0.9 ps at SS, 139 slew
+  pins (the worst on a net that the stage's own repair buffered 40 um from
+  its loads), port registers 96.5 ps from their mean, a spread that the
+  stage's clock report shows before the stage as well, and 13 clock pins
+  at 75.3 ps. r15 (runs/flt_lane_route10.rst) remains the lane's best
+  layout; its database was lost with an earlier machine.
+- `ifw_top`: not built in full-3. Route-11's figures
+  (runs/ifw_top_route11.rst) are of the RTL before d85e032: setup -75.9
+  ps, hold -17.4 ps at FF and -40.0 ps in shift, LVS, routing, IR
+  (1.009%), DRC and gatesim passing. Full-2's top stopped in its repair
+  at global routing when its machine was replaced.
+ECO_LINES
+- Flat timing, the revisions' tops and flat timing, and the top's views
+  have not run with this RTL, since the top has no routed database.
 
 What changed in the flow since full-1 and what each change showed is in
 runs/closure_history.rst (as the README carried it until full-2) and in
@@ -89,17 +89,17 @@ integration notes only.
 | channels between partitions | at most 12 um | 8.64 um | full-1 |
 | SLVT share | at most 25% | 0% (LVT only) | full-1 |
 | scan chains | one domain each, at most 600 flops, every chain shifts | lane 8 x 330, STA 16 x 479, top 20 x 474 and 1 x 89; all shift | full-1, on each level's final database |
-| setup at SS, routed and extracted | met | STA +34.8 ps (full-2, as route-5); lane -11.2 ps on 1 endpoint (full-2; r15 +44.4 ps, route-7 +38.4, route-4 -12.8 ps); top -75.9 ps (84 endpoints, the ingress `tvalid` inputs to the port registers' gate copies; route-9 -58.1 ps on 11, trial g2 -41.1 ps on 78, route-8 -50.0 ps on 5, full-1 -811.9 ps on 859) | full-2 sign-off (STA, lane), r15w sign-off (lane), route-11 partial sign-off (top) |
-| hold at SS and FF | met | STA +6.1 ps (full-2); lane -1.8 ps at SS, +5.4 ps at FF (full-2; r15 +26.8 ps at SS, +13.0 ps at FF, route-7 +5.1 ps); top -16.6 ps at SS, -17.4 ps at FF (157 endpoints) and -40.0 ps in the shift mode (route-9 +12.1 / -15.2 ps, trial g2 -6.5 ps at FF on 93, route-8 -47.2 ps on 251, full-1 -328.3 ps on 2,572) | full-2 sign-off (STA, lane), r15w sign-off (lane), route-11 partial sign-off (top) |
-| global route overflow | none | STA 0; lane 360 (full-2; r15 386, route-7 373, route-6 105, but with the crossbar at 85 to 97% density; 365 with M6 cut to its open share; trial r12 324); top 9 gcells in route-11's first global route (the balance phase), 0 in the route phase's (route-9 0 and 1 gcell after repair, route-8 0, route-6b 123, full-1 4,410) | route-5 (STA), r15 (lane), route-11 (top) |
-| detailed route | no violation | STA 0 after 8 iterations; lane 2 after the ECO stage, 51 after the base route's 22 (full-2); 5 after the ECO stage's 22 iterations, 258 after the base route's 22 (r15; route-7 2 and 8, trial r12 27 after 22, route-6 stopped at 347 after 23, route-4 38 after 20); top 0 after 8 iterations (route-11 and route-9; route-8 320 at the router's end, all M6 end-of-line keep-outs at the lanes' pins, full-1 18,675 after one), and sign-off's flat rule check passes | route-5 (STA), r15 (lane), route-11 with a partial sign-off run (top) |
-| IR drop | partition share at most 0.5%, sum at most 2% | STA 0.310% (route-5), lane 0.355% (full-2 sign-off), 0.407% on VSS and 0.357% on VDD (r15; route-7 0.505% on VSS); top 1.009%, within its share (route-9 0.903% and 0.898%, route-8 0.909% and 0.872%, full-1 11.0% and 13.4%) | r15 sign-off in part (lane), route-5 (STA), route-11 partial sign-off (top) |
+| setup at SS, routed and extracted | met | STA +0.9 ps (full-3; full-2 and route-5 +34.8 ps before d85e032); lane -12.4 ps on 1 endpoint (full-3; full-2 -11.2 ps, r15 +44.4 ps, route-7 +38.4, route-4 -12.8 ps); top -75.9 ps (84 endpoints, the ingress `tvalid` inputs to the port registers' gate copies; route-9 -58.1 ps on 11, trial g2 -41.1 ps on 78, route-8 -50.0 ps on 5, full-1 -811.9 ps on 859) | full-3 sign-off (STA, lane), r15w sign-off (lane), route-11 partial sign-off (top) |
+| hold at SS and FF | met | STA +3.0 ps (full-3; full-2 +6.1 ps); lane -0.9 ps at SS (full-3; full-2 -1.8 ps at SS, +5.4 ps at FF; r15 +26.8 ps at SS, +13.0 ps at FF, route-7 +5.1 ps); top -16.6 ps at SS, -17.4 ps at FF (157 endpoints) and -40.0 ps in the shift mode (route-9 +12.1 / -15.2 ps, trial g2 -6.5 ps at FF on 93, route-8 -47.2 ps on 251, full-1 -328.3 ps on 2,572) | full-3 sign-off (STA, lane), r15w sign-off (lane), route-11 partial sign-off (top) |
+| global route overflow | none | STA 0 (full-3); lane 360 (full-3 and full-2; r15 386, route-7 373, route-6 105, but with the crossbar at 85 to 97% density; 365 with M6 cut to its open share; trial r12 324); top 9 gcells in route-11's first global route (the balance phase), 0 in the route phase's (route-9 0 and 1 gcell after repair, route-8 0, route-6b 123, full-1 4,410) | route-5 (STA), r15 (lane), route-11 (top) |
+| detailed route | no violation | STA 0 after 8 iterations (full-3); lane 3 after the ECO stage, 51 after the base route's 22 (full-3; full-2 2 and 51); 5 after the ECO stage's 22 iterations, 258 after the base route's 22 (r15; route-7 2 and 8, trial r12 27 after 22, route-6 stopped at 347 after 23, route-4 38 after 20); top 0 after 8 iterations (route-11 and route-9; route-8 320 at the router's end, all M6 end-of-line keep-outs at the lanes' pins, full-1 18,675 after one), and sign-off's flat rule check passes | route-5 (STA), r15 (lane), route-11 with a partial sign-off run (top) |
+| IR drop | partition share at most 0.5%, sum at most 2% | STA 0.279% (full-3 sign-off; route-5 0.310%), lane 0.354% (full-3 sign-off; full-2 0.355%), 0.407% on VSS and 0.357% on VDD (r15; route-7 0.505% on VSS); top 1.009%, within its share (route-9 0.903% and 0.898%, route-8 0.909% and 0.872%, full-1 11.0% and 13.4%) | r15 sign-off in part (lane), route-5 (STA), route-11 partial sign-off (top) |
 | no control output unknown after reset | Icarus, four-state | passes at every level on RTL and final netlists | full-1 |
 | flat timing | met | FAIL: setup -70.1 ps at SS (func; `u_spine3.evt_data[59]` into STA, then the ports' gate enables), hold -16.6 ps at SS and -17.4 ps at FF (func), -49.7 / -42.7 ps (shift) (route-9: -58.1, +12.1 and -19.4 ps in func; full-1: -1,348.5 and -292.5 ps) | route-11 partial sign-off, lane r15w, STA route-5 sign-off runs |
 | `sta_stats-eco2` sign-off | SIGNOFF PASS | built again on full-2's STA with the same 2 M2 spacings of `eco2_n20` (runs/full_2.rst); FAIL: routing (2 M2 spacings), record; 28 checks pass (setup +28.6 ps, hold +13.3 ps, 0.267% of the cells changed; layout a of the earlier stage passed 29, routing included) | eco2 b (the stage of b8c72a8 on STA's route-5) |
 | `flt_lane-eco1` sign-off | SIGNOFF PASS | FAIL: slack (-40.7 ps), electrical (13 slew pins), clocks (62.5 ps), routing (4, one short), LVS (that short), record; 24 checks pass (0.233% of the cells changed) | eco1 c (the stage of b8c72a8 on the lane's r15) |
-| STA sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, in full-2 from a clean checkout as on route-5 (route-5 recorded in runs/signoff.csv) | full-2, route-5 |
-| lane sign-off | SIGNOFF PASS | full-2: SIGNOFF FAIL, 24 checks pass; failed slack (-11.2 ps setup, -1.8 ps hold at SS), open electrical (138 slew pins), clocks (96.5 ps port skew, 13 clock pins at 75.6 ps), routing (2), record. r15's whole run: SIGNOFF OPEN, 25 checks pass (slack, equiv, LVS, IR, DRC, bench, gatesim, mutants and the rest); open: routing (5 violations, no short), clocks (port registers 60.1 ps against 58.8), electrical (5 slew pins), record. Route-7's whole run: FAIL (IR, LVS shorts, port skew 130.1 ps, 23 slew pins) | full-2, r15w (route-7) |
+| STA sign-off | SIGNOFF PASS | full-3: 28 checks pass, record failed (the RTL of d85e032 moved the recorded figures) STA_RECORD_CELL; full-2: SIGNOFF PASS, 29 checks, before d85e032 | full-3, full-2 |
+| lane sign-off | SIGNOFF PASS | full-3: SIGNOFF FAIL, 23 checks pass; failed DRC (2 markers of one M4 spacing to VSS); open slack (-12.4 ps setup, -0.9 ps hold at SS), electrical (139 slew pins), clocks (96.5 ps port skew, 13 clock pins at 75.3 ps), routing (3), record. full-2: SIGNOFF FAIL, 24 checks pass; failed slack (-11.2 ps setup, -1.8 ps hold at SS), open electrical (138), clocks (96.5 ps), routing (2), record. r15's whole run: SIGNOFF OPEN, 25 checks pass (slack, equiv, LVS, IR, DRC, bench, gatesim, mutants and the rest); open: routing (5 violations, no short), clocks (port registers 60.1 ps against 58.8), electrical (5 slew pins), record. Route-7's whole run: FAIL (IR, LVS shorts, port skew 130.1 ps, 23 slew pins) | full-3, full-2, r15w (route-7) |
 | top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass. Route-11 in part (slack, clocks, electrical, IR, parasitics, LVS, routing): LVS clean, routing, IR and parasitics pass; open slack (setup -75.9 ps, hold -17.4 ps at FF, -40.0 ps in shift), clocks (18 clock pins at up to 79.8 ps of slew; port registers within the bar), electrical (96 slew pins); DRC and gatesim, each in a run of its own, pass (DRC on the deck's 269 of 1,344 windows; gatesim 24 items, and its pending row is removed); the rest not run | full-1, route-11 (partial) |
 
 ## What is closed and what is open
@@ -127,23 +127,32 @@ RTL freeze is declared from commit 831225b, with the outlines fixed:
 `flt_lane` 108.0 x 144.72 um (15,629.8 um2), `sta_stats` 128.304 x
 144.72 um (18,568.2 um2) and the die 632.88 x 206.28 um (130,550.5 um2)
 (the plan, RTL freeze). From there an RTL change needs a reason from
-a report, a review finding or a failing test; the one since (4faf9c8)
-came from the top's failing gate-level run.
+a report, a review finding or a failing test. Two came since: 4faf9c8
+from the top's failing gate-level run, and d85e032 from two bench tests
+that failed (`reset_core`: the update of a head whose verdict had left
+was lost when a core reset fell within three cycles of the verdict, 41
+misses; `pool`: eight distinct counters in one bank held four lanes to
+7,601 heads in 4,000 cycles instead of 8,000). The core reset's minimum
+length is now 160 `core_clk` cycles, above the specification's bound of
+about 130 cycles for a backlog of updates to drain (the bench's burst on
+64 counters of one bank took 102 cycles from the last verdict to the
+last counter write).
 
 Open, with what was seen:
 
-- Not signed off as a whole. STA has SIGNOFF PASS from `make signoff`
-  on a clean checkout (full-2), though that run's script counted it as a
-  failure (fixed in 69e8118). The lane of full-2 (the flow of 3e2e431)
-  fails slack (setup -11.2 ps, hold -1.8 ps at SS) and leaves
-  electrical (138 slew pins), clocks (port registers 96.5 ps from their
-  mean, 13 clock pins at 75.6 ps), routing (2 M4 violations at the mask
-  SRAM's edge) and record open; each is in signoff/pending. Two causes
-  are not yet found: why the port registers' spread grew from r15's 60.1
-  ps, and how many slew pins share the cause of the worst (a net that the
-  ECO stage's route made longer than its repair had seen). The ECO
-  stage's repair before its route of the whole block is the likely place
-  for the second; it is not changed yet.
+- Not signed off as a whole. STA's full-3 run fails only record (the
+  RTL of d85e032 moved its figures). The lane of full-3 fails DRC (an M4
+  spacing to VSS that the ECO stage's route left) and leaves slack
+  (setup -12.4 ps, hold -0.9 ps at SS), electrical (139 slew pins),
+  clocks (port registers 96.5 ps from their mean, 13 clock pins at 75.3
+  ps), routing (3 M4 violations) and record open; each is in
+  signoff/pending. The slew pins come from the ECO stage's own repair:
+  the worst net's buffer was placed by it, priced on a placement estimate,
+  and routed much longer in the lane's congestion. The change that
+  follows is a second repair on an extraction of the stage's route; it is
+  not made. The port registers' spread is there before the ECO stage (its
+  clock report gives 96.5 ps before and after); why it grew from r15's
+  60.1 ps is not found.
 - The lane still routes with overflow (full-2: 360, r15: 386, in the
   first global route), against the rule of routing only without it: its global
   routing does not count the reserved M6 tracks, and the overflow sits at
@@ -152,14 +161,19 @@ Open, with what was seen:
   the bucket column (runs/flt_lane_route9.rst). Full-2's base route ended
   with 51 violations after its 22nd iteration (r15 258); the ECO stage's
   route of the whole block brought them to 2 (r15 5).
-- The ECO stage converges with every wire destroyed and routed again on
-  the guides (trial eco-t8 on STA, SIGNOFF PASS); it now keeps the clock
-  wires that its edits leave alone, so far tried on a test design only
-  (runs/eco.rst), and reports the clock before and after it. It is on
-  for the lane since route-7 and runs in every ECO revision's layout;
-  STA's own flow keeps it off. On the top it failed twice (trial r11e: GRT-0703 from the
-  incremental global route, then a worse route with a full global route
-  after the edits), and the top keeps no ECO stage.
+- The ECO stage (30b5c4f) keeps the wires of the clock nets that its
+  edits leave alone and routes every other signal net again on its guides,
+  since keeping every unchanged wire did not converge (trial eco-t7). A
+  clock net whose pins change (a new register on a leaf) is routed again
+  whole. Its clock report gives insertion delay and the port registers'
+  spread before and after: on the lane of full-3, 405 of 472 clock wires
+  stayed exactly as they were, the router moved 61 others near its
+  violations, and the mean insertion delay moved by 1.4 ps at SS, the
+  largest change at one register 3.9 ps. The stage is on for the lane and
+  runs in every ECO revision's layout; STA's own flow keeps it off. On the
+  top it failed twice (trial r11e: GRT-0703 from the incremental global
+  route, then a worse route with a full global route after the edits),
+  and the top keeps no ECO stage.
 - The top's route-11 (the committed flow of 99e0c7b from the floorplan,
   on the lanes' r15 views; `build/ifw_top`, whose stamps match the
   committed flow) reached GDS with no router violation and a clean LVS;
