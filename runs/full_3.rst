@@ -29,8 +29,9 @@ DRC (39 of 195 windows), equiv, bench, gatesim and mutants among them. It
 failed only record, whose figures the RTL change moved (synthesized cells
 37,886 to 40,898, cell area 6,486.2 to 6,905.6 um2, timed endpoints
 32,626 to 33,910, the bench's cycles 5,820 to 5,959 with the new test
-sections, setup slack 34.8 to 0.9 ps). A whole run with ``--record``
-followed (below).
+sections, setup slack 34.8 to 0.9 ps). A whole run with ``--record`` on the same
+database followed: ``SIGNOFF PASS sta_stats: 28 passed``, with the new
+figures in runs/signoff.csv.
 
 ``flt_lane``
 ------------

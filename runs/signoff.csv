@@ -14,18 +14,18 @@ flt_lane,setup_slack_ns,-0.017337
 flt_lane,synth_cells,24485
 flt_lane,timed_endpoints,13080
 flt_lane,wire_length_um,337386
-sta_stats,bench_cycles,5820
+sta_stats,bench_cycles,5959
 sta_stats,bench_heads_per_kcycle,2000
 sta_stats,bench_verdict_latency_cycles,15
-sta_stats,cell_area_um2,6486.23
+sta_stats,cell_area_um2,6905.64
 sta_stats,core_area_um2,17983.1
 sta_stats,die_area_um2,18568.2
 sta_stats,excepted_endpoints,0
 sta_stats,exceptions,4
-sta_stats,hold_slack_ns,0.006064
+sta_stats,hold_slack_ns,0.003037
 sta_stats,period_ns,1.176
-sta_stats,power_mw,48.6986
-sta_stats,setup_slack_ns,0.03475
-sta_stats,synth_cells,37886
-sta_stats,timed_endpoints,32626
-sta_stats,wire_length_um,328381
+sta_stats,power_mw,48.8779
+sta_stats,setup_slack_ns,0.000909
+sta_stats,synth_cells,40898
+sta_stats,timed_endpoints,33910
+sta_stats,wire_length_um,342739

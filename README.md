@@ -32,10 +32,11 @@ its last routed figures (route-11) are of the RTL before d85e032, whose
 top changes are the core reset block, the spine registers and the
 steering arbiter's update credits.
 
-- `sta_stats`: full-3's sign-off run passes 28 checks and fails only
-  record, since the RTL change moved the recorded figures (setup +0.9 ps,
-  hold +3.0 ps, no overflow, no router violation, IR, LVS, DRC, gatesim,
-  mutants passing). RECORD_LINE
+- `sta_stats`: SIGNOFF PASS, 28 checks (full-3, the run with `--record`
+  that wrote its figures to runs/signoff.csv; setup +0.9 ps, hold +3.0
+  ps, no overflow, no router violation, IR 0.279%). Its first run on the
+  same database failed only record, since the RTL change had moved the
+  recorded figures.
 - `flt_lane`: SIGNOFF FAIL, 23 checks pass (LVS, IR, equiv, bench,
   gatesim, mutants among them). Full-3 repeats full-2 up to the ECO stage
   (global route overflow 360, 51 violations after the base route's 22
@@ -98,7 +99,7 @@ integration notes only.
 | flat timing | met | FAIL: setup -70.1 ps at SS (func; `u_spine3.evt_data[59]` into STA, then the ports' gate enables), hold -16.6 ps at SS and -17.4 ps at FF (func), -49.7 / -42.7 ps (shift) (route-9: -58.1, +12.1 and -19.4 ps in func; full-1: -1,348.5 and -292.5 ps) | route-11 partial sign-off, lane r15w, STA route-5 sign-off runs |
 | `sta_stats-eco2` sign-off | SIGNOFF PASS | built again on full-2's STA with the same 2 M2 spacings of `eco2_n20` (runs/full_2.rst); FAIL: routing (2 M2 spacings), record; 28 checks pass (setup +28.6 ps, hold +13.3 ps, 0.267% of the cells changed; layout a of the earlier stage passed 29, routing included) | eco2 b (the stage of b8c72a8 on STA's route-5) |
 | `flt_lane-eco1` sign-off | SIGNOFF PASS | FAIL: slack (-40.7 ps), electrical (13 slew pins), clocks (62.5 ps), routing (4, one short), LVS (that short), record; 24 checks pass (0.233% of the cells changed) | eco1 c (the stage of b8c72a8 on the lane's r15) |
-| STA sign-off | SIGNOFF PASS | full-3: 28 checks pass, record failed (the RTL of d85e032 moved the recorded figures) STA_RECORD_CELL; full-2: SIGNOFF PASS, 29 checks, before d85e032 | full-3, full-2 |
+| STA sign-off | SIGNOFF PASS | full-3: SIGNOFF PASS, 28 checks, in the run with `--record` (the first run on the same database failed only record, whose figures d85e032 had moved); full-2: SIGNOFF PASS, 29 checks, before d85e032 | full-3, full-2 |
 | lane sign-off | SIGNOFF PASS | full-3: SIGNOFF FAIL, 23 checks pass; failed DRC (2 markers of one M4 spacing to VSS); open slack (-12.4 ps setup, -0.9 ps hold at SS), electrical (139 slew pins), clocks (96.5 ps port skew, 13 clock pins at 75.3 ps), routing (3), record. full-2: SIGNOFF FAIL, 24 checks pass; failed slack (-11.2 ps setup, -1.8 ps hold at SS), open electrical (138), clocks (96.5 ps), routing (2), record. r15's whole run: SIGNOFF OPEN, 25 checks pass (slack, equiv, LVS, IR, DRC, bench, gatesim, mutants and the rest); open: routing (5 violations, no short), clocks (port registers 60.1 ps against 58.8), electrical (5 slew pins), record. Route-7's whole run: FAIL (IR, LVS shorts, port skew 130.1 ps, 23 slew pins) | full-3, full-2, r15w (route-7) |
 | top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass. Route-11 in part (slack, clocks, electrical, IR, parasitics, LVS, routing): LVS clean, routing, IR and parasitics pass; open slack (setup -75.9 ps, hold -17.4 ps at FF, -40.0 ps in shift), clocks (18 clock pins at up to 79.8 ps of slew; port registers within the bar), electrical (96 slew pins); DRC and gatesim, each in a run of its own, pass (DRC on the deck's 269 of 1,344 windows; gatesim 24 items, and its pending row is removed); the rest not run | full-1, route-11 (partial) |
 
@@ -140,8 +141,7 @@ last counter write).
 
 Open, with what was seen:
 
-- Not signed off as a whole. STA's full-3 run fails only record (the
-  RTL of d85e032 moved its figures). The lane of full-3 fails DRC (an M4
+- Not signed off as a whole. STA has SIGNOFF PASS (full-3). The lane of full-3 fails DRC (an M4
   spacing to VSS that the ECO stage's route left) and leaves slack
   (setup -12.4 ps, hold -0.9 ps at SS), electrical (139 slew pins),
   clocks (port registers 96.5 ps from their mean, 13 clock pins at 75.3
