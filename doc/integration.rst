@@ -409,7 +409,11 @@ verdict record live, and eco2 adds an interrupt cause on the existing
 draining the log. A trial of the netlist patches on copies of full-1's
 routed databases changed 40 cells and 1 flop per lane (eco1) and 26 cells
 and 2 flops in STA (eco2), each proved equivalent to its patched RTL.
-No revision has a sign-off run yet.
+The revisions keep the base's clock wires except on the leaves that gain
+a register, which are routed again. On full-3's layouts the mean
+insertion delay at SS differs from the base's by 1.5 ps (eco1) and 0.6
+ps (eco2), at most 4.4 and 2.5 ps at one register. No revision has
+SIGNOFF PASS yet.
 
 Known limits
 ------------

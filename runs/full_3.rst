@@ -128,3 +128,44 @@ the stage's route ends one violation worse, and the figures that its
 repair and route set (slack, slew) are within a few picoseconds of
 full-2's. Layout picture: runs/flt_lane_full3_final.png (STA's:
 runs/sta_stats_full3_final.png).
+
+The revisions on full-3's partitions
+------------------------------------
+
+``make eco-layout ECO=eco1`` on the lane and ``ECO=eco2`` on STA, with
+the ECO stage of 30b5c4f. Both routes ended with no violation (eco1
+after 22 iterations, 18,616 to 0; eco2 after 8, 20,536 to 0). Figures
+from the flow's final extraction and the stage's clock report, before the
+stage (the base's extraction) and after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``flt_lane-eco1``
+     - ``sta_stats-eco2``
+   * - setup / hold SS / hold FF (ps)
+     - -16.8 / +19.6 / +13.3
+     - +27.8 / +20.5 / +12.6
+   * - slew pins (flow's report)
+     - 113
+     - 0
+   * - clock wires kept exactly
+     - 404 of 472 (65 changed by the router, 3 leaves routed again)
+     - 864 of 1,527 (661 changed by the router, 2 leaves routed again)
+   * - insertion mean at SS, base / revision (ps)
+     - 337.1 / 338.6
+     - 335.7 / 336.3
+   * - port registers' spread at SS, base / revision (ps)
+     - 96.5 / 98.4
+     - 35.7 / 35.4
+   * - largest change at one base register at SS (ps)
+     - 4.4
+     - 2.5
+
+The router changes many kept clock wires of STA slightly near its
+violations, so "kept" holds for the clock nets' wires as the stage hands
+them to the router, not for every shape after it. The sign-off runs of
+both revisions were started at the end of this run's time and had not
+finished when this record was written; the revisions' tops were not
+built, since the top has no routed database with this RTL.

@@ -53,7 +53,13 @@ steering arbiter's update credits.
   ps, hold -17.4 ps at FF and -40.0 ps in shift, LVS, routing, IR
   (1.009%), DRC and gatesim passing. Full-2's top stopped in its repair
   at global routing when its machine was replaced.
-ECO_LINES
+- Revisions on full-3's partitions, with the ECO stage that keeps the
+  clock wires: `flt_lane-eco1` routes with no violation (setup -16.8 ps,
+  113 slew pins, the base's faults) and `sta_stats-eco2` with none
+  (setup +27.8 ps, hold +12.6 ps at FF, no slew pin). Insertion delay
+  moves by 1.5 and 0.6 ps on average from the base, at most 4.4 and 2.5
+  ps at one register (runs/full_3.rst). Their sign-off runs had not
+  finished when this README was written.
 - Flat timing, the revisions' tops and flat timing, and the top's views
   have not run with this RTL, since the top has no routed database.
 
