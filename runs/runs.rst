@@ -897,6 +897,50 @@ area in um2, with the macros' area after the slash.
      - --
      - full_2.rst
 
+   * - full-3
+     - ``sta_stats``, the RTL of d85e032 from a clean cache
+     - sign-off (SIGNOFF PASS, 28, with --record)
+     - +0.9
+     - 0
+     - +15.6 / +6.6
+     - 0
+     - 0
+     - 6,905.6
+     - full_3.rst
+
+   * - full-3
+     - ``flt_lane``, 495dd2f's flow with 30b5c4f's ECO stage
+     - sign-off (SIGNOFF FAIL, 23)
+     - -12.4
+     - -12.4
+     - +16.9 / +11.4
+     - 360
+     - 3
+     - 3,281.9
+     - full_3.rst
+
+   * - eco1 full-3
+     - ``flt_lane-eco1``, the stage of 30b5c4f on full-3's lane
+     - GDS and views
+     - -16.8
+     - -50.4
+     - +19.6 / +13.3
+     - --
+     - 0
+     - --
+     - full_3.rst
+
+   * - eco2 full-3
+     - ``sta_stats-eco2``, the stage of 30b5c4f on full-3's STA
+     - GDS and views
+     - +27.8
+     - 0
+     - +20.5 / +12.6
+     - --
+     - 0
+     - --
+     - full_3.rst
+
 The hold misses at FF of the placement runs are before any clock tree and
 are not repaired at placement. From cts-1 on, timing has propagated
 clocks; WNS and hold of the partitions' route-1 are with global-route
