@@ -72,10 +72,11 @@ on 9183c22, check-24 on f01dda6, check-25 on 990bdb2, check-26 on dc95636,
 check-27 on 6c2e728, check-28 on 10ba5fc, check-29 on 787bd3b, check-30
 on 2c45fbc (with the bench's new tests), check-31 on e6d035e, check-32
 on 6ee7a0c (with this work's flow changes), check-33 on 542b8fc and
-check-34 on 02cf257, check-35 on 3e2e431 and check-36 on 69e8118 (the
-views and the revisions in `make signoff`), each 15 passed, 0 failed, in
+check-34 on 02cf257, check-35 on 3e2e431, check-36 on 69e8118 (the
+views and the revisions in `make signoff`) and check-37 on 0125c21 (the
+update path's mends and their bench tests), each 15 passed, 0 failed, in
 about seven to seventeen minutes beside other runs; the commits after
-check-36 change the README, the run records, signoff/pending and the
+check-37 change the README, the run records, signoff/pending and the
 integration notes only.
 
 | target | specification | measured | run |
