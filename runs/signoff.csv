@@ -1,19 +1,19 @@
 name,figure,value
-flt_lane,bench_cycles,5837
+flt_lane,bench_cycles,5959
 flt_lane,bench_heads_per_kcycle,2000
 flt_lane,bench_verdict_latency_cycles,15
-flt_lane,cell_area_um2,3166.78
+flt_lane,cell_area_um2,3281.86
 flt_lane,core_area_um2,15088.6
 flt_lane,die_area_um2,15629.8
 flt_lane,excepted_endpoints,0
 flt_lane,exceptions,4
-flt_lane,hold_slack_ns,-0.0058
+flt_lane,hold_slack_ns,-0.000874
 flt_lane,period_ns,1.176
-flt_lane,power_mw,31.8881
-flt_lane,setup_slack_ns,-0.017337
-flt_lane,synth_cells,24485
-flt_lane,timed_endpoints,13080
-flt_lane,wire_length_um,337386
+flt_lane,power_mw,32.1867
+flt_lane,setup_slack_ns,-0.012428
+flt_lane,synth_cells,24708
+flt_lane,timed_endpoints,13146
+flt_lane,wire_length_um,338201
 sta_stats,bench_cycles,5959
 sta_stats,bench_heads_per_kcycle,2000
 sta_stats,bench_verdict_latency_cycles,15
