@@ -10,11 +10,12 @@ It has 1,748 signal pins and two supply nets, VDD and VSS, whose pins are
 the M9 straps.
 
 The block is not signed off. Each figure below names the run that made
-it, most of them the first full pass (run full-1). The flow has changed
-since then in the top's clock taps, its power grid and supply sources, and
-the lane's abstract, and none of those changes has been through a build.
-Where a figure is not measured on the current layout this document says
-so, and it will be updated after the next full run.
+it. The latest build is run full-4 (the RTL of d85e032): both partitions
+and both revisions are laid out and signed off with it, and the top was
+built with it up to its repair at global routing, without a routed
+database yet. Figures of the top come from earlier runs on the RTL
+before d85e032 (route-5, route-11 and full-1), and this document says so
+where it gives them.
 
 Pins
 ----
@@ -94,15 +95,15 @@ only).
      - FF (ps)
      - run
    * - ``core_clk`` inside a lane, pin to registers (mean)
-     - 278.1
-     - not measured
-     - not measured
-     - route-4 database, current views
+     - 280.4
+     - 214.3
+     - 176.1
+     - full-4 views
    * - ``core_clk`` inside STA, pin to registers (mean)
-     - 284.8
-     - not measured
-     - not measured
-     - route-5 views
+     - 280.8
+     - 216.7
+     - 179.5
+     - full-4 views
    * - ``core_clk``, top pin to the partitions' clock pins
      - 302.6 to 314.5
      - not measured
@@ -124,8 +125,11 @@ only).
      - not measured
      - route-5 (top)
 
-These are the flow's figures on the top's tree database, with placement
-parasitics and the early and late derates (runs/ifw_top_route5.rst). Its
+The partitions' rows are their views' insertion files from run full-4
+(``views/LEVEL_CORNER_latency.txt``, mean arrival without the derates).
+The top's rows are the flow's figures on route-5's tree database, with
+placement parasitics and the early and late derates
+(runs/ifw_top_route5.rst), on the RTL before d85e032. Its
 1,557 ``core_clk`` port registers lie within 9.1 ps of their mean at SS,
 against the 58.8 ps bound; in full-1 they spread up to 231 ps. The
 partitions' own insertion changes with each partition build, and the
@@ -410,38 +414,38 @@ draining the log. A trial of the netlist patches on copies of full-1's
 routed databases changed 40 cells and 1 flop per lane (eco1) and 26 cells
 and 2 flops in STA (eco2), each proved equivalent to its patched RTL.
 The revisions keep the base's clock wires except on the leaves that gain
-a register, which are routed again. On full-3's layouts the mean
+a register, which are routed again; the router may still move a kept
+clock wire near a violation it clears (65 of eco1's 472 clock nets and
+661 of eco2's 1,527 in run full-4). On full-4's layouts the mean
 insertion delay at SS differs from the base's by 1.5 ps (eco1) and 0.6
-ps (eco2), at most 4.4 and 2.5 ps at one register. No revision has
-SIGNOFF PASS yet.
+ps (eco2), at most 4.4 and 2.5 ps at one register. ``sta_stats-eco2`` has SIGNOFF PASS (full-4); ``flt_lane-eco1`` does
+not (its misses are listed under Known limits), and neither revision's
+top has been built.
 
 Known limits
 ------------
 
 Each of these stands in ``signoff/pending`` or among the README's open
-items, with the figures of run full-1.
+items, with the figures of run full-4 unless another run is named.
 
-* No level is signed off. ``sta_stats`` was SIGNOFF OPEN (25 checks
-  passed), ``flt_lane`` and ``ifw_top`` SIGNOFF FAIL.
-* ``sta_stats`` misses setup by 3.0 ps on one endpoint, and 31 scan pins
-  reach 0.34 ns of slew against 0.32 ns.
-* ``flt_lane`` misses setup by 18.3 ps and hold by 5.8 ps at FF, both at
-  the bucket SRAM's pins, so both are estimates. 54 clock pins have 147 ps
-  of slew against 60 ps, 4 port registers sit up to 82 ps from the mean
-  against 58.8 ps, and 149 pins are over the slew limit. Its global route
-  leaves 3,271 overflow to the detailed router, which clears it.
-* The top's layout is a first pass, with no repair at global route and
-  one detailed-routing iteration: setup -811.9 ps, hold -292.5 ps at SS
-  and -328.6 ps at FF, 2,039 pins over the slew limit, 1,143 shorts (one
-  of them between VDD and VSS), 423 DRC hits, port registers up to 231 ps
-  from the mean and ``hclk`` clock pins with up to 955 ps of slew. Flat
-  timing with every level's final netlist and parasitics read setup
-  -1,348.5 ps and hold -292.5 ps at SS.
-* The top's static drop (11.0% and 13.4% against 1.5%) was not analysed,
-  and the grid and supply model have changed since.
-* The top's final netlist failed its gate-level runs on an assertion that
-  the random start armed early. The RTL fix (assertion arming only) has not
-  been through a build, so every level is to be rebuilt on it.
+* No level of the block is signed off as a whole. ``sta_stats`` has
+  SIGNOFF PASS; ``flt_lane`` is SIGNOFF OPEN.
+* ``flt_lane`` misses setup by 12.4 ps on one endpoint and hold by 0.9 ps
+  at SS on its ``in_len[11]`` input; 139 pins are over the 320 ps slew
+  limit (worst 550 ps), 13 clock pins reach 75.3 ps of slew against 60
+  ps, and its port registers sit up to 96.5 ps from their mean at SS
+  against 58.8 ps. Its layout has 3 M4 router violations, one of which
+  gives 2 DRC markers. Its global route overflows (360), which the
+  detailed router clears but for those three.
+* ``flt_lane-eco1`` adds to those an output setup miss of 40.0 ps on
+  ``vrd_data[5]``, the flag bit that the revision makes live.
+* The top has no routed database with the current RTL, so its views, its
+  own timing and the flat timing are not measured on it. On the RTL
+  before d85e032 (route-11) the top missed setup by 75.9 ps (the ingress
+  ``tvalid`` inputs to the port registers' gate copies), hold by 17.4 ps
+  at FF and 40.0 ps in the shift mode, with 96 slew pins and 18 clock
+  pins at up to 79.8 ps of slew; its LVS, routing, IR (1.009%), DRC and
+  gate-level runs passed.
 * The top's core-domain outputs become known exactly at the fifth core
   edge after reset, the specification's bound, with no margin.
 * The SRAMs have no layout and typical models only (see Views and

@@ -941,6 +941,62 @@ area in um2, with the macros' area after the slash.
      - --
      - full_3.rst
 
+   * - full-4
+     - ``sta_stats``, 52c7506 from an empty cache
+     - sign-off (SIGNOFF PASS, 29)
+     - +0.9
+     - 0
+     - +15.6 / +6.6
+     - 0
+     - 0
+     - 6,905.6
+     - full_4.rst
+
+   * - full-4
+     - ``flt_lane``, 52c7506 from an empty cache
+     - sign-off (SIGNOFF OPEN, 23), then --record
+     - -12.4
+     - -12.4
+     - +16.9 / +11.4
+     - 360
+     - 3
+     - 3,281.9
+     - full_4.rst
+
+   * - eco1 full-4
+     - ``flt_lane-eco1``, the stage of 30b5c4f on full-4's lane
+     - sign-off (SIGNOFF FAIL, 24; stale pending rows)
+     - -16.8
+     - -50.4
+     - +19.6 / +13.3
+     - --
+     - 0
+     - 3,288.0
+     - full_4.rst
+
+   * - eco2 full-4
+     - ``sta_stats-eco2``, the stage of 30b5c4f on full-4's STA
+     - sign-off (SIGNOFF PASS, 29, with --record)
+     - +27.8
+     - 0
+     - +20.5 / +12.6
+     - --
+     - 0
+     - 6,913.2
+     - full_4.rst
+
+   * - full-4
+     - ``ifw_top``, 52c7506 on full-4's views
+     - global route, before its repair (the repair running at the
+       record's writing)
+     - -458.3
+     - -115,798.4
+     - -35.8 / -77.1
+     - 0
+     - --
+     - --
+     - full_4.rst
+
 The hold misses at FF of the placement runs are before any clock tree and
 are not repaired at placement. From cts-1 on, timing has propagated
 clocks; WNS and hold of the partitions' route-1 are with global-route

@@ -29,3 +29,19 @@ sta_stats,setup_slack_ns,0.000909
 sta_stats,synth_cells,40898
 sta_stats,timed_endpoints,33910
 sta_stats,wire_length_um,342739
+sta_stats-eco2,bench_cycles,5959
+sta_stats-eco2,bench_heads_per_kcycle,2000
+sta_stats-eco2,bench_verdict_latency_cycles,15
+sta_stats-eco2,cell_area_um2,6913.21
+sta_stats-eco2,core_area_um2,17983.1
+sta_stats-eco2,die_area_um2,18568.2
+sta_stats-eco2,eco_changed_cells_pct,0.200256
+sta_stats-eco2,excepted_endpoints,0
+sta_stats-eco2,exceptions,4
+sta_stats-eco2,hold_slack_ns,0.011419
+sta_stats-eco2,period_ns,1.176
+sta_stats-eco2,power_mw,48.8732
+sta_stats-eco2,setup_slack_ns,0.02776
+sta_stats-eco2,synth_cells,41065
+sta_stats-eco2,timed_endpoints,33918
+sta_stats-eco2,wire_length_um,342150
