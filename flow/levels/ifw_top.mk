@@ -101,8 +101,18 @@ ROUTE_SETUP_MARGIN = 80
 # registers into the head buffer across their gates; the flow's reports,
 # runs/ifw_top_route11.rst). Sign-off read -17.4 ps at FF in func and
 # -40.0 ps at SS in shift, so the worst endpoints lost 25 and 48 ps from
-# the repair's margin; 40 ps covers the first and most of the second.
-ROUTE_HOLD_MARGIN = 40
+# the repair's margin. That loss sits on few endpoints, and a margin set
+# for it binds them all: on full-5's balanced database (the global route's
+# parasitics, before repair) 13,135 endpoints stood under 40 ps, 8,550 of
+# them scan inputs fed by a neighbouring register, against 2,040 under 15
+# ps (891 scan inputs) and 846 under 8 ps. The hold repair works with one
+# incremental global route per buffer (0.9 s each in a probe of 266
+# buffers), and with placement parasitics a 40 ps margin took 10,797
+# buffers, 29% of the top's cells; no run with 40 ps (route-12, full-2 to
+# full-4) finished that repair within its session. 15 ps covers the
+# worst function endpoint's loss in part; what the extraction leaves
+# under 0 is sign-off's to read (runs/ifw_top_hold_margin.rst).
+ROUTE_HOLD_MARGIN = 15
 
 # No ECO stage (ECO_REPAIR stays 0). On route-11 (trial r11e) the stage's
 # incremental global route stopped its setup repair at the first move
