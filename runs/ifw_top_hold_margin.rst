@@ -75,7 +75,12 @@ parasitics each buffer is followed by an incremental global route:
 took the worst slack from -77.1 to -9.7 ps. With placement parasitics
 ``hold_b`` needed 10,797 hold buffers for the 40 ps margin (467 s), 29%
 of the top's cells; at 0.9 s a buffer the route phase's repair would
-take about 2.7 hours for those alone.
+take about 2.7 hours for those alone. Repairing on placement parasitics
+instead, to skip those routes, is no way out: after ``hold_b``'s repair
+and a new global route (34 minutes), 57 endpoints stood under 0 ps (worst
+-15.7 ps) and 227 under 8 ps, but setup read -514.0 ps with a TNS of
+-253,406 ps, where the route phase reads -458.3 and -115,798 ps before
+its own repair (full-4).
 
 Change
 ------
