@@ -89,3 +89,23 @@ Change
 It covers part of route-11's worst function loss (25 ps); what the
 extraction leaves under 0 ps is read at sign-off. Full-5 was started
 again from the clock tree database with that margin.
+
+Run full-5, second start
+------------------------
+
+The committed flow of 585084b from full-4's clock tree database, eight
+threads. Figures from the flow's reports under ``build/ifw_top/reports``
+and its log:
+
+- Balance phase (25 minutes): setup -147.9 ps and hold -66.7 / -120.0 ps
+  at SS / FF before the balance, -182.6 ps and -61.5 / -120.0 ps after
+  it; no overflow.
+- Route phase, before its repair: setup -458.3 ps (TNS -115,798 ps), hold
+  -35.8 / -77.1 ps; no overflow. repair_design's three passes left 38
+  slew pins before the last (full-4's figures); each of their
+  incremental global routes ended with some congestion (GRT-0115). The
+  setup repair stopped at -60.9 ps (121 endpoints under its 80 ps
+  margin), and the hold repair found 2,077 endpoints under 15 ps, worst
+  -84.3 ps.
+
+The hold repair was running when this record was written.

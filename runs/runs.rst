@@ -997,6 +997,19 @@ area in um2, with the macros' area after the slash.
      - --
      - full_4.rst
 
+   * - full-5
+     - ``ifw_top``, 585084b (hold margin 15 ps at global routing) on
+       full-4's views
+     - global route, before its repair (the hold repair running at the
+       record's writing)
+     - -458.3
+     - -115,798.4
+     - -35.8 / -77.1
+     - 0
+     - --
+     - --
+     - ifw_top_hold_margin.rst
+
 The hold misses at FF of the placement runs are before any clock tree and
 are not repaired at placement. From cts-1 on, timing has propagated
 clocks; WNS and hold of the partitions' route-1 are with global-route

@@ -31,7 +31,9 @@ updates drain through a core reset, a ninth merge-buffer entry) and the
 ECO stage of 30b5c4f (the clock nets keep their wires). Full-4 repeats
 full-3's partitions and revisions figure for figure; the top, which had
 not been built with this RTL, did not reach its detailed route in the
-run's time.
+run's time. Full-5 (585084b, runs/ifw_top_hold_margin.rst) builds the
+top again on the same partitions with a smaller hold margin at global
+routing, and has not reached its detailed route either.
 
 - `sta_stats`: SIGNOFF PASS, 29 checks (full-4; setup +0.9 ps, hold +3.0
   ps, no overflow, no router violation, IR 0.279%), within the figures
@@ -60,13 +62,16 @@ run's time.
   changed, IR 0.277%), in a whole run with `--record` after a first run on
   the same database that failed only on a pending row of an earlier
   layout (removed since).
-- `ifw_top`: full-4 built it on full-4's partition views through the
-  clock tree and the clock balance (no overflow in either global route;
-  setup -458.3 ps and hold -77.1 ps at FF before the repair at global
-  routing) and was in that repair's hold repair when this README was
-  written, five and a half hours after the top started, so the top has no
-  routed database with this RTL. Its stages so far stay in the build
-  cache, keyed on their inputs' content. Route-11's figures
+- `ifw_top`: no routed database with this RTL. No run with the hold
+  margin of 40 ps at global routing (route-12, full-2 to full-4) finished
+  that repair: 13,135 endpoints stood under the margin, most of them short
+  scan links, and the repair pays one incremental global route per buffer
+  (runs/ifw_top_hold_margin.rst). The margin is now 15 ps (2,040
+  endpoints in a probe). Full-5 started the top again from full-4's clock tree
+  database with it; it repeated full-4's figures to the repair (no
+  overflow, setup -458.3 ps before it) and was in its hold repair (2,077
+  endpoints) when this README was written. Its stages so far stay in the
+  build cache, keyed on their inputs' content. Route-11's figures
   (runs/ifw_top_route11.rst) are of the RTL before d85e032: setup -75.9
   ps, hold -17.4 ps at FF and -40.0 ps in shift, LVS, routing, IR
   (1.009%), DRC and gatesim passing.
@@ -84,10 +89,10 @@ on 2c45fbc (with the bench's new tests), check-31 on e6d035e, check-32
 on 6ee7a0c (with this work's flow changes), check-33 on 542b8fc and
 check-34 on 02cf257, check-35 on 3e2e431, check-36 on 69e8118 (the
 views and the revisions in `make signoff`) check-37 on 0125c21 (the
-update path's mends and their bench tests) and check-38 on 6484111
-(full-4's pending rows), each 15 passed, 0 failed, in about seven to
-seventeen minutes beside other runs; the commits after check-38 change the README, the run records, signoff/pending and the
-integration notes only.
+update path's mends and their bench tests), check-38 on 6484111
+(full-4's pending rows) and check-39 on 585084b (the top's hold margin at
+global routing), each 15 passed, 0 failed, in about seven to
+seventeen minutes beside other runs; the commits after check-39 change the README and the run records only.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -191,14 +196,14 @@ Open, with what was seen:
   top it failed twice (trial r11e: GRT-0703 from the incremental global
   route, then a worse route with a full global route after the edits),
   and the top keeps no ECO stage.
-- The top's build with the current RTL is not finished: full-4's reached
-  the repair at global routing, which was still running five and a half
-  hours after the top's synthesis (its hold repair adds one buffer at a
-  time, each with an incremental global route), so the top's flow from an
-  empty cache takes more than five and a half hours on this machine, at
-  eight threads, before it reaches its detailed route. Its
-  finished stages stay in the build cache; the repair at global routing
-  starts again from the clock balance's database.
+- The top's build with the current RTL is not finished. With the hold
+  margin of 40 ps its repair at global routing did not finish in a
+  session (full-4's was still in it five and a half hours after the top's
+  synthesis); with 15 ps, full-5 took 25 minutes for the clock balance's
+  phase and about 90 more to reach its hold repair from the clock tree
+  database. Its finished stages stay in the build cache; the repair at
+  global routing starts again from the clock tree's database, since both
+  phases of that stage share one stamp.
 - The top's route-11 (the committed flow of 99e0c7b from the floorplan,
   on the lanes' r15 views; `build/ifw_top`, whose stamps match the
   committed flow) reached GDS with no router violation and a clean LVS;
