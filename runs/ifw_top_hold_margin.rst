@@ -108,4 +108,10 @@ and its log:
   margin), and the hold repair found 2,077 endpoints under 15 ps, worst
   -84.3 ps.
 
-The hold repair was running when this record was written.
+The hold repair was running when this record was written, at 03:23,
+more than 50 minutes after repair_design's last pass. A stack sample then
+showed ``RepairHold::makeHoldDelay`` in ``GlobalRouter::updateDirtyRoutes``,
+inside FastRoute's maze loop (``getOverflow2Dmaze``): where the
+incremental routes after repair_design left congestion, each buffer's
+route runs that loop, so a buffer costs more than the probe's 0.9 s,
+whose global route had no overflow. How much more was not measured.
