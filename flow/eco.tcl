@@ -84,6 +84,106 @@ proc wire_signature {net} {
   return [list [format %.2f [ord::dbu_to_microns $length]] [zlib crc32 $codes]]
 }
 
+# A wire's paths, points, vias, rectangles and terminals in the decoder's
+# order. The decoder gives a rectangle's corners only through references,
+# which Tcl cannot pass, so they are read from the raw encoding (opcode 14,
+# the corner deltas in its operand and the three after it), in the same
+# order.
+proc wire_ops {wire} {
+  set rects {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1F) == 14} {
+      lappend rects [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+        [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ops {}
+  while {[set opcode [$decoder next]] != 12} {
+    switch $opcode {
+      0 { lappend ops [list path [$decoder getLayer] [$decoder getWireType]] }
+      1 { lappend ops [list junction [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
+      2 { lappend ops [list short [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
+      3 { lappend ops [list vwire [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
+      4 { lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint]] }
+      5 { lappend ops [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
+      6 { lappend ops [list via [$decoder getJunctionId] [$decoder getVia]] }
+      7 { lappend ops [list tech_via [$decoder getJunctionId] [$decoder getTechVia]] }
+      8 {
+        lappend ops [list rect {*}[lindex $rects 0]]
+        set rects [lrange $rects 1 end]
+      }
+      9 { lappend ops [list iterm [$decoder getITerm]] }
+      10 { lappend ops [list bterm [$decoder getBTerm]] }
+      11 { lappend ops [list rule [$decoder getRule]] }
+      default {
+        rename $decoder ""
+        error "eco: wire of [[$wire getNet] getName]: decoder opcode $opcode not handled"
+      }
+    }
+  }
+  rename $decoder ""
+  return $ops
+}
+
+# Write a net's wire again with every path of the given type (ROUTED or
+# FIXED), the same shapes, vias and terminals, and stop if the new encoding
+# decodes to anything else. The router takes a net as fixed by the type of
+# its wire's first path; dbNet's own wire type does not reach it.
+proc set_wire_type {net type} {
+  set wire [$net getWire]
+  set ops [wire_ops $wire]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set junctions {}
+  set count [llength $ops]
+  for {set index 0} {$index < $count} {incr index} {
+    set op [lindex $ops $index]
+    set rule {}
+    if {[lindex $ops [expr {$index + 1}] 0] eq "rule"} {
+      set rule [list [lindex $ops [expr {$index + 1}] 1]]
+    }
+    switch [lindex $op 0] {
+      path { $encoder newPath [lindex $op 1] $type {*}$rule }
+      junction { $encoder newPath [dict get $junctions [lindex $op 1]] $type {*}$rule }
+      short { $encoder newPathShort [dict get $junctions [lindex $op 1]] [lindex $op 2] $type {*}$rule }
+      vwire { $encoder newPathVirtualWire [dict get $junctions [lindex $op 1]] [lindex $op 2] $type {*}$rule }
+      point { dict set junctions [lindex $op 1] [$encoder addPoint [lindex $op 2] [lindex $op 3]] }
+      point_ext { dict set junctions [lindex $op 1] [$encoder addPoint {*}[lrange $op 2 4]] }
+      via { dict set junctions [lindex $op 1] [$encoder addVia [lindex $op 2]] }
+      tech_via { dict set junctions [lindex $op 1] [$encoder addTechVia [lindex $op 2]] }
+      rect { $encoder addRect {*}[lrange $op 1 4] }
+      iterm { $encoder addITerm [lindex $op 1] }
+      bterm { $encoder addBTerm [lindex $op 1] }
+      rule { }
+    }
+  }
+  $encoder end
+  rename $encoder ""
+  set written [wire_ops $wire]
+  if {[llength $written] != $count} {
+    error "eco: wire of [$net getName]: $count operations written as [llength $written]"
+  }
+  foreach before $ops after $written {
+    set kind [lindex $before 0]
+    if {$kind eq "path"} {
+      set same [expr {[lrange $before 0 1] eq [lrange $after 0 1] && [lindex $after 2] eq $type}]
+    } elseif {$kind in {junction short vwire}} {
+      # junction values count in the new encoding
+      set same [expr {[lindex $after 0] eq $kind && [lrange $before 2 end-1] eq [lrange $after 2 end-1]
+        && [lindex $after end] eq $type}]
+    } elseif {$kind in {point point_ext via tech_via}} {
+      set same [expr {[lindex $after 0] eq $kind && [lrange $before 2 end] eq [lrange $after 2 end]}]
+    } else {
+      set same [expr {$before eq $after}]
+    }
+    if {!$same} {
+      error "eco: wire of [$net getName]: $before written as $after"
+    }
+  }
+}
+
 # Insertion delay of every register clock pin, by clock and corner in ps:
 # {clock {corner {register latency}}}, with the port registers marked.
 # Latency is midway between early and late, as the constraints' helper
@@ -457,10 +557,17 @@ puts "eco: [dict size $stage_moved] cells placed, [llength $stage_changed] nets 
 # register on a leaf). Such a net is routed again whole, since the router
 # replaced most of a kept leaf wire to reach its new pins anyway.
 #
-# Kept wires must stay ROUTED, not FIXED: with a FIXED wire in the block
-# the router runs every iteration in its incremental mode and stalls.
-# Keeping every unchanged net's wire did not converge on STA's route-5
-# (0 to 2,347 violations in the first iteration; runs/eco.rst).
+# The kept clock wires are FIXED through the route, and ROUTED again after
+# it. A ROUTED wire is the router's to move: on full-3's and full-4's
+# revisions it changed 65 of eco1's 472 kept clock wires and 661 of eco2's
+# 1,527, wherever a violation named them in its rip-up iterations. With
+# every kept clock wire FIXED on a test design, the route kept all of them
+# and converged in two iterations, where ROUTED ones moved three of five
+# (runs/eco.rst). A kept clock net that a violation still names when the
+# route ends is given back to the router as ROUTED, and the router runs
+# once more; the clock report then counts it as changed.
+# Keeping every unchanged signal net's wire as well did not converge on
+# STA's route-5 (0 to 2,347 violations in the first iteration).
 set kept_clock {}
 set rerouted_clock {}
 if {[llength $stage_changed]} {
@@ -500,7 +607,48 @@ if {[llength $stage_changed]} {
   if {$::env(ROUTE_SCRIPT) ne ""} {
     route_blockages
   }
+  foreach name $kept_clock {
+    set_wire_type [$block findNet $name] FIXED
+  }
+  puts "eco: [llength $kept_clock] kept clock wires FIXED for the route"
   detailed_route -output_drc $out/reports/eco_route_drc.rpt -or_seed 42 -verbose 1 {*}$iterations
+  # kept clock nets that a violation names when the route ends
+  set released {}
+  set violations 0
+  set sources 0
+  set handle [open $out/reports/eco_route_drc.rpt]
+  foreach line [split [read $handle] \n] {
+    if {[string match "*violation type:*" $line]} {
+      incr violations
+    } elseif {[string match "*srcs:*" $line]} {
+      incr sources
+      foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+        if {$name in $kept_clock && $name ni $released} {
+          lappend released $name
+        }
+      }
+    }
+  }
+  close $handle
+  if {$sources != $violations} {
+    error "eco: the router's report lists $violations violations and $sources lines of their nets"
+  }
+  puts "eco: the route ends with $violations violations, which name [llength $released] kept clock nets"
+  if {[llength $released]} {
+    foreach name $released {
+      set_wire_type [$block findNet $name] ROUTED
+    }
+    puts "eco: released to the router: $released"
+    detailed_route -output_drc $out/reports/eco_route_drc.rpt -or_seed 42 -verbose 1 {*}$iterations
+  }
+  foreach name $kept_clock {
+    if {$name ni $released} {
+      set_wire_type [$block findNet $name] ROUTED
+    }
+  }
+  set handle [open $out/reports/eco_released_clock_nets.txt w]
+  puts $handle [join $released \n]
+  close $handle
   foreach obstruction [$block getObstructions] {
     if {$obstruction ni $kept} {
       odb::dbObstruction_destroy $obstruction

@@ -120,6 +120,9 @@ ROUTE_REPAIR := 1
 # repair_design passes at global route, each after the legaliser's move of
 # the last one's buffers, while pins stay over the limits (global_route.tcl)
 ROUTE_REPAIR_DESIGN_PASSES := 1
+# 1: the block is routed globally again between repair_design and the
+# timing repair (global_route.tcl)
+ROUTE_TIMING_REROUTE :=
 # a level's own capacities and blockages for the routers (global_route.tcl,
 # detail_route.tcl, eco.tcl)
 ROUTE_SCRIPT :=
@@ -158,7 +161,8 @@ export PLACE_DENSITY PLACE_MAX_DISPLACEMENT FLOW_PYTHON FILL_CELLS
 export CTS_SRAM_ADVANCE_PS CTS_SRAM_STAGE_PS CLOCK_TRUNK_SPACING CLOCK_DELAY_STEP_PS CLOCK_TRUNK_BUFFER CLOCK_TAP_BUFFER CTS_EXTRA_OPTIONS CTS_SRAM_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_TRUNK_SCRIPT CLOCK_PROCS_SCRIPT
 export CTS_BALANCE_ROOT CTS_BALANCE_TOLERANCE_PS CTS_SRAM_PS_PER_UM CTS_LEGALIZE_FIRST CTS_BALANCE_GATE_REACH_UM CTS_GATE_SPLIT_UM \
   CTS_GATE_DIRECT_SINKS CTS_GATE_DIRECT_UM CTS_GATE_DIRECT_MASTER CTS_GATE_DIRECT_GATES
-export ROUTE_SCRIPT PLACE_SCRIPT FENCE_JOIN_REGIONS CLOCK_WIRE_LAYER SETUP_MARGIN ROUTE_SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN SLEW_MARGIN ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION ROUTE_REPAIR ROUTE_REPAIR_DESIGN_PASSES ROUTE_END_ITERATION ROUTE_CLOCK_BALANCE
+export ROUTE_SCRIPT PLACE_SCRIPT FENCE_JOIN_REGIONS CLOCK_WIRE_LAYER SETUP_MARGIN ROUTE_SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN SLEW_MARGIN ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION ROUTE_REPAIR ROUTE_REPAIR_DESIGN_PASSES ROUTE_END_ITERATION ROUTE_CLOCK_BALANCE \
+  ROUTE_TIMING_REROUTE
 
 # Each stamp holds the tools' versions and the settings that its stage reads.
 TOOL_VERSIONS = $(shell $(YOSYS) -V 2>&1 | head -1; $(OPENROAD) -version 2>&1 | head -1)
@@ -253,7 +257,8 @@ $(LEVEL_DIR)/4_cts.odb: $(STAMPS)/cts
 # 5 routing: global route with repair, then detailed route
 ROUTE_SETTINGS := $(REPAIR_SETTINGS) ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS ROUTE_ALLOW_CONGESTION ROUTE_REPAIR \
   ROUTE_SCRIPT $(if $(filter 1,$(ROUTE_CLOCK_BALANCE)),ROUTE_CLOCK_BALANCE) $(if $(ROUTE_SETUP_MARGIN),ROUTE_SETUP_MARGIN) $(if $(ROUTE_HOLD_MARGIN),ROUTE_HOLD_MARGIN) \
-  $(if $(filter-out 1,$(ROUTE_REPAIR_DESIGN_PASSES)),ROUTE_REPAIR_DESIGN_PASSES)
+  $(if $(filter-out 1,$(ROUTE_REPAIR_DESIGN_PASSES)),ROUTE_REPAIR_DESIGN_PASSES) \
+  $(if $(filter 1,$(ROUTE_TIMING_REROUTE)),ROUTE_TIMING_REROUTE)
 ROUTE_FILES = $(if $(ROUTE_SCRIPT),$(FLOW_DIR)/$(ROUTE_SCRIPT) \
   $(if $(CLOCK_PROCS_SCRIPT),$(FLOW_DIR)/$(CLOCK_PROCS_SCRIPT)) \
   $(wildcard $(foreach block,$(HARDENED_BLOCKS),build/$(block)/views/$(block)_m6_blockages.txt)))
@@ -282,7 +287,7 @@ $(LEVEL_DIR)/5_2_route.odb: $(STAMPS)/route
 # legalisation of the new and resized cells with every other cell locked,
 # and a detailed route of the whole block again on its guides, every
 # signal wire destroyed but those of the clock nets that the edits left
-# alone (eco.tcl, which reports the clock before and after it in
+# alone, which the router takes as FIXED (eco.tcl, which reports the clock before and after it in
 # reports/eco_clock.txt). Extraction runs in a session of its own
 # (eco_extract.tcl), since it rewrites the wires of the database that it
 # reads. ECO_REPAIR=0 passes the routed database on unchanged and is the

@@ -99,6 +99,19 @@ proc route_repair_design {congestion tag} {
 # route is then the sign-off's to judge.
 if {$::env(ROUTE_REPAIR)} {
   route_repair_design $congestion repair_design
+  # A level whose repair_design leaves its incremental global route
+  # congested routes the block again before the timing repair
+  # (ROUTE_TIMING_REROUTE=1). The timing repair follows each buffer with an
+  # incremental route, and where overflow stands anywhere in the block
+  # that route runs the global router's overflow loop, buffer by buffer
+  # (full-5's top: in FastRoute's maze loop at each hold buffer, after
+  # repair_design's routes ended congested).
+  if {[info exists ::env(ROUTE_TIMING_REROUTE)] && $::env(ROUTE_TIMING_REROUTE) eq "1"} {
+    global_route -congestion_iterations 30 -congestion_report_file $out/reports/congestion_before_timing.rpt \
+      -verbose {*}$congestion
+    estimate_parasitics -global_routing
+    write_timing_report $out/reports/global_route_before_timing.txt "global route again, before the timing repair"
+  }
   # A level whose setup slack drops from this route's parasitics to the
   # extracted ones sets a margin of its own here (ROUTE_SETUP_MARGIN).
   set route_setup_margin $::env(SETUP_MARGIN)

@@ -114,6 +114,16 @@ ROUTE_SETUP_MARGIN = 80
 # under 0 is sign-off's to read (runs/ifw_top_hold_margin.rst).
 ROUTE_HOLD_MARGIN = 15
 
+# repair_design's incremental global routes end congested here (GRT-0115
+# after each of full-5's three passes), and each buffer of the timing
+# repair after them then ran the global router's overflow loop: full-5's
+# hold repair was in FastRoute's maze loop at its stack sample, more than
+# 50 minutes in, against 0.9 s a buffer in a probe on a route without
+# overflow (runs/ifw_top_hold_margin.rst). The block is routed globally
+# again before the timing repair, which the route phase's own first
+# global route does without overflow.
+ROUTE_TIMING_REROUTE = 1
+
 # No ECO stage (ECO_REPAIR stays 0). On route-11 (trial r11e) the stage's
 # incremental global route stopped its setup repair at the first move
 # (GRT-0703), and with the level routed globally again after the edits
