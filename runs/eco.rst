@@ -578,3 +578,55 @@ level, and whether the route converges there as it did here, is not yet
 measured: the stage has not run on a level's routed database since this
 change, and ``sta_stats-eco2`` and ``flt_lane-eco1`` are to be built
 again with it.
+
+Clock wires FIXED through the route
+-----------------------------------
+
+On full-3's and full-4's layouts the stage of 30b5c4f kept the clock
+wires ROUTED, and the router still changed 65 of eco1's 472 and 661 of
+eco2's 1,527 (runs/full_4.rst). In the router's published source (read
+for this, see below), the first three iterations on a block that holds
+routed nets run in the incremental mode, which leaves those nets alone;
+the later ones rip up every net that a violation names, kept clock nets
+included. A net is fixed for the router
+only by the type of its wire's first path: ``dbNet``'s own wire type, set
+alone, does not reach it.
+
+The stage now writes each kept clock wire again with FIXED paths before
+its detailed route (``set_wire_type`` in ``flow/eco.tcl``: the wire is
+decoded, encoded again with the new type, and decoded once more to check
+that every path, point, via, rectangle and terminal is the same), and
+with ROUTED paths after it. A kept clock net that a violation still names
+when the route ends is given back to the router as ROUTED and the route
+runs once more; such nets are listed in
+``reports/eco_released_clock_nets.txt`` and counted as changed in the
+clock report.
+
+Test design, outside the repository: OpenROAD-flow-scripts' ``gcd`` on
+its ASAP7 platform, routed by that flow (5_route.odb, six clock nets).
+An edit of the test's own added a register on the clock leaf with the
+most sinks and 30 buffers on signal nets, placed the new cells with the
+clock nets' cells locked, destroyed every other wire, and routed again
+in detail (two threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kept clock wires
+     - violations by iteration
+     - clock wires as before (of 5 kept)
+   * - ROUTED (the stage of 30b5c4f)
+     - 64, 4, 4, 0
+     - 2 (the clock port's net, the root net and one leaf changed)
+   * - FIXED (this stage)
+     - 59, 0
+     - 5
+
+Re-encoding every routed wire of that design as FIXED and back as ROUTED
+gave each wire's raw encoding back unchanged (431 nets). The stage's
+earlier comment that a FIXED wire stalls the router is withdrawn. In the
+router's source as published (``FlexDR::main``, read for this; the
+installed build's source was not at hand), a fixed net turns the
+rip-up-all iterations (0 to 2, 17, 25 and later) into the incremental
+mode, which rips up and routes every net that has no wire from before the
+route, as those iterations did.
