@@ -50,7 +50,9 @@ random start state (``+verilator+rand+reset+2``) as an extra bench of
      - two and three heads on one bucket in consecutive slots (R1), a
        fractional rate (R8), out-of-order stamps, a flood at 3/256 byte
        per tick, a long idle with a large capacity, a long-period rule and
-       timestamp wrap (R7)
+       timestamp wrap (R7); on every lane an empty bucket and a head
+       2^30 + 5 to 2^30 + 8 ticks after its last arrival, which passes only
+       if bit 30 of the elapsed time alone gives the full refill
    * - ``contention``
      - ports contending for one lane, ``vrd_tready`` low for long, table
        writes and counter reads during full-rate traffic (R3, R5)

@@ -963,6 +963,18 @@ def run_bucket(case):
     idle = [case.rule_head(3, lane3[42], 1500, 5_000_000 + i) for i in range(16)]
     slow = [case.rule_head(3, lane3[43], 1, ts) for ts in range(1, 701)]
 
+    # every lane: an empty bucket and a head 2^30 + k ticks after its last
+    # arrival, k below 2^20, so that only bit 30 of the elapsed time makes
+    # the refill a full one; the low 20 bits alone would refill k / 256 byte
+    far = {}
+    for lane in range(4):
+        far[lane] = case.new_rule(lane, 48 + lane, 0x40, counter=100 + lane, bucket=50,
+                                  **verdicts)
+        case.set_bucket([lane], 50, capacity=1000, rate=1, last=3000, seen=1, enable=1)
+        elapsed = (1 << 30) + 5 + lane
+        assert m.refill(elapsed % (1 << 20), 1) >> 8 < 100
+        far[lane] = case.rule_head(lane, far[lane], 100, 3000 + elapsed)
+
     case.go()
     assert [reason(h) for h in pair] == [m.PASS, m.PERIOD]
     assert [reason(h) for h in triple] == [m.PASS, m.PERIOD, m.RATE]
@@ -974,10 +986,11 @@ def run_bucket(case):
     assert [reason(h) for h in unordered] == [m.PASS, m.PASS, m.RATE, m.PASS, m.PASS] * 2
     assert all(reason(h) == m.PASS for h in idle)
     assert sum(reason(h) == m.PASS for h in slow) == 8
+    assert all(reason(h) == m.PASS for h in far.values())
     case.drain()
 
     for lane, buckets in ((0, lane0), (1, lane1), (2, lane2), (3, lane3)):
-        for bucket in buckets:
+        for bucket in list(buckets) + [50]:
             case.check_bucket(lane, bucket)
         case.check_counter(100 + lane)
 
