@@ -90,9 +90,15 @@ on 6ee7a0c (with this work's flow changes), check-33 on 542b8fc and
 check-34 on 02cf257, check-35 on 3e2e431, check-36 on 69e8118 (the
 views and the revisions in `make signoff`) check-37 on 0125c21 (the
 update path's mends and their bench tests), check-38 on 6484111
-(full-4's pending rows) and check-39 on 585084b (the top's hold margin at
-global routing), each 15 passed, 0 failed, in about seven to
-seventeen minutes beside other runs; the commits after check-39 change the README and the run records only.
+(full-4's pending rows), check-39 on 585084b (the top's hold margin at
+global routing) and check-40 on dc89d97 (the bucket run's heads whose
+full refill rests on bit 30 of the elapsed time; mutants caught by the
+bench alone: top 96.7% all, 100% control; lane 100% all, 90% control;
+STA passing), each 15 passed, 0 failed, in about seven to seventeen
+minutes beside other runs. The flow of ff3ce64 (the ECO route's FIXED
+clock wires, the top's second global route) has run on a test design
+only (runs/eco.rst), not on any level. The commits after check-40
+change the README only.
 
 | target | specification | measured | run |
 |---|---|---|---|
