@@ -1,10 +1,14 @@
 # ECO on a routed database: edits, then placement of only what changed,
 # an incremental global route of the nets whose pins changed or moved, and
 # a detailed route of the whole block on the guides around the clock
-# wires, which stay. The edits are timing and slew repair with extracted
-# parasitics (ECO_SPEF, written from the same database in a session of its
-# own, since extraction rewrites the wires that it reads), a netlist patch
-# (ECO_EDIT_SCRIPT), or both.
+# wires that the edits leave alone, which are handed to the router as
+# FIXED. A kept clock net that a violation still names when the route
+# ends is handed back to the router for one more route, and the clock
+# report (eco_clock.txt) counts every clock wire that changed. The edits
+# are timing and slew repair with extracted parasitics (ECO_SPEF, written
+# from the same database in a session of its own, since extraction
+# rewrites the wires that it reads), a netlist patch (ECO_EDIT_SCRIPT), or
+# both.
 source $::env(FLOW_DIR)/common.tcl
 
 # Nets of the clock network: from each clock's sources through every cell
