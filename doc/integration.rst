@@ -413,14 +413,19 @@ verdict record live, and eco2 adds an interrupt cause on the existing
 draining the log. A trial of the netlist patches on copies of full-1's
 routed databases changed 40 cells and 1 flop per lane (eco1) and 26 cells
 and 2 flops in STA (eco2), each proved equivalent to its patched RTL.
-The revisions keep the base's clock wires except on the leaves that gain
-a register, which are routed again; the router may still move a kept
-clock wire near a violation it clears (65 of eco1's 472 clock nets and
-661 of eco2's 1,527 in run full-4). On full-4's layouts the mean
-insertion delay at SS differs from the base's by 1.5 ps (eco1) and 0.6
-ps (eco2), at most 4.4 and 2.5 ps at one register. ``sta_stats-eco2`` has SIGNOFF PASS (full-4); ``flt_lane-eco1`` does
-not (its misses are listed under Known limits), and neither revision's
-top has been built.
+The revisions do not keep the base's routed clock tree. Their trees
+keep their cells, places and sinks, which is what sign-off's frozen check
+compares, and a leaf that gains a register is routed again, but the ECO
+stage's detailed route also changes clock wires that it was to keep: in
+run full-4, 65 of eco1's 472 clock nets and 661 of eco2's 1,527, besides
+the 3 and 2 leaves routed again. The mean insertion delay at SS differs
+from the base's by 1.5 ps (eco1, 337.1 to 338.6 ps) and 0.6 ps (eco2,
+335.7 to 336.3 ps), at most 4.4 and 2.5 ps at one register, so a chip
+clock balanced to a base partition sees those differences in its
+revision. Neither revision is signed off: ``flt_lane-eco1`` has the
+misses listed under Known limits, ``sta_stats-eco2`` passed its other
+checks and stands open on its clock wires, and neither revision's top
+has been built.
 
 Known limits
 ------------
@@ -439,6 +444,10 @@ items, with the figures of run full-4 unless another run is named.
   detailed router clears but for those three.
 * ``flt_lane-eco1`` adds to those an output setup miss of 40.0 ps on
   ``vrd_data[5]``, the flag bit that the revision makes live.
+* Neither revision keeps the base's routed clock wires (see Revisions):
+  full-4's ECO routes changed 65 of eco1's 472 and 661 of eco2's 1,527
+  clock wires, and moved the mean insertion delay at SS by 1.5 and 0.6
+  ps.
 * The top has no routed database with the current RTL, so its views, its
   own timing and the flat timing are not measured on it. On the RTL
   before d85e032 (route-11) the top missed setup by 75.9 ps (the ingress

@@ -630,3 +630,15 @@ installed build's source was not at hand), a fixed net turns the
 rip-up-all iterations (0 to 2, 17, 25 and later) into the incremental
 mode, which rips up and routes every net that has no wire from before the
 route, as those iterations did.
+
+Kept clock wires on the project's levels
+----------------------------------------
+
+With the kept wires ROUTED (the stage of 30b5c4f), full-3 and full-4
+built both revisions (runs/full_4.rst): the router changed 65 of eco1's
+472 clock wires and 661 of eco2's 1,527, and moved the mean insertion
+delay at SS by 1.5 and 0.6 ps. With the kept wires FIXED (ff3ce64), the
+stage has run on the lane's own stage only: in full-6 (runs/full_6.rst)
+its route had 30 violations at iteration 16 and 246 at iteration 17 when
+the machine stopped, and full-7 (runs/full_7.rst) runs it again. Neither
+revision has been built with it.

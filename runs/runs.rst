@@ -1010,6 +1010,30 @@ area in um2, with the macros' area after the slash.
      - --
      - ifw_top_hold_margin.rst
 
+   * - full-6
+     - ``sta_stats``, 90997b8 from an empty cache
+     - views (its sign-off run lost with the machine)
+     - +0.9
+     - 0
+     - +15.6 / +6.6
+     - 0
+     - 0
+     - --
+     - full_6.rst
+
+   * - full-6
+     - ``flt_lane``, 90997b8 from an empty cache (ECO stage with FIXED
+       clock wires)
+     - the ECO stage's detailed route, iteration 17 (the machine
+       stopped)
+     - -21.4 (global route)
+     - --
+     - -4.7 / +1.4 (global route)
+     - 360
+     - 51 (base route), 246 (ECO route, iteration 17)
+     - --
+     - full_6.rst
+
 The hold misses at FF of the placement runs are before any clock tree and
 are not repaired at placement. From cts-1 on, timing has propagated
 clocks; WNS and hold of the partitions' route-1 are with global-route

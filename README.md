@@ -23,33 +23,48 @@ The block is built as three levels: `flt_lane` (placed four times),
 
 ## Status
 
-Not signed off as a whole. The figures below name their run. The latest
-is full-4 (runs/full_4.rst): the partitions and both revisions built
-again from an empty build cache, and the top started, with the committed
-flow of 52c7506, the RTL of d85e032 (counter
-updates drain through a core reset, a ninth merge-buffer entry) and the
-ECO stage of 30b5c4f (the clock nets keep their wires). Full-4 repeats
-full-3's partitions and revisions figure for figure; the top, which had
-not been built with this RTL, did not reach its detailed route in the
-run's time. Full-5 (585084b, runs/ifw_top_hold_margin.rst) builds the
-top again on the same partitions with a smaller hold margin at global
-routing, and has not reached its detailed route either.
+Not signed off as a whole. The figures below name their run.
+
+The last finished layouts of the partitions and both revisions are
+full-4's (runs/full_4.rst): the committed flow of 52c7506, the RTL of
+d85e032 (counter updates drain through a core reset, a ninth
+merge-buffer entry) and the ECO stage of 30b5c4f, which hands the clock
+wires that it keeps to the detailed router as ordinary (ROUTED) wires.
+The committed flow's ECO stage (ff3ce64) hands them over as FIXED
+wires. The lane built with it in full-6 (runs/full_6.rst) had not
+finished that stage's route when the machine stopped (30 violations at
+its iteration 16 and 246 at 17; full-3's stage, with ROUTED wires,
+ended at 3 after 22), and full-7
+(runs/full_7.rst) builds it again.
+
+The last finished top layout is route-11 (runs/ifw_top_route11.rst), on
+the committed flow of 99e0c7b, whose RTL does not hold the mend of
+d85e032: in that top a head whose verdict leaves up to three core
+cycles before the first edge of a core reset loses its counter update
+(on that RTL the bench's `reset_core` case read 0 frames and 0 bytes
+where the specification wants 1 frame and 100 bytes). No top with the
+current RTL has a routed database: full-4 and full-5 were in the hold repair at global routing
+when their records were written, and full-6 and full-7 did not reach the
+top.
 
 - `sta_stats`: SIGNOFF PASS, 29 checks (full-4; setup +0.9 ps, hold +3.0
   ps, no overflow, no router violation, IR 0.279%), within the figures
   that full-3's run with `--record` wrote to runs/signoff.csv.
-- `flt_lane`: SIGNOFF OPEN, 23 checks pass (LVS, IR, equiv, bench,
-  gatesim, mutants among them); every miss is on signoff/pending and none
-  is met: global route overflow 360 and 51 violations after the base
-  route's 22 iterations; the ECO stage keeps 405 of 472 clock wires and
-  its route ends with 3 M4 violations, one of which, an M4 spacing to
-  VSS, gives 2 DRC markers; setup -12.4 ps and hold -0.9 ps at SS, 139
-  slew pins (the worst on a net that the stage's own repair buffered 40
-  um from its loads), port registers 96.5 ps from their mean (there
-  before the stage as well) and 13 clock pins at 75.3 ps. A second whole
-  run with `--record` wrote the lane's settled figures (the same in
-  full-3 and full-4) to runs/signoff.csv. r15
-  (runs/flt_lane_route10.rst) remains the lane's best layout; its
+  Full-6 rebuilt it with the committed flow and repeated full-4's
+  final figures; that run's sign-off was lost with the machine.
+- `flt_lane`: SIGNOFF OPEN (full-4), 23 checks pass (LVS, IR, equiv,
+  bench, gatesim, mutants among them); every miss is on signoff/pending
+  and none is met: global route overflow 360 and 51 violations after the
+  base route's 22 iterations; the ECO stage of 30b5c4f kept 405 of 472
+  clock wires and its route ended with 3 M4 violations, one of which, an
+  M4 spacing to VSS, gives 2 DRC markers; setup -12.4 ps and hold -0.9
+  ps at SS, 139 slew pins (the worst on a net that the stage's own repair
+  buffered 40 um from its loads), port registers 96.5 ps from their mean
+  (there before the stage as well) and 13 clock pins at 75.3 ps. A second
+  whole run with `--record` wrote these figures (the same in full-3 and
+  full-4) to runs/signoff.csv. The committed flow no longer builds this
+  layout, since its ECO stage keeps the clock wires FIXED (see above).
+  r15 (runs/flt_lane_route10.rst) remains the lane's best layout; its
   database was lost with an earlier machine.
 - `flt_lane-eco1` on full-4's lane: routes with no violation, LVS clean,
   frozen passes (0.248% of the cells changed); SIGNOFF FAIL only on two
@@ -57,24 +72,33 @@ routing, and has not reached its detailed route either.
   (removed since); open slack (setup -16.8 ps on 3 endpoints, output
   setup -40.0 ps on `vrd_data[5]` through an INVx1 of the patch),
   electrical (113 slew pins), clocks (port spread 98.4 ps) and record.
-- `sta_stats-eco2` on full-4's STA: SIGNOFF PASS, 29 checks (setup +27.8
-  ps, hold +11.4 ps, no router violation, frozen with 0.200% of the cells
-  changed, IR 0.277%), in a whole run with `--record` after a first run on
-  the same database that failed only on a pending row of an earlier
-  layout (removed since).
-- `ifw_top`: no routed database with this RTL. No run with the hold
-  margin of 40 ps at global routing (route-12, full-2 to full-4) finished
-  that repair: 13,135 endpoints stood under the margin, most of them short
-  scan links, and the repair pays one incremental global route per buffer
-  (runs/ifw_top_hold_margin.rst). The margin is now 15 ps (2,040
-  endpoints in a probe). Full-5 started the top again from full-4's clock tree
-  database with it; it repeated full-4's figures to the repair (no
-  overflow, setup -458.3 ps before it) and was in its hold repair (2,077
-  endpoints) when this README was written. Its stages so far stay in the
-  build cache, keyed on their inputs' content. Route-11's figures
-  (runs/ifw_top_route11.rst) are of the RTL before d85e032: setup -75.9
-  ps, hold -17.4 ps at FF and -40.0 ps in shift, LVS, routing, IR
-  (1.009%), DRC and gatesim passing.
+  It does not keep the base's routed clock tree: the router changed 65 of
+  the 472 clock wires and the 3 leaves that gain a register were routed
+  again, and the mean insertion delay at SS moved from 337.1 to 338.6 ps
+  (at most 4.4 ps at one register).
+- `sta_stats-eco2` on full-4's STA: not signed off. Its run with
+  `--record` gave SIGNOFF PASS, 29 checks (setup +27.8 ps, hold +11.4 ps,
+  no router violation, frozen with 0.200% of the cells changed, IR
+  0.277%), but the revision does not keep the base's routed clock tree:
+  the router changed 661 of the 1,527 clock wires and the 2 leaves that
+  gain a register were routed again, and the mean insertion delay at SS
+  moved from 335.7 to 336.3 ps (at most 2.5 ps at one register).
+  Sign-off's frozen check compares the clock tree's cells, places and
+  sinks only, so the miss stands on signoff/pending as a `tool:` row
+  under that check, with the ECO stage's clock report in its place; with
+  the row, the check fails until the wires are kept.
+- `ifw_top`: no routed database with the current RTL. No run with the
+  hold margin of 40 ps at global routing (route-12, full-2 to full-4)
+  finished that repair: 13,135 endpoints stood under the margin, most of
+  them short scan links, and the repair pays one incremental global
+  route per buffer (runs/ifw_top_hold_margin.rst). The margin is now 15
+  ps (2,040 endpoints in a probe); full-5 repeated full-4's figures to
+  the repair with it (no overflow, setup -458.3 ps before it) and was in
+  its hold repair (2,077 endpoints) when its record was written. The
+  second global route before the timing repair (`ROUTE_TIMING_REROUTE`,
+  ff3ce64) has not run on the top. Route-11's figures are of the RTL
+  before d85e032: setup -75.9 ps, hold -17.4 ps at FF and -40.0 ps in
+  shift, LVS, routing, IR (1.009%), DRC and gatesim passing.
 - Flat timing, the revisions' tops and the top's views have not run with
   this RTL, since the top has no routed database with it.
 
@@ -97,7 +121,8 @@ bench alone: top 96.7% all, 100% control; lane 100% all, 90% control;
 STA passing), each 15 passed, 0 failed, in about seven to seventeen
 minutes beside other runs. The flow of ff3ce64 (the ECO route's FIXED
 clock wires, the top's second global route) has run on a test design
-only (runs/eco.rst), not on any level. The commits after check-40
+(runs/eco.rst) and, for its ECO stage, on the lane's own stage in full-6
+and full-7; not on either revision, and not on the top. The commits after check-40
 change the README only.
 
 | target | specification | measured | run |
@@ -125,8 +150,8 @@ change the README only.
 | IR drop | partition share at most 0.5%, sum at most 2% | STA 0.279% (full-4 and full-3 sign-off; route-5 0.310%), lane 0.354% (full-4 and full-3 sign-off; full-2 0.355%), 0.407% on VSS and 0.357% on VDD (r15; route-7 0.505% on VSS); top 1.009%, within its share, on the RTL before d85e032 (route-9 0.903% and 0.898%, route-8 0.909% and 0.872%, full-1 11.0% and 13.4%) | full-4 sign-off (STA, lane), route-11 partial sign-off (top) |
 | no control output unknown after reset | Icarus, four-state | passes at every level on RTL and final netlists | full-1 |
 | flat timing | met | FAIL: setup -70.1 ps at SS (func; `u_spine3.evt_data[59]` into STA, then the ports' gate enables), hold -16.6 ps at SS and -17.4 ps at FF (func), -49.7 / -42.7 ps (shift) (route-9: -58.1, +12.1 and -19.4 ps in func; full-1: -1,348.5 and -292.5 ps) | route-11 partial sign-off, lane r15w, STA route-5 sign-off runs |
-| `sta_stats-eco2` sign-off | SIGNOFF PASS | full-4: SIGNOFF PASS, 29 checks, in the run with `--record` (setup +27.8 ps, hold +11.4 ps, no router violation, 0.200% of the cells changed); the first run on the same database failed only on the pending row of layout b's 2 M2 spacings, which this layout does not have. Layout b (the stage of b8c72a8 on STA's route-5) and full-2's: FAIL on those 2 M2 spacings of `eco2_n20` | full-4, eco2 b |
-| `flt_lane-eco1` sign-off | SIGNOFF PASS | full-4: SIGNOFF FAIL, 24 checks pass (frozen with 0.248% of the cells changed, LVS, DRC, IR 0.355%, equiv, bench, gatesim, mutants); failed only on the routing and LVS rows of layout c, since removed; open slack (setup -16.8 ps on 3 endpoints, output setup -40.0 ps on `vrd_data[5]`), electrical (113 slew pins), clocks (port spread 98.4 ps, 15 clock pins at 73.4 ps), record. Layout c (the stage of b8c72a8 on the lane's r15): FAIL, 24 checks pass, slack -40.7 ps, 13 slew pins, port spread 62.5 ps, routing (4, one short), LVS (that short) | full-4, eco1 c |
+| `sta_stats-eco2` sign-off | SIGNOFF PASS | not signed off: full-4's run with `--record` gave SIGNOFF PASS, 29 checks (setup +27.8 ps, hold +11.4 ps, no router violation, 0.200% of the cells changed), but its ECO route changed 661 of the base's 1,527 clock wires, which the frozen check does not compare (a `tool:` row on signoff/pending); the first run on the same database failed only on the pending row of layout b's 2 M2 spacings, which this layout does not have. Layout b (the stage of b8c72a8 on STA's route-5) and full-2's: FAIL on those 2 M2 spacings of `eco2_n20` | full-4, eco2 b |
+| `flt_lane-eco1` sign-off | SIGNOFF PASS | full-4: SIGNOFF FAIL, 24 checks pass (frozen with 0.248% of the cells changed, LVS, DRC, IR 0.355%, equiv, bench, gatesim, mutants); its ECO route changed 65 of the base's 472 clock wires (a `tool:` row on signoff/pending); failed only on the routing and LVS rows of layout c, since removed; open slack (setup -16.8 ps on 3 endpoints, output setup -40.0 ps on `vrd_data[5]`), electrical (113 slew pins), clocks (port spread 98.4 ps, 15 clock pins at 73.4 ps), record. Layout c (the stage of b8c72a8 on the lane's r15): FAIL, 24 checks pass, slack -40.7 ps, 13 slew pins, port spread 62.5 ps, routing (4, one short), LVS (that short) | full-4, eco1 c |
 | STA sign-off | SIGNOFF PASS | full-4: SIGNOFF PASS, 29 checks, within the figures recorded by full-3's run with `--record`; full-3: SIGNOFF PASS, 28 checks, in that run (the first run on the same database failed only record, whose figures d85e032 had moved); full-2: SIGNOFF PASS, 29 checks, before d85e032 | full-4, full-3, full-2 |
 | lane sign-off | SIGNOFF PASS | full-4: SIGNOFF OPEN, 23 checks pass; open on signoff/pending: DRC (2 markers of one M4 spacing to VSS), slack (-12.4 ps setup, -0.9 ps hold at SS), electrical (139 slew pins), clocks (96.5 ps port skew, 13 clock pins at 75.3 ps), routing (3), record; a second whole run with `--record` wrote the figures, which full-3 and full-4 share, to runs/signoff.csv (it failed only on the record row, since removed). full-3: the same figures, SIGNOFF FAIL on DRC, which had no pending row then. r15's whole run: SIGNOFF OPEN, 25 checks pass (slack, equiv, LVS, IR, DRC, bench, gatesim, mutants and the rest); open: routing (5 violations, no short), clocks (port registers 60.1 ps against 58.8), electrical (5 slew pins), record. Route-7's whole run: FAIL (IR, LVS shorts, port skew 130.1 ps, 23 slew pins) | full-4, full-3, r15w (route-7) |
 | top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass. Route-11 in part (slack, clocks, electrical, IR, parasitics, LVS, routing): LVS clean, routing, IR and parasitics pass; open slack (setup -75.9 ps, hold -17.4 ps at FF, -40.0 ps in shift), clocks (18 clock pins at up to 79.8 ps of slew; port registers within the bar), electrical (96 slew pins); DRC and gatesim, each in a run of its own, pass (DRC on the deck's 269 of 1,344 windows; gatesim 24 items, and its pending row is removed); the rest not run | full-1, route-11 (partial) |
@@ -189,30 +214,45 @@ Open, with what was seen:
   the bucket column (runs/flt_lane_route9.rst). Full-4's base route ended
   with 51 violations after its 22nd iteration (r15 258); the ECO stage's
   route of the whole block brought them to 3 (r15 5).
-- The ECO stage (30b5c4f) keeps the wires of the clock nets that its
-  edits leave alone and routes every other signal net again on its guides,
-  since keeping every unchanged wire did not converge (trial eco-t7). A
-  clock net whose pins change (a new register on a leaf) is routed again
-  whole. Its clock report gives insertion delay and the port registers'
-  spread before and after: on the lane of full-3 and full-4, 405 of 472 clock wires
-  stayed exactly as they were, the router moved 61 others near its
-  violations, and the mean insertion delay moved by 1.4 ps at SS, the
-  largest change at one register 3.9 ps. The stage is on for the lane and
-  runs in every ECO revision's layout; STA's own flow keeps it off. On the
-  top it failed twice (trial r11e: GRT-0703 from the incremental global
-  route, then a worse route with a full global route after the edits),
-  and the top keeps no ECO stage.
+- The revisions do not keep the base's routed clock tree, where the
+  specification freezes clock trees after netlist freeze. The ECO stage
+  keeps the wires of the clock nets whose pins its edits leave alone,
+  destroys the wires of every other signal net (their guides kept) and
+  routes the block again in detail, since keeping every unchanged wire
+  did not converge (trial eco-t7); a clock net whose pins change (a new
+  register on a leaf) is routed again whole. With the kept wires handed
+  to the router as ROUTED (30b5c4f; full-3 and full-4), the router
+  changed 65 of eco1's 472 clock wires and 661 of eco2's 1,527, and the
+  mean insertion delay at SS moved by 1.5 ps (eco1) and 0.6 ps (eco2), at
+  most 4.4 and 2.5 ps at one register; in the lane's own stage it changed
+  61 of 472. Since ff3ce64 the kept wires are FIXED during the route, and
+  a kept clock net that a violation still names at the route's end is
+  handed back to the router and counts as changed. That kept all five
+  clock wires of a test design (runs/eco.rst); in the lane's own stage
+  (full-6) the route had 30 violations at its iteration 16 and 246 at
+  17 (full-3's ended at 3 after 22), and the machine stopped before it
+  ended. It has not run on either revision, so each revision
+  has a `tool:` row under sign-off's frozen check on signoff/pending
+  with full-4's figures. The stage is on for the lane and in every
+  revision's layout; STA's own flow keeps it off. On the top it failed
+  twice (trial r11e: GRT-0703 from the incremental global route, then a
+  worse route with a full global route after the edits), and the top
+  keeps no ECO stage.
 - The top's build with the current RTL is not finished. With the hold
   margin of 40 ps its repair at global routing did not finish in a
   session (full-4's was still in it five and a half hours after the top's
   synthesis); with 15 ps, full-5 took 25 minutes for the clock balance's
   phase and about 90 more to reach its hold repair from the clock tree
-  database. Its finished stages stay in the build cache; the repair at
-  global routing starts again from the clock tree's database, since both
-  phases of that stage share one stamp.
+  database. The repair at global routing starts again from the clock
+  tree's database, since both phases of that stage share one stamp. A
+  top build on an empty build cache waits for the partitions' layouts,
+  about four and a half hours here (STA's in full-6), and full-4's top
+  had not left its repair at global routing five and a half hours after
+  its synthesis. Until a top with the current RTL is routed, the
+  counter-update fault stays open in the delivered top.
 - The top's route-11 (the committed flow of 99e0c7b from the floorplan,
-  on the lanes' r15 views; `build/ifw_top`, whose stamps match the
-  committed flow) reached GDS with no router violation and a clean LVS;
+  on the lanes' r15 views; its database was lost with an earlier
+  machine) reached GDS with no router violation and a clean LVS;
   its partial sign-off run passes the flat rule check, IR (1.009%) and
   parasitics, and the core_clk port registers are within their bar at
   every corner, and leaves open setup -75.9 ps on 84 endpoints (the
@@ -222,8 +262,7 @@ Open, with what was seen:
   pins at up to 79.8 ps of slew and 96 slew pins
   (runs/ifw_top_route11.rst). The change that follows is the ports'
   control logic kept beside the ingress pins; it is not made. Trial g2
-  (the lanes' route-7 views) had setup -41.1 ps; route-9 and g2 are kept
-  under `build/`. DRC and gatesim, each in a run of its own, pass (DRC
+  (the lanes' route-7 views) had setup -41.1 ps. DRC and gatesim, each in a run of its own, pass (DRC
   on the deck's 269 windows; gatesim on the final netlist, 24 items, with
   the lanes' assertion arming of 4faf9c8 now built in); equiv and the
   other checks were not run on route-11.
@@ -235,11 +274,12 @@ Open, with what was seen:
   full-1's layout with full-1's power; the 40 um bump pitch behind it is
   an assumption for the chip to confirm (doc/integration.rst).
 - ECO revisions: `make eco-layout` builds both (runs/eco.rst) on the
-  partitions of the same run, and only `sta_stats-eco2` is signed off (runs/full_4.rst):
+  partitions of the same run, and neither is signed off (runs/full_4.rst):
   `flt_lane-eco1` leaves slack open (output setup -40.0 ps on
   `vrd_data[5]` through `eco1_37`, an INVx1 of the patch that drives 30.7
   fF at 400 ps of slew, and setup -16.8 ps), with the base lane's slew
-  pins and port spread; `sta_stats-eco2` has SIGNOFF PASS. The stage's repair does not see the
+  pins and port spread; `sta_stats-eco2` passed every check of its run,
+  and both leave the clock wires open as above. The stage's repair does not see the
   wire to a load that a patch adds to an existing net, and does not size
   the patch's own cells on their routed load; that is the next change. The
   tops of the revisions, their views beyond the partitions' and `make
