@@ -414,18 +414,18 @@ draining the log. A trial of the netlist patches on copies of full-1's
 routed databases changed 40 cells and 1 flop per lane (eco1) and 26 cells
 and 2 flops in STA (eco2), each proved equivalent to its patched RTL.
 The revisions do not keep the base's routed clock tree. Their trees
-keep their cells, places and sinks, which is what sign-off's frozen check
-compares, and a leaf that gains a register is routed again, but the ECO
-stage's detailed route also changes clock wires that it was to keep: in
-run full-4, 65 of eco1's 472 clock nets and 661 of eco2's 1,527, besides
-the 3 and 2 leaves routed again. The mean insertion delay at SS differs
-from the base's by 1.5 ps (eco1, 337.1 to 338.6 ps) and 0.6 ps (eco2,
-335.7 to 336.3 ps), at most 4.4 and 2.5 ps at one register, so a chip
-clock balanced to a base partition sees those differences in its
-revision. Neither revision is signed off: ``flt_lane-eco1`` has the
-misses listed under Known limits, ``sta_stats-eco2`` passed its other
-checks and stands open on its clock wires, and neither revision's top
-has been built.
+keep their cells and places, which sign-off's frozen check compares with
+the sinks, and a clock net whose pins change (a leaf that gains a
+register) is routed again, but the ECO stage's detailed route also
+changes clock wires that it was to keep: in run full-4, 65 of eco1's 472
+clock nets and 661 of eco2's 1,527, besides the 3 and 2 whose pins
+changed. The mean insertion delay at SS differs from the base's by 1.5
+ps (eco1, 337.1 to 338.6 ps) and 0.6 ps (eco2, 335.7 to 336.3 ps), at
+most 4.4 and 2.5 ps at one register, so a chip clock balanced to a base
+partition sees those differences in its revision. Neither revision is
+signed off: ``flt_lane-eco1`` has the misses listed under Known limits,
+``sta_stats-eco2`` passed its other checks and stands open on its clock
+wires, and neither revision's top has been built.
 
 Known limits
 ------------

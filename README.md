@@ -73,15 +73,15 @@ top.
   setup -40.0 ps on `vrd_data[5]` through an INVx1 of the patch),
   electrical (113 slew pins), clocks (port spread 98.4 ps) and record.
   It does not keep the base's routed clock tree: the router changed 65 of
-  the 472 clock wires and the 3 leaves that gain a register were routed
-  again, and the mean insertion delay at SS moved from 337.1 to 338.6 ps
+  the 472 clock wires and the 3 clock nets whose pins changed were
+  routed again, and the mean insertion delay at SS moved from 337.1 to 338.6 ps
   (at most 4.4 ps at one register).
 - `sta_stats-eco2` on full-4's STA: not signed off. Its run with
   `--record` gave SIGNOFF PASS, 29 checks (setup +27.8 ps, hold +11.4 ps,
   no router violation, frozen with 0.200% of the cells changed, IR
   0.277%), but the revision does not keep the base's routed clock tree:
-  the router changed 661 of the 1,527 clock wires and the 2 leaves that
-  gain a register were routed again, and the mean insertion delay at SS
+  the router changed 661 of the 1,527 clock wires and the 2 clock nets
+  whose pins changed were routed again, and the mean insertion delay at SS
   moved from 335.7 to 336.3 ps (at most 2.5 ps at one register).
   Sign-off's frozen check compares the clock tree's cells, places and
   sinks only, so the miss stands on signoff/pending as a `tool:` row
