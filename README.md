@@ -115,15 +115,17 @@ check-34 on 02cf257, check-35 on 3e2e431, check-36 on 69e8118 (the
 views and the revisions in `make signoff`) check-37 on 0125c21 (the
 update path's mends and their bench tests), check-38 on 6484111
 (full-4's pending rows), check-39 on 585084b (the top's hold margin at
-global routing) and check-40 on dc89d97 (the bucket run's heads whose
+global routing), check-40 on dc89d97 (the bucket run's heads whose
 full refill rests on bit 30 of the elapsed time; mutants caught by the
 bench alone: top 96.7% all, 100% control; lane 100% all, 90% control;
-STA passing), each 15 passed, 0 failed, in about seven to seventeen
-minutes beside other runs. The flow of ff3ce64 (the ECO route's FIXED
-clock wires, the top's second global route) has run on a test design
-(runs/eco.rst) and, for its ECO stage, on the lane's own stage in full-6
-and full-7; not on either revision, and not on the top. The commits after check-40
-change the README only.
+STA passing) and check-41 on 7d0360e (the revisions' pending rows for
+their clock wires), each 15 passed, 0 failed, in about seven to
+seventeen minutes beside other runs. The flow of ff3ce64 (the ECO
+route's FIXED clock wires, the top's second global route) has run on a
+test design (runs/eco.rst) and, for its ECO stage, on the lane's own
+stage in full-6 and full-7; not on either revision, and not on the top.
+The commits after check-41 change the README, the run records, the
+integration notes and the wording of two pending rows only.
 
 | target | specification | measured | run |
 |---|---|---|---|
