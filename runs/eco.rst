@@ -640,5 +640,8 @@ built both revisions (runs/full_4.rst): the router changed 65 of eco1's
 delay at SS by 1.5 and 0.6 ps. With the kept wires FIXED (ff3ce64), the
 stage has run on the lane's own stage only: in full-6 (runs/full_6.rst)
 its route had 30 violations at iteration 16 and 246 at iteration 17 when
-the machine stopped, and full-7 (runs/full_7.rst) runs it again. Neither
-revision has been built with it.
+the machine stopped; in full-7 (runs/full_7.rst) the same route ended
+with 39 violations after 22 iterations (6 shorts), where the ROUTED
+stage ended at 3, and one short named a kept clock net, which the stage
+handed back to the router for a second route. Neither revision has been
+built with it.

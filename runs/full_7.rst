@@ -14,5 +14,56 @@ which full-6 did not reach, and its clock report: how many of the kept
 clock wires change, which kept clock nets the stage hands back to the
 router, and the insertion delay before and after.
 
-At this record's writing both partitions had passed their clock tree
-stage, at full-6's pace; nothing else is measured yet.
+``sta_stats``
+-------------
+
+STA repeats full-4 and full-6: no global route overflow, the detailed
+router's counts per iteration 23,938, 4,498, 3,871, 171, 10, 1, 1, 0,
+setup +0.9 ps and hold +15.6 / +6.6 ps at SS / FF in the final stage
+(``reports/final_timing.txt``), and a layout picture byte for byte
+full-3's (runs/sta_stats_full3_final.png). The detailed route ran from
+02:05 to about 06:02, beside the lane's; the views were written at
+06:13.
+
+Its whole sign-off run (``signoff run signoff/sta_stats.toml -j 6 --out
+build/signoff/sta_stats``, signoff 1.6d, 06:14 to 06:51) ended::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sta_stats: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +0.9 ps and hold +3.0 ps (at FF; +10.8 ps at SS), IR drop
+0.279%, cell area 6,905.6 um2 and power 48.9 mW, the figures that
+full-3's run with ``--record`` wrote to runs/signoff.csv.
+
+``flt_lane``
+------------
+
+Up to the ECO stage the lane repeats full-4 and full-6: setup -21.4 ps
+(TNS -29.5 ps) and hold -4.7 / +1.4 ps at SS / FF after the repair at
+global routing, and the base route's counts 22,125, 9,608, 8,309, 3,282
+... 87, 65, 51, 51, ending at 51 after 22 iterations (at 04:51). The ECO
+stage's repair is full-6's again (472 clock nets; 133 cells placed, 274
+nets changed; the wires of 28,227 nets destroyed with their guides kept;
+466 clock nets keep their wires, FIXED for the route, and 6 whose pins
+changed are routed again). Its detailed route counted
+
+    23,473, 4,173, 2,325, 1,432, 1,092, 991, 787, 652, 547, 438, 302,
+    228, 164, 84, 61, 40, 30, 246, 134, 62, 50, 39
+
+in its iterations 0 to 21, full-6's counts up to iteration 17, and ended
+at 06:49 with 39 violations (``reports/eco_route_drc.rpt``: 21
+end-of-line keep-outs, 7 end-of-line spacings, 6 shorts, 4
+metal spacings and 1 cut spacing; 22 on M4, 8 on M2, 8 on M5 and 1 on
+V4), where full-3's and full-4's stage, with the kept wires ROUTED,
+ended at 3. One of them, an M4 short at (67.14, 52.56 um) between
+``net6017`` and the kept clock net ``delaynet_12_core_clk``, made the
+stage hand that net back to the router (``eco: released to the router:
+delaynet_12_core_clk``) and route again, with the other 465 kept wires
+still FIXED. That route counted 78 and 78 violations in its first two
+iterations.
+
+At this record's writing (07:00) that second route was in its iteration
+2. The stage's clock report (``reports/eco_clock.txt``), the final
+database and the views had not been written, so the lane has no
+finished layout with the committed flow, and what the FIXED wires keep
+of its clock tree is not measured on it. The top was not started.

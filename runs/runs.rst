@@ -1034,6 +1034,30 @@ area in um2, with the macros' area after the slash.
      - --
      - full_6.rst
 
+   * - full-7
+     - ``sta_stats``, 02f23e6 from an empty cache
+     - sign-off (SIGNOFF PASS, 29)
+     - +0.9
+     - 0
+     - +15.6 / +6.6
+     - 0
+     - 0
+     - 6,905.6
+     - full_7.rst
+
+   * - full-7
+     - ``flt_lane``, 02f23e6 from an empty cache (ECO stage with FIXED
+       clock wires)
+     - the ECO stage's second detailed route, for one released clock
+       net (running at the record's writing)
+     - -21.4 (global route)
+     - -29.5 (global route)
+     - -4.7 / +1.4 (global route)
+     - 360
+     - 51 (base route), 39 (ECO route, after 22 iterations)
+     - --
+     - full_7.rst
+
 The hold misses at FF of the placement runs are before any clock tree and
 are not repaired at placement. From cts-1 on, timing has propagated
 clocks; WNS and hold of the partitions' route-1 are with global-route

@@ -31,11 +31,15 @@ d85e032 (counter updates drain through a core reset, a ninth
 merge-buffer entry) and the ECO stage of 30b5c4f, which hands the clock
 wires that it keeps to the detailed router as ordinary (ROUTED) wires.
 The committed flow's ECO stage (ff3ce64) hands them over as FIXED
-wires. The lane built with it in full-6 (runs/full_6.rst) had not
-finished that stage's route when the machine stopped (30 violations at
-its iteration 16 and 246 at 17; full-3's stage, with ROUTED wires,
-ended at 3 after 22), and full-7
-(runs/full_7.rst) builds it again.
+wires. On the lane built with it (full-7, runs/full_7.rst; full-6,
+runs/full_6.rst, stopped with its machine at the same point) that
+stage's route ended with 39 violations after 22 iterations, 6 of them
+shorts, where full-3's and full-4's stage with ROUTED wires ended at 3;
+one short named a kept clock net, which the stage handed back to the
+router for a second route, and that route was in its first iterations
+(78 violations) when this README was written. So the lane has no
+finished layout with the committed flow, and its clock report with
+FIXED wires has not been written.
 
 The last finished top layout is route-11 (runs/ifw_top_route11.rst), on
 the committed flow of 99e0c7b, whose RTL does not hold the mend of
@@ -43,15 +47,15 @@ d85e032: in that top a head whose verdict leaves up to three core
 cycles before the first edge of a core reset loses its counter update
 (on that RTL the bench's `reset_core` case read 0 frames and 0 bytes
 where the specification wants 1 frame and 100 bytes). No top with the
-current RTL has a routed database: full-4 and full-5 were in the hold repair at global routing
-when their records were written, and full-6 and full-7 did not reach the
-top.
+current RTL has a routed database: full-4 and full-5 were in the hold repair at global routing when their
+records were written, and full-6 and full-7 did not reach the top.
 
 - `sta_stats`: SIGNOFF PASS, 29 checks (full-4; setup +0.9 ps, hold +3.0
   ps, no overflow, no router violation, IR 0.279%), within the figures
   that full-3's run with `--record` wrote to runs/signoff.csv.
-  Full-6 rebuilt it with the committed flow and repeated full-4's
-  final figures; that run's sign-off was lost with the machine.
+  Full-7 rebuilt it from an empty cache with the committed flow and
+  repeated full-4 to the tenth of a picosecond; its whole sign-off run
+  gave SIGNOFF PASS, 29 checks, with the same figures.
 - `flt_lane`: SIGNOFF OPEN (full-4), 23 checks pass (LVS, IR, equiv,
   bench, gatesim, mutants among them); every miss is on signoff/pending
   and none is met: global route overflow 360 and 51 violations after the
@@ -154,7 +158,7 @@ integration notes and the wording of two pending rows only.
 | flat timing | met | FAIL: setup -70.1 ps at SS (func; `u_spine3.evt_data[59]` into STA, then the ports' gate enables), hold -16.6 ps at SS and -17.4 ps at FF (func), -49.7 / -42.7 ps (shift) (route-9: -58.1, +12.1 and -19.4 ps in func; full-1: -1,348.5 and -292.5 ps) | route-11 partial sign-off, lane r15w, STA route-5 sign-off runs |
 | `sta_stats-eco2` sign-off | SIGNOFF PASS | not signed off: full-4's run with `--record` gave SIGNOFF PASS, 29 checks (setup +27.8 ps, hold +11.4 ps, no router violation, 0.200% of the cells changed), but its ECO route changed 661 of the base's 1,527 clock wires, which the frozen check does not compare (a `tool:` row on signoff/pending); the first run on the same database failed only on the pending row of layout b's 2 M2 spacings, which this layout does not have. Layout b (the stage of b8c72a8 on STA's route-5) and full-2's: FAIL on those 2 M2 spacings of `eco2_n20` | full-4, eco2 b |
 | `flt_lane-eco1` sign-off | SIGNOFF PASS | full-4: SIGNOFF FAIL, 24 checks pass (frozen with 0.248% of the cells changed, LVS, DRC, IR 0.355%, equiv, bench, gatesim, mutants); its ECO route changed 65 of the base's 472 clock wires (a `tool:` row on signoff/pending); failed only on the routing and LVS rows of layout c, since removed; open slack (setup -16.8 ps on 3 endpoints, output setup -40.0 ps on `vrd_data[5]`), electrical (113 slew pins), clocks (port spread 98.4 ps, 15 clock pins at 73.4 ps), record. Layout c (the stage of b8c72a8 on the lane's r15): FAIL, 24 checks pass, slack -40.7 ps, 13 slew pins, port spread 62.5 ps, routing (4, one short), LVS (that short) | full-4, eco1 c |
-| STA sign-off | SIGNOFF PASS | full-4: SIGNOFF PASS, 29 checks, within the figures recorded by full-3's run with `--record`; full-3: SIGNOFF PASS, 28 checks, in that run (the first run on the same database failed only record, whose figures d85e032 had moved); full-2: SIGNOFF PASS, 29 checks, before d85e032 | full-4, full-3, full-2 |
+| STA sign-off | SIGNOFF PASS | full-7 and full-4: SIGNOFF PASS, 29 checks, within the figures recorded by full-3's run with `--record`; full-3: SIGNOFF PASS, 28 checks, in that run (the first run on the same database failed only record, whose figures d85e032 had moved); full-2: SIGNOFF PASS, 29 checks, before d85e032 | full-7, full-4, full-3, full-2 |
 | lane sign-off | SIGNOFF PASS | full-4: SIGNOFF OPEN, 23 checks pass; open on signoff/pending: DRC (2 markers of one M4 spacing to VSS), slack (-12.4 ps setup, -0.9 ps hold at SS), electrical (139 slew pins), clocks (96.5 ps port skew, 13 clock pins at 75.3 ps), routing (3), record; a second whole run with `--record` wrote the figures, which full-3 and full-4 share, to runs/signoff.csv (it failed only on the record row, since removed). full-3: the same figures, SIGNOFF FAIL on DRC, which had no pending row then. r15's whole run: SIGNOFF OPEN, 25 checks pass (slack, equiv, LVS, IR, DRC, bench, gatesim, mutants and the rest); open: routing (5 violations, no short), clocks (port registers 60.1 ps against 58.8), electrical (5 slew pins), record. Route-7's whole run: FAIL (IR, LVS shorts, port skew 130.1 ps, 23 slew pins) | full-4, full-3, r15w (route-7) |
 | top sign-off | SIGNOFF PASS | FAIL: gatesim (an assertion armed by the random start, since changed), routing (2,526 shorts; the rule check timed out at 90 minutes), IR drop (11.0% / 13.4%), DRC (423 hits), LVS (1,143 shorts), slack, clocks, electrical, levels, record; 19 checks pass. Route-11 in part (slack, clocks, electrical, IR, parasitics, LVS, routing): LVS clean, routing, IR and parasitics pass; open slack (setup -75.9 ps, hold -17.4 ps at FF, -40.0 ps in shift), clocks (18 clock pins at up to 79.8 ps of slew; port registers within the bar), electrical (96 slew pins); DRC and gatesim, each in a run of its own, pass (DRC on the deck's 269 of 1,344 windows; gatesim 24 items, and its pending row is removed); the rest not run | full-1, route-11 (partial) |
 
@@ -230,10 +234,11 @@ Open, with what was seen:
   61 of 472. Since ff3ce64 the kept wires are FIXED during the route, and
   a kept clock net that a violation still names at the route's end is
   handed back to the router and counts as changed. That kept all five
-  clock wires of a test design (runs/eco.rst); in the lane's own stage
-  (full-6) the route had 30 violations at its iteration 16 and 246 at
-  17 (full-3's ended at 3 after 22), and the machine stopped before it
-  ended. It has not run on either revision, so each revision
+  clock wires of a test design (runs/eco.rst). In the lane's own stage
+  (full-7) the route ended with 39 violations after 22 iterations (6
+  shorts; the ROUTED stage ended at 3), one short named a kept clock
+  net, and the second route for it had not ended when this README was
+  written. It has not run on either revision, so each revision
   has a `tool:` row under sign-off's frozen check on signoff/pending
   with full-4's figures. The stage is on for the lane and in every
   revision's layout; STA's own flow keeps it off. On the top it failed
