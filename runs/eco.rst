@@ -643,5 +643,6 @@ its route had 30 violations at iteration 16 and 246 at iteration 17 when
 the machine stopped; in full-7 (runs/full_7.rst) the same route ended
 with 39 violations after 22 iterations (6 shorts), where the ROUTED
 stage ended at 3, and one short named a kept clock net, which the stage
-handed back to the router for a second route. Neither revision has been
-built with it.
+handed back to the router for a second route; that route ended with 43
+violations and left the released net without a wire, while the other
+465 kept wires stayed exactly. Neither revision has been built with it.

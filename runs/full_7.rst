@@ -59,11 +59,35 @@ ended at 3. One of them, an M4 short at (67.14, 52.56 um) between
 ``net6017`` and the kept clock net ``delaynet_12_core_clk``, made the
 stage hand that net back to the router (``eco: released to the router:
 delaynet_12_core_clk``) and route again, with the other 465 kept wires
-still FIXED. That route counted 78 and 78 violations in its first two
-iterations.
+still FIXED. That route ran in the router's incremental mode ("guides
+tiles" iterations), counted 78, 78, 78, 73, 66, 63, 56, 46 ... 43, and
+ended at 07:27 with 43 violations (21 end-of-line keep-outs, 8
+end-of-line spacings, 8 shorts, 5 metal spacings, 1 cut spacing; 25 on
+M4, 9 on M2, 8 on M5, 1 on V4). Its report still names the same M4 short
+between ``net6017`` and ``delaynet_12_core_clk``.
 
-At this record's writing (07:00) that second route was in its iteration
-2. The stage's clock report (``reports/eco_clock.txt``), the final
-database and the views had not been written, so the lane has no
-finished layout with the committed flow, and what the FIXED wires keep
-of its clock tree is not measured on it. The top was not started.
+The stage's clock report (``reports/eco_clock.txt``), in part::
+
+    core_clk ss                            before      after
+    insertion min                           286.6      269.0
+    insertion max                           488.5      491.1
+    insertion mean                          338.5      328.6
+    port spread                              96.5      104.2
+    largest change at a base register                  -41.9  now_q[0]_reg
+
+    clock nets 472
+    clock wires kept as they were 465
+    clock wires that the router changed 1
+      delaynet_12_core_clk                         128.06 um          0 um
+    clock nets routed again, since their pins changed 6
+
+So the FIXED wires kept 465 of the 472 clock wires exactly, but the one
+clock net handed back to the router has no wire in the database after
+the second route (128.06 um before), although the route's report names
+it in a short; why was not found. With that net unrouted, the mean
+insertion delay at SS reads 9.9 ps lower and the largest change at one
+register is 41.9 ps (``now_q[0]_reg``). The stage with ROUTED kept wires
+(full-4) ended at 3 violations with 405 of 472 wires kept and the mean
+moved by 1.4 ps. The stage then went on to fill and the final database,
+which had not finished when this record was written; the lane has no
+finished layout with the committed flow, and the top was not started.

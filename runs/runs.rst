@@ -1048,13 +1048,13 @@ area in um2, with the macros' area after the slash.
    * - full-7
      - ``flt_lane``, 02f23e6 from an empty cache (ECO stage with FIXED
        clock wires)
-     - the ECO stage's second detailed route, for one released clock
-       net (running at the record's writing)
+     - the ECO stage's routes (43 violations, the released clock net
+       left without a wire); final stage not finished
      - -21.4 (global route)
      - -29.5 (global route)
      - -4.7 / +1.4 (global route)
      - 360
-     - 51 (base route), 39 (ECO route, after 22 iterations)
+     - 51 (base route), 39 and 43 (the ECO stage's two routes)
      - --
      - full_7.rst
 

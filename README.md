@@ -36,10 +36,13 @@ runs/full_6.rst, stopped with its machine at the same point) that
 stage's route ended with 39 violations after 22 iterations, 6 of them
 shorts, where full-3's and full-4's stage with ROUTED wires ended at 3;
 one short named a kept clock net, which the stage handed back to the
-router for a second route, and that route was in its first iterations
-(78 violations) when this README was written. So the lane has no
-finished layout with the committed flow, and its clock report with
-FIXED wires has not been written.
+router for a second route. That route ended with 43 violations (8
+shorts), and the released net came out with no wire in the database
+(128 um before), so the clock report reads the mean insertion delay at
+SS 9.9 ps lower and one register 41.9 ps earlier; the other 465 kept
+wires stayed exactly. The lane therefore has no usable layout with the
+committed flow: FIXED kept wires do not converge on it, and the release
+step leaves a clock net open.
 
 The last finished top layout is route-11 (runs/ifw_top_route11.rst), on
 the committed flow of 99e0c7b, whose RTL does not hold the mend of
@@ -237,8 +240,8 @@ Open, with what was seen:
   clock wires of a test design (runs/eco.rst). In the lane's own stage
   (full-7) the route ended with 39 violations after 22 iterations (6
   shorts; the ROUTED stage ended at 3), one short named a kept clock
-  net, and the second route for it had not ended when this README was
-  written. It has not run on either revision, so each revision
+  net, and after the second route for it the stage ended with 43
+  violations and that net without a wire (runs/full_7.rst). It has not run on either revision, so each revision
   has a `tool:` row under sign-off's frozen check on signoff/pending
   with full-4's figures. The stage is on for the lane and in every
   revision's layout; STA's own flow keeps it off. On the top it failed
