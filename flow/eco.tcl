@@ -2,14 +2,15 @@
 # an incremental global route of the nets whose pins changed or moved, and
 # a detailed route of the whole block on the guides around the clock
 # wires that the edits leave alone, which are handed to the router as
-# FIXED. A kept clock net that a violation still names when the route
-# ends is handed back to the router for one more route, and the clock
-# report (eco_clock.txt) counts every clock wire that changed. The edits
-# are timing and slew repair with extracted parasitics (ECO_SPEF, written
-# from the same database in a session of its own, since extraction
-# rewrites the wires that it reads), a netlist patch (ECO_EDIT_SCRIPT), or
-# both.
+# ROUTED. The stage stops with an error when a net that it took the wire
+# of, or handed over with its wire, ends the route without one
+# (net_wires.tcl), and the clock report (eco_clock.txt) counts every
+# clock wire that changed. The edits are timing and slew repair with
+# extracted parasitics (ECO_SPEF, written from the same database in a
+# session of its own, since extraction rewrites the wires that it reads),
+# a netlist patch (ECO_EDIT_SCRIPT), or both.
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/net_wires.tcl
 
 # Nets of the clock network: from each clock's sources through every cell
 # whose output the timer counts as clock (buffers, inverters, clock gates)
@@ -86,106 +87,6 @@ proc wire_signature {net} {
   }
   rename $decoder ""
   return [list [format %.2f [ord::dbu_to_microns $length]] [zlib crc32 $codes]]
-}
-
-# A wire's paths, points, vias, rectangles and terminals in the decoder's
-# order. The decoder gives a rectangle's corners only through references,
-# which Tcl cannot pass, so they are read from the raw encoding (opcode 14,
-# the corner deltas in its operand and the three after it), in the same
-# order.
-proc wire_ops {wire} {
-  set rects {}
-  for {set index 0} {$index < [$wire length]} {incr index} {
-    if {([$wire getOpcode $index] & 0x1F) == 14} {
-      lappend rects [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
-        [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
-    }
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set ops {}
-  while {[set opcode [$decoder next]] != 12} {
-    switch $opcode {
-      0 { lappend ops [list path [$decoder getLayer] [$decoder getWireType]] }
-      1 { lappend ops [list junction [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
-      2 { lappend ops [list short [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
-      3 { lappend ops [list vwire [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
-      4 { lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint]] }
-      5 { lappend ops [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
-      6 { lappend ops [list via [$decoder getJunctionId] [$decoder getVia]] }
-      7 { lappend ops [list tech_via [$decoder getJunctionId] [$decoder getTechVia]] }
-      8 {
-        lappend ops [list rect {*}[lindex $rects 0]]
-        set rects [lrange $rects 1 end]
-      }
-      9 { lappend ops [list iterm [$decoder getITerm]] }
-      10 { lappend ops [list bterm [$decoder getBTerm]] }
-      11 { lappend ops [list rule [$decoder getRule]] }
-      default {
-        rename $decoder ""
-        error "eco: wire of [[$wire getNet] getName]: decoder opcode $opcode not handled"
-      }
-    }
-  }
-  rename $decoder ""
-  return $ops
-}
-
-# Write a net's wire again with every path of the given type (ROUTED or
-# FIXED), the same shapes, vias and terminals, and stop if the new encoding
-# decodes to anything else. The router takes a net as fixed by the type of
-# its wire's first path; dbNet's own wire type does not reach it.
-proc set_wire_type {net type} {
-  set wire [$net getWire]
-  set ops [wire_ops $wire]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  set junctions {}
-  set count [llength $ops]
-  for {set index 0} {$index < $count} {incr index} {
-    set op [lindex $ops $index]
-    set rule {}
-    if {[lindex $ops [expr {$index + 1}] 0] eq "rule"} {
-      set rule [list [lindex $ops [expr {$index + 1}] 1]]
-    }
-    switch [lindex $op 0] {
-      path { $encoder newPath [lindex $op 1] $type {*}$rule }
-      junction { $encoder newPath [dict get $junctions [lindex $op 1]] $type {*}$rule }
-      short { $encoder newPathShort [dict get $junctions [lindex $op 1]] [lindex $op 2] $type {*}$rule }
-      vwire { $encoder newPathVirtualWire [dict get $junctions [lindex $op 1]] [lindex $op 2] $type {*}$rule }
-      point { dict set junctions [lindex $op 1] [$encoder addPoint [lindex $op 2] [lindex $op 3]] }
-      point_ext { dict set junctions [lindex $op 1] [$encoder addPoint {*}[lrange $op 2 4]] }
-      via { dict set junctions [lindex $op 1] [$encoder addVia [lindex $op 2]] }
-      tech_via { dict set junctions [lindex $op 1] [$encoder addTechVia [lindex $op 2]] }
-      rect { $encoder addRect {*}[lrange $op 1 4] }
-      iterm { $encoder addITerm [lindex $op 1] }
-      bterm { $encoder addBTerm [lindex $op 1] }
-      rule { }
-    }
-  }
-  $encoder end
-  rename $encoder ""
-  set written [wire_ops $wire]
-  if {[llength $written] != $count} {
-    error "eco: wire of [$net getName]: $count operations written as [llength $written]"
-  }
-  foreach before $ops after $written {
-    set kind [lindex $before 0]
-    if {$kind eq "path"} {
-      set same [expr {[lrange $before 0 1] eq [lrange $after 0 1] && [lindex $after 2] eq $type}]
-    } elseif {$kind in {junction short vwire}} {
-      # junction values count in the new encoding
-      set same [expr {[lindex $after 0] eq $kind && [lrange $before 2 end-1] eq [lrange $after 2 end-1]
-        && [lindex $after end] eq $type}]
-    } elseif {$kind in {point point_ext via tech_via}} {
-      set same [expr {[lindex $after 0] eq $kind && [lrange $before 2 end] eq [lrange $after 2 end]}]
-    } else {
-      set same [expr {$before eq $after}]
-    }
-    if {!$same} {
-      error "eco: wire of [$net getName]: $before written as $after"
-    }
-  }
 }
 
 # Insertion delay of every register clock pin, by clock and corner in ps:
@@ -561,21 +462,21 @@ puts "eco: [dict size $stage_moved] cells placed, [llength $stage_changed] nets 
 # register on a leaf). Such a net is routed again whole, since the router
 # replaced most of a kept leaf wire to reach its new pins anyway.
 #
-# The kept clock wires are FIXED through the route, and ROUTED again after
-# it. A ROUTED wire is the router's to move: on full-3's and full-4's
+# The kept clock wires are handed to the router as ROUTED, so that it may
+# rip them up where a violation names them: on full-3's and full-4's
 # revisions it changed 65 of eco1's 472 kept clock wires and 661 of eco2's
-# 1,527, wherever a violation named them in its rip-up iterations. With
-# every kept clock wire FIXED on a test design, the route kept all of them
-# and converged in two iterations, where ROUTED ones moved three of five
-# (runs/eco.rst). A kept clock net that a violation still names when the
-# route ends is given back to the router as ROUTED, and the router runs
-# once more; the clock report then counts it as changed.
+# 1,527, and both routes ended with no violation, the lane's own with 3
+# (runs/full_3.rst, runs/full_4.rst). With the kept wires FIXED, the
+# lane's own route (full-7) ended at 39 violations, since the
+# router does not rip up a FIXED wire and the data nets that one crowds
+# stay in violation, and a clock net handed back for a second route ended
+# it without a wire.
 # Keeping every unchanged signal net's wire as well did not converge on
 # STA's route-5 (0 to 2,347 violations in the first iteration).
 set kept_clock {}
 set rerouted_clock {}
 if {[llength $stage_changed]} {
-  set destroyed 0
+  set destroyed_nets {}
   foreach net [$block getNets] {
     set name [$net getName]
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
@@ -589,9 +490,9 @@ if {[llength $stage_changed]} {
       lappend rerouted_clock $name
     }
     odb::dbWire_destroy [$net getWire]
-    incr destroyed
+    lappend destroyed_nets $name
   }
-  puts "eco: the wires of $destroyed nets destroyed, their guides kept; [llength $kept_clock] clock nets keep their wires, [llength $rerouted_clock] changed ones are routed again"
+  puts "eco: the wires of [llength $destroyed_nets] nets destroyed, their guides kept; [llength $kept_clock] clock nets keep their wires, [llength $rerouted_clock] changed ones are routed again"
   set congestion {}
   if {$::env(ROUTE_ALLOW_CONGESTION)} {
     set congestion -allow_congestion
@@ -611,48 +512,15 @@ if {[llength $stage_changed]} {
   if {$::env(ROUTE_SCRIPT) ne ""} {
     route_blockages
   }
-  foreach name $kept_clock {
-    set_wire_type [$block findNet $name] FIXED
-  }
-  puts "eco: [llength $kept_clock] kept clock wires FIXED for the route"
   detailed_route -output_drc $out/reports/eco_route_drc.rpt -or_seed 42 -verbose 1 {*}$iterations
-  # kept clock nets that a violation names when the route ends
-  set released {}
-  set violations 0
-  set sources 0
-  set handle [open $out/reports/eco_route_drc.rpt]
-  foreach line [split [read $handle] \n] {
-    if {[string match "*violation type:*" $line]} {
-      incr violations
-    } elseif {[string match "*srcs:*" $line]} {
-      incr sources
-      foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
-        if {$name in $kept_clock && $name ni $released} {
-          lappend released $name
-        }
-      }
-    }
+  # every net whose wire the stage destroyed or handed over has one again
+  set unwired [unwired_nets $block [concat $destroyed_nets $kept_clock]]
+  if {[llength $unwired]} {
+    write_db $out/5_3_eco_unwired.odb
+    error "eco: [llength $unwired] nets of two or more pins end the route without a wire\
+      (database in 5_3_eco_unwired.odb): [lrange $unwired 0 9]"
   }
-  close $handle
-  if {$sources != $violations} {
-    error "eco: the router's report lists $violations violations and $sources lines of their nets"
-  }
-  puts "eco: the route ends with $violations violations, which name [llength $released] kept clock nets"
-  if {[llength $released]} {
-    foreach name $released {
-      set_wire_type [$block findNet $name] ROUTED
-    }
-    puts "eco: released to the router: $released"
-    detailed_route -output_drc $out/reports/eco_route_drc.rpt -or_seed 42 -verbose 1 {*}$iterations
-  }
-  foreach name $kept_clock {
-    if {$name ni $released} {
-      set_wire_type [$block findNet $name] ROUTED
-    }
-  }
-  set handle [open $out/reports/eco_released_clock_nets.txt w]
-  puts $handle [join $released \n]
-  close $handle
+  puts "eco: all [expr {[llength $destroyed_nets] + [llength $kept_clock]}] nets destroyed or handed over have a wire after the route"
   foreach obstruction [$block getObstructions] {
     if {$obstruction ni $kept} {
       odb::dbObstruction_destroy $obstruction

@@ -287,8 +287,9 @@ $(LEVEL_DIR)/5_2_route.odb: $(STAMPS)/route
 # legalisation of the new and resized cells with every other cell locked,
 # and a detailed route of the whole block again on its guides, every
 # signal wire destroyed but those of the clock nets that the edits left
-# alone, which the router takes as FIXED (eco.tcl, which reports the clock before and after it in
-# reports/eco_clock.txt). Extraction runs in a session of its own
+# alone, which the router takes as ROUTED (eco.tcl, which reports the
+# clock before and after it in reports/eco_clock.txt, and stops if a net
+# ends the route without a wire). Extraction runs in a session of its own
 # (eco_extract.tcl), since it rewrites the wires of the database that it
 # reads. ECO_REPAIR=0 passes the routed database on unchanged and is the
 # default: routing only the changed nets did not converge (STA's route-5:
@@ -312,7 +313,7 @@ eco: $(LEVEL_DIR)/5_3_eco.odb
 
 $(STAMPS)/eco: $(LEVEL_DIR)/5_2_route.odb flow-force
 	@$(call stamp,$(ECO_SETTINGS)) $@ $(LEVEL_DIR)/5_2_route.odb $(OPENROAD_COMMON) $(FLOW_DIR)/eco.tcl \
-	  $(FLOW_DIR)/spef_select.py $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/extract.tcl $(ROUTE_FILES)
+	  $(FLOW_DIR)/net_wires.tcl $(FLOW_DIR)/spef_select.py $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/extract.tcl $(ROUTE_FILES)
 
 $(LEVEL_DIR)/5_3_eco.odb: $(STAMPS)/eco
 	rm -f $@
@@ -464,6 +465,13 @@ scan-shift: $(SCAN_DB)
 .PHONY: power-sources
 power-sources: $(LEVEL_DIR)/2_floorplan.odb
 	SOURCES_DB=$(LEVEL_DIR)/2_floorplan.odb $(OPENROAD_BIN) $(FLOW_DIR)/power_sources.tcl
+
+# The ECO stage's wire check on a routed database, as it is and with one
+# wire destroyed (net_wires_probe.tcl)
+PROBE_DB ?= $(LEVEL_DIR)/5_2_route.odb
+.PHONY: net-wires-probe
+net-wires-probe:
+	PROBE_DB=$(PROBE_DB) $(OPENROAD_RUN) $(FLOW_DIR)/net_wires_probe.tcl
 
 # A script of one's own in a stage's environment: make LEVEL=x flow-tcl TCL=file
 .PHONY: flow-tcl

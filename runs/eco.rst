@@ -592,13 +592,13 @@ included. A net is fixed for the router
 only by the type of its wire's first path: ``dbNet``'s own wire type, set
 alone, does not reach it.
 
-The stage now writes each kept clock wire again with FIXED paths before
-its detailed route (``set_wire_type`` in ``flow/eco.tcl``: the wire is
+The stage of ff3ce64 wrote each kept clock wire again with FIXED paths
+before its detailed route (``set_wire_type`` in ``flow/eco.tcl``: the wire is
 decoded, encoded again with the new type, and decoded once more to check
 that every path, point, via, rectangle and terminal is the same), and
-with ROUTED paths after it. A kept clock net that a violation still names
-when the route ends is given back to the router as ROUTED and the route
-runs once more; such nets are listed in
+with ROUTED paths after it. A kept clock net that a violation still named
+when the route ended was given back to the router as ROUTED and the route
+ran once more; such nets were listed in
 ``reports/eco_released_clock_nets.txt`` and counted as changed in the
 clock report.
 
@@ -618,7 +618,7 @@ in detail (two threads):
    * - ROUTED (the stage of 30b5c4f)
      - 64, 4, 4, 0
      - 2 (the clock port's net, the root net and one leaf changed)
-   * - FIXED (this stage)
+   * - FIXED (the stage of ff3ce64)
      - 59, 0
      - 5
 
@@ -645,4 +645,12 @@ with 39 violations after 22 iterations (6 shorts), where the ROUTED
 stage ended at 3, and one short named a kept clock net, which the stage
 handed back to the router for a second route; that route ended with 43
 violations and left the released net without a wire, while the other
-465 kept wires stayed exactly. Neither revision has been built with it.
+465 kept wires stayed exactly. Neither revision was built with it.
+
+The committed stage hands the kept wires to the router as ROUTED again,
+as the stage of 30b5c4f did, and the FIXED hand-over and its release
+step are gone from it (they stand in ``flow/eco.tcl`` at ff3ce64). After
+its detailed route it checks that every net whose wire it destroyed, and
+every kept clock net, has a wire again if it joins two or more pins, and
+stops with an error otherwise, writing the database as
+``5_3_eco_unwired.odb`` (``flow/net_wires.tcl``; runs/own_checks.rst).

@@ -150,3 +150,30 @@ same two final databases it passes; with one flop's SE moved to that
 flop's D net in a copy of the lane's (an openroad script, ``$iterm
 disconnect`` and ``connect``) it fails: ``FAIL scan flop
 evt_data\[15\]_reg has SE from elsewhere than scan_en``.
+
+Nets without a wire after the ECO route
+---------------------------------------
+
+``flow/net_wires.tcl`` gives the nets of two or more pins that have no
+wire, or a wire of zero length, after a route; the ECO stage runs it over
+every net whose wire it destroyed and every kept clock net, and stops
+with an error on any. ``make LEVEL=<level> net-wires-probe`` runs it on
+a routed database (``PROBE_DB``, by default the level's base route) as
+the database is, then with the wire of its first routed clock net
+destroyed. On a test design outside the repository
+(OpenROAD-flow-scripts' ``gcd`` on its ASAP7 platform, routed by that
+flow):
+
+::
+
+   net_wires .../5_route.odb as it is: 441 nets, 0 of two or more pins without a wire:
+   net_wires .../5_route.odb with the wire of clk destroyed: 1 without a wire: clk
+   net_wires probe: PASS (the check passes the database and fails it without one wire)
+
+Within the ECO stage's own script, with every net of the same design
+listed as destroyed and ``clk`` as kept, the stage's lines print ``eco:
+all 442 nets destroyed or handed over have a wire after the route``, and
+with the wire of ``clk`` destroyed they end the session with ``eco: 2
+nets of two or more pins end the route without a wire (database in
+5_3_eco_unwired.odb): clk clk`` (the net is in both lists) and exit code
+1.

@@ -30,19 +30,11 @@ full-4's (runs/full_4.rst): the committed flow of 52c7506, the RTL of
 d85e032 (counter updates drain through a core reset, a ninth
 merge-buffer entry) and the ECO stage of 30b5c4f, which hands the clock
 wires that it keeps to the detailed router as ordinary (ROUTED) wires.
-The committed flow's ECO stage (ff3ce64) hands them over as FIXED
-wires. On the lane built with it (full-7, runs/full_7.rst; full-6,
-runs/full_6.rst, stopped with its machine at the same point) that
-stage's route ended with 39 violations after 22 iterations, 6 of them
-shorts, where full-3's and full-4's stage with ROUTED wires ended at 3;
-one short named a kept clock net, which the stage handed back to the
-router for a second route. That route ended with 43 violations (8
-shorts), and the released net came out with no wire in the database
-(128 um before), so the clock report reads the mean insertion delay at
-SS 9.9 ps lower and one register 41.9 ps earlier; the other 465 kept
-wires stayed exactly. The lane therefore has no usable layout with the
-committed flow: FIXED kept wires do not converge on it, and the release
-step leaves a clock net open.
+The committed flow's ECO stage hands them over in the same way, and
+stops with an error when a net whose wire it destroyed or handed over
+ends its route without one (flow/net_wires.tcl, seen to fail on a bad
+input in runs/own_checks.rst). The lane has no finished layout from the
+committed flow yet: the last lane built with it is full-4's.
 
 The last finished top layout is route-11 (runs/ifw_top_route11.rst), on
 the committed flow of 99e0c7b, whose RTL does not hold the mend of
@@ -69,8 +61,7 @@ records were written, and full-6 and full-7 did not reach the top.
   buffered 40 um from its loads), port registers 96.5 ps from their mean
   (there before the stage as well) and 13 clock pins at 75.3 ps. A second
   whole run with `--record` wrote these figures (the same in full-3 and
-  full-4) to runs/signoff.csv. The committed flow no longer builds this
-  layout, since its ECO stage keeps the clock wires FIXED (see above).
+  full-4) to runs/signoff.csv.
   r15 (runs/flt_lane_route10.rst) remains the lane's best layout; its
   database was lost with an earlier machine.
 - `flt_lane-eco1` on full-4's lane: routes with no violation, LVS clean,
@@ -127,12 +118,8 @@ full refill rests on bit 30 of the elapsed time; mutants caught by the
 bench alone: top 96.7% all, 100% control; lane 100% all, 90% control;
 STA passing) and check-41 on 7d0360e (the revisions' pending rows for
 their clock wires), each 15 passed, 0 failed, in about seven to
-seventeen minutes beside other runs. The flow of ff3ce64 (the ECO
-route's FIXED clock wires, the top's second global route) has run on a
-test design (runs/eco.rst) and, for its ECO stage, on the lane's own
-stage in full-6 and full-7; not on either revision, and not on the top.
-The commits after check-41 change the README, the run records, the
-integration notes and the wording of two pending rows only.
+seventeen minutes beside other runs. The top's second global route before its timing repair
+(`ROUTE_TIMING_REROUTE`, ff3ce64) has not run on the top.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -234,16 +221,11 @@ Open, with what was seen:
   changed 65 of eco1's 472 clock wires and 661 of eco2's 1,527, and the
   mean insertion delay at SS moved by 1.5 ps (eco1) and 0.6 ps (eco2), at
   most 4.4 and 2.5 ps at one register; in the lane's own stage it changed
-  61 of 472. Since ff3ce64 the kept wires are FIXED during the route, and
-  a kept clock net that a violation still names at the route's end is
-  handed back to the router and counts as changed. That kept all five
-  clock wires of a test design (runs/eco.rst). In the lane's own stage
-  (full-7) the route ended with 39 violations after 22 iterations (6
-  shorts; the ROUTED stage ended at 3), one short named a kept clock
-  net, and after the second route for it the stage ended with 43
-  violations and that net without a wire (runs/full_7.rst). It has not run on either revision, so each revision
-  has a `tool:` row under sign-off's frozen check on signoff/pending
-  with full-4's figures. The stage is on for the lane and in every
+  61 of 472. The committed stage hands them over in the same way, and
+  each revision has a `tool:` row under sign-off's frozen check on
+  signoff/pending with full-4's figures. Holding the wires would need the
+  kept clock nets written as special wiring for the route and spliced
+  back after it; that is not built. The stage is on for the lane and in every
   revision's layout; STA's own flow keeps it off. On the top it failed
   twice (trial r11e: GRT-0703 from the incremental global route, then a
   worse route with a full global route after the edits), and the top
