@@ -170,7 +170,16 @@ flow):
    net_wires .../5_route.odb with the wire of clk destroyed: 1 without a wire: clk
    net_wires probe: PASS (the check passes the database and fails it without one wire)
 
-Within the ECO stage's own script, with every net of the same design
+On the lane's base route of run full-8 (``make LEVEL=flt_lane
+net-wires-probe``, commit 27e9186):
+
+::
+
+   net_wires build/flt_lane/5_2_route.odb as it is: 28695 nets, 0 of two or more pins without a wire:
+   net_wires build/flt_lane/5_2_route.odb with the wire of core_clk destroyed: 1 without a wire: core_clk
+   net_wires probe: PASS (the check passes the database and fails it without one wire)
+
+Within the ECO stage's own script, with every net of the gcd design
 listed as destroyed and ``clk`` as kept, the stage's lines print ``eco:
 all 442 nets destroyed or handed over have a wire after the route``, and
 with the wire of ``clk`` destroyed they end the session with ``eco: 2

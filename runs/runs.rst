@@ -1058,6 +1058,29 @@ area in um2, with the macros' area after the slash.
      - --
      - full_7.rst
 
+   * - full-8
+     - ``sta_stats``, 27e9186 from an empty cache
+     - views (no sign-off run)
+     - +0.9
+     - 0
+     - +15.6 / +6.6
+     - 0
+     - 0
+     - --
+     - full_8.rst
+
+   * - full-8
+     - ``flt_lane``, 27e9186 from an empty cache (ECO stage with ROUTED
+       clock wires and the wire check)
+     - the ECO stage's detailed route, iteration 16 of 22 (not finished)
+     - -21.4 (global route)
+     - -29.5 (global route)
+     - -4.7 / +1.4 (global route)
+     - 360
+     - 51 (base route), 82 (ECO route, iteration 16)
+     - --
+     - full_8.rst
+
 The hold misses at FF of the placement runs are before any clock tree and
 are not repaired at placement. From cts-1 on, timing has propagated
 clocks; WNS and hold of the partitions' route-1 are with global-route

@@ -33,8 +33,13 @@ wires that it keeps to the detailed router as ordinary (ROUTED) wires.
 The committed flow's ECO stage hands them over in the same way, and
 stops with an error when a net whose wire it destroyed or handed over
 ends its route without one (flow/net_wires.tcl, seen to fail on a bad
-input in runs/own_checks.rst). The lane has no finished layout from the
-committed flow yet: the last lane built with it is full-4's.
+input in runs/own_checks.rst). Full-8 (runs/full_8.rst) built both
+partitions with it from an empty build cache: STA repeats full-4 to its
+views (byte for byte the same layout picture; its sign-off run not
+started), and the lane repeats full-4 to its base route (51 violations)
+and its ECO stage's repair; that stage's detailed route had not ended
+when the run was stopped (see the lane's line below), so the lane has no
+finished layout from the committed flow.
 
 The last finished top layout is route-11 (runs/ifw_top_route11.rst), on
 the committed flow of 99e0c7b, whose RTL does not hold the mend of
@@ -43,14 +48,15 @@ cycles before the first edge of a core reset loses its counter update
 (on that RTL the bench's `reset_core` case read 0 frames and 0 bytes
 where the specification wants 1 frame and 100 bytes). No top with the
 current RTL has a routed database: full-4 and full-5 were in the hold repair at global routing when their
-records were written, and full-6 and full-7 did not reach the top.
+records were written, and full-6 to full-8 did not reach the top.
 
 - `sta_stats`: SIGNOFF PASS, 29 checks (full-4; setup +0.9 ps, hold +3.0
   ps, no overflow, no router violation, IR 0.279%), within the figures
   that full-3's run with `--record` wrote to runs/signoff.csv.
-  Full-7 rebuilt it from an empty cache with the committed flow and
-  repeated full-4 to the tenth of a picosecond; its whole sign-off run
-  gave SIGNOFF PASS, 29 checks, with the same figures.
+  Full-7 rebuilt it from an empty cache and repeated full-4 to the tenth
+  of a picosecond; its whole sign-off run gave SIGNOFF PASS, 29 checks,
+  with the same figures. Full-8 repeated it again with the committed flow
+  (final stage and views; no sign-off run).
 - `flt_lane`: SIGNOFF OPEN (full-4), 23 checks pass (LVS, IR, equiv,
   bench, gatesim, mutants among them); every miss is on signoff/pending
   and none is met: global route overflow 360 and 51 violations after the
@@ -62,6 +68,10 @@ records were written, and full-6 and full-7 did not reach the top.
   (there before the stage as well) and 13 clock pins at 75.3 ps. A second
   whole run with `--record` wrote these figures (the same in full-3 and
   full-4) to runs/signoff.csv.
+  Full-8, with the committed flow, repeated full-4 to the base route and
+  the ECO stage's repair; the stage's route had 82 violations after 17
+  of its 22 iterations when it was stopped, and its wire check, fill and
+  final stage did not run (runs/full_8.rst).
   r15 (runs/flt_lane_route10.rst) remains the lane's best layout; its
   database was lost with an earlier machine.
 - `flt_lane-eco1` on full-4's lane: routes with no violation, LVS clean,
@@ -116,9 +126,12 @@ update path's mends and their bench tests), check-38 on 6484111
 global routing), check-40 on dc89d97 (the bucket run's heads whose
 full refill rests on bit 30 of the elapsed time; mutants caught by the
 bench alone: top 96.7% all, 100% control; lane 100% all, 90% control;
-STA passing) and check-41 on 7d0360e (the revisions' pending rows for
-their clock wires), each 15 passed, 0 failed, in about seven to
-seventeen minutes beside other runs. The top's second global route before its timing repair
+STA passing), check-41 on 7d0360e (the revisions' pending rows for
+their clock wires) and check-42 on 27e9186 (the ECO stage's ROUTED
+clock wires and its wire check), each 15 passed, 0 failed, in about
+seven to eighteen minutes beside other runs (check-42: 17 min 20 s).
+The commits after check-42 change the README and the run records only.
+The top's second global route before its timing repair
 (`ROUTE_TIMING_REROUTE`, ff3ce64) has not run on the top.
 
 | target | specification | measured | run |
@@ -237,8 +250,10 @@ Open, with what was seen:
   phase and about 90 more to reach its hold repair from the clock tree
   database. The repair at global routing starts again from the clock
   tree's database, since both phases of that stage share one stamp. A
-  top build on an empty build cache waits for the partitions' layouts,
-  about four and a half hours here (STA's in full-6), and full-4's top
+  top build on an empty build cache waits for the partitions' layouts:
+  in full-8, five and a half hours for STA's views and more than three
+  and a half for the lane's base route, whose ECO stage then takes two
+  hours or more; full-4's top
   had not left its repair at global routing five and a half hours after
   its synthesis. Until a top with the current RTL is routed, the
   counter-update fault stays open in the delivered top.
